@@ -98,6 +98,8 @@ angle from 32768 down to 0.
 
 ``LAG_TABLE[d] = round(65536 / d)`` for ``d`` of 1 to 13, in 17 unsigned bits.
 
+In the table definitions ``round`` rounds half up. No entry falls on a tie.
+
 The tables and the pilot generator's jump matrix are written by ``scripts/gen_tables.py`` into
 ``rtl/uleq_tables_pkg.sv`` and ``model/uleq_tables.py``.
 
@@ -138,6 +140,10 @@ Each carrier has a pilot generator for each reference symbol. It is a length-31 
 bit is ``c(n) = x1(n + 1600) xor x2(n + 1600)``. At the carrier's slot start both generators are set to
 ``x1 = 1`` (only ``x1(0)`` set) and ``x2 = c_init``, advanced by 1,600 steps. We store the advanced
 states as a constant (``x1``) and a jump matrix (``x2``), so the start costs one cycle.
+
+Each generator state is 31 bits wide, with bit ``i`` holding ``x(n+i)``, so ``c_init`` bit ``i`` is
+``x2(i)``. A step shifts the state right by one and puts ``x(n+31)`` into bit 30. ``c(n)`` is the XOR of
+bit 0 of the two states, and the generator then steps once.
 
 ``c_init = scrambling_id * 2^8 + symbol * 2^3 + carrier``, where ``symbol`` is the reference symbol's
 index (``rs1`` or ``rs2``) and ``scrambling_id`` is the carrier's register.
