@@ -63,7 +63,9 @@ module uleq #(
   logic [CARRIERS-1:0] model_clear;
   logic lookup_start;
   logic [2:0] lookup_carrier;
-  carrier_config_t lookup_config;
+  logic lookup_enable;
+  logic [1:0] lookup_modulation;
+  logic [2:0] lookup_mu;
   logic lookup_first_slot;
 
   // STATUS AND COUNTERS
@@ -196,7 +198,9 @@ module uleq #(
     .apply_done(apply_done),
     .lookup_start(lookup_start),
     .lookup_carrier(lookup_carrier),
-    .lookup_config(lookup_config),
+    .lookup_enable(lookup_enable),
+    .lookup_modulation(lookup_modulation),
+    .lookup_mu(lookup_mu),
     .lookup_first_slot(lookup_first_slot),
     .shadow(shadow),
     .first_slot(first_slot),
@@ -217,7 +221,9 @@ module uleq #(
     .lane_room(lane_room),
     .lookup_start(lookup_start),
     .lookup_carrier(lookup_carrier),
-    .lookup_config(lookup_config),
+    .lookup_enable(lookup_enable),
+    .lookup_modulation(lookup_modulation),
+    .lookup_mu(lookup_mu),
     .lookup_first_slot(lookup_first_slot),
     .element(element),
     .element_valid(element_valid),
