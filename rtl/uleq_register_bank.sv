@@ -9,20 +9,20 @@ module uleq_register_bank
   input logic port_ready,
 
   // AXI4-LITE SLAVE
+  // The byte offset within a word and the upper half of the write data select nothing.
+  /* verilator lint_off UNUSEDSIGNAL */
   input logic [11:0] s_axil_awaddr,
   input logic s_axil_awvalid,
   output logic s_axil_awready,
-  // No register has bits above 15 that can be written.
-  /* verilator lint_off UNUSEDSIGNAL */
   input logic [31:0] s_axil_wdata,
   input logic [3:0] s_axil_wstrb,
-  /* verilator lint_on UNUSEDSIGNAL */
   input logic s_axil_wvalid,
   output logic s_axil_wready,
   output logic [1:0] s_axil_bresp,
   output logic s_axil_bvalid,
   input logic s_axil_bready,
   input logic [11:0] s_axil_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input logic s_axil_arvalid,
   output logic s_axil_arready,
   output logic [31:0] s_axil_rdata,
@@ -105,9 +105,8 @@ module uleq_register_bank
   logic control_refused;
   logic write_error;
 
-  // Addresses that are not word aligned are unmapped.
-  assign write_global = (s_axil_awaddr[11:5] == 7'd0) & (s_axil_awaddr[1:0] == 2'd0);
-  assign write_carrier = (s_axil_awaddr[11:8] == 4'd1) & (s_axil_awaddr[1:0] == 2'd0);
+  assign write_global = s_axil_awaddr[11:5] == 7'd0;
+  assign write_carrier = s_axil_awaddr[11:8] == 4'd1;
   assign write_index = s_axil_awaddr[4:2];
   assign write_carrier_number = s_axil_awaddr[7:5];
   assign write_mask = {{8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
@@ -232,8 +231,8 @@ module uleq_register_bank
   logic [31:0] read_data;
   logic read_mapped;
 
-  assign read_global = (s_axil_araddr[11:5] == 7'd0) & (s_axil_araddr[1:0] == 2'd0);
-  assign read_carrier = (s_axil_araddr[11:8] == 4'd1) & (s_axil_araddr[1:0] == 2'd0);
+  assign read_global = s_axil_araddr[11:5] == 7'd0;
+  assign read_carrier = s_axil_araddr[11:8] == 4'd1;
   assign read_index = s_axil_araddr[4:2];
   assign read_carrier_number = s_axil_araddr[7:5];
   assign read_config = bank_config[read_carrier_number];
