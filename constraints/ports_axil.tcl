@@ -1,0 +1,10 @@
+# REGISTER ACCESS
+set cfg_edge [at_mean_arrival clk_cfg]
+set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+  s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+  s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay {*}$cfg_edge -max 850 $axil_inputs
+set_input_delay {*}$cfg_edge -min 0 $axil_inputs
+set_output_delay {*}$cfg_edge -max 850 $axil_outputs
+set_output_delay {*}$cfg_edge -min 0 $axil_outputs

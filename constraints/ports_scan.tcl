@@ -1,0 +1,20 @@
+# SCAN PORTS
+if {$sdc_mode eq "func"} {
+  # scan_in reaches only the scan data pins of the chains' first flops, which scan_en deselects in
+  # functional mode.
+  set_false_path -from [get_ports {scan_in[*]}]
+  # scan_out follows the last flop of each chain and is read by the tester only while shifting.
+  set_false_path -to [get_ports {scan_out[*]}]
+} else {
+  # The tester and the chip's scan routing take 40% of the period on each side, so a chain's first and
+  # last stage keep 60% of it (3,000 ps at 200 MHz).
+  set scan_budget [expr {0.4 * $core_period}]
+  set scan_inputs [get_ports {scan_in[*] scan_en}]
+  if {$sdc_mode eq "flow"} {
+    lappend scan_inputs [get_ports scan_mode]
+  }
+  set_input_delay {*}$core_edge -max $scan_budget $scan_inputs
+  set_input_delay {*}$core_edge -min 0 $scan_inputs
+  set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
+  set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+}

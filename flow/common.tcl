@@ -1,0 +1,80 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+proc fail {message} {
+  utl::error ULQ 1 $message
+}
+
+proc read_physical_views {} {
+  read_lef [technology_lef]
+  read_lef [cell_lef $::vt_base]
+  read_lef [cell_lef $::vt_fast]
+  read_lef [macro_lef]
+}
+
+# Setup is timed at SS alone until the clock tree exists.
+proc read_timing_views {} {
+  foreach vt [list $::vt_base $::vt_fast] {
+    foreach file [cell_libraries SS $vt] {
+      read_liberty $file
+    }
+  }
+  read_liberty [macro_library]
+  set_dont_use $::synth_dont_use
+}
+
+# The flow stops on any SDC warning, since each one is a name that matched nothing or a command that did
+# not apply, and on any endpoint or input left without a constraint.
+proc read_constraints {sdc} {
+  tee -variable messages {read_sdc $sdc}
+  if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line]} {
+    fail "$sdc: $line"
+  }
+  tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks}
+  if {[string trim $messages] ne ""} {
+    puts $messages
+    fail "$sdc leaves parts of the design unconstrained"
+  }
+}
+
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # The clock nets are estimated on M5, where the tree will be built, not at the platform's average.
+  set_wire_rc -clock -layer M5
+}
+
+proc report_setup {stage} {
+  set file $::report_dir/${stage}_timing.txt
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -format full_clock_expanded > $file
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set line [format "%s: WNS %.1f ps, TNS %.1f ps" $stage [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+  puts $line
+  set stream [open $file a]
+  puts $stream $line
+  close $stream
+}
+
+proc count_cells {stage} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set fast 0
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + [$master getArea] / 1e6}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr fast }
+    if {[regexp {^(DFF|SDF)} [$master getName]]} { incr flops }
+  }
+  set line [format "%s: %d cells, %.1f um2, %d flops, SLVT %.1f%%" $stage $cells $area $flops [expr {100.0 * $fast / max($cells, 1)}]]
+  puts $line
+  set stream [open $::report_dir/${stage}_cells.txt w]
+  puts $stream $line
+  close $stream
+}

@@ -1,0 +1,39 @@
+source flow/common.tcl
+
+read_physical_views
+read_timing_views
+read_db $build_dir/4_slices.odb
+read_constraints constraints/uleq_flow.sdc
+set_wire_parasitics
+set block [ord::get_db_block]
+
+# GLOBAL PLACEMENT
+# The lane's slice registers are fixed already and the placer builds the logic around them.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+source flow/scan_stitch.tcl
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+report_setup 5_design_repaired
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+estimate_parasitics -placement
+report_setup 5_place
+report_tns
+report_wns
+report_design_area
+count_cells 5_place
+
+write_db $build_dir/5_place.odb
+write_verilog $build_dir/5_place.v

@@ -1,0 +1,61 @@
+yosys -import
+source flow/settings.tcl
+source flow/libraries.tcl
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# LIBRARIES
+set liberty_files [concat [cell_libraries SS $vt_base] [cell_libraries SS $vt_fast]]
+set liberty_args {}
+foreach file $liberty_files {
+  lappend liberty_args -liberty $file
+}
+set dont_use_args {}
+foreach pattern $synth_dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+foreach file [concat $liberty_files [macro_library]] {
+  read_liberty -overwrite -setattr liberty_cell -lib $file
+}
+
+# ELABORATION
+# The SRAM's own simulation model stays out: the macro is a black box from its Liberty view.
+set rtl_files [lsort [glob rtl/*.sv]]
+read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design
+
+# GENERIC SYNTHESIS
+# The design is flattened with no ABC pass and no adder cells here, so that one delay-driven ABC run maps
+# the whole netlist later. Carry chains use a Kogge-Stone look-ahead.
+synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+
+# REGISTER NAMES
+# Every flop takes the name of the register bit it drives, which placement, scan and equivalence rely on.
+rename -wire -move-to-cell t:\$_*DFF* t:\$_*DLATCH*
+opt -purge
+
+# FLOPS
+# Flops map to the LVT library alone, where DFFHQx4 is barred so that every flop has a scan twin.
+dfflibmap -liberty [lindex [cell_libraries SS $vt_base] end] {*}$dont_use_args
+opt
+
+# LOGIC
+setundef -zero
+set constraints [open $build_dir/abc.constr w]
+puts $constraints "set_driving_cell $abc_driver"
+puts $constraints "set_load $abc_load"
+close $constraints
+abc -D $clock_period {*}$liberty_args {*}$dont_use_args -constr $build_dir/abc.constr
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# REPORTS
+tee -o $report_dir/synth_check.txt check -assert -mapped
+tee -o $report_dir/synth_stat.txt stat {*}$liberty_args -liberty [macro_library]
+
+write_verilog -noexpr -noattr -nohex -nodec $build_dir/1_synth.v
