@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or the
+specification, and is covered by a test or a run. A second set of cases (rows 10 to 15) was found later by
+reading the plan and the requirements, and each was settled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A whitening store of two pairs cannot hold the factors of pairs 2 to 9, which are ready long before
+       their data, and a 40-cycle engine cannot keep up with a covariance every 24 cycles.
+     - high
+     - The engine works one pair ahead: pair 0 from the front end's update path during reference
+       symbol 2, pair p+1 read back from the covariance store during pair p's data.
+     - Bench runs ``workload`` and ``short_subband`` compare every output of full and short subbands
+       bit-exactly with the model.
+   * - 2
+     - The last reference elements' SRAM write (RS2) and read-back (RS1) fall in the cycles in which the
+       first data elements read the same single-port SRAMs.
+     - high
+     - The lane head delays every element by ``LANE_HEAD_DELAY`` cycles, at least the front end's latency
+       to its last SRAM access. The output FIFO is deepened by the same amount.
+     - Assertion in ``uleq_sram_256x64`` against two accesses in a cycle, active in every bench run;
+       back-to-back subbands of different carriers in ``workload``.
+   * - 3
+     - Pair 136 is a single PRB, so a subcarrier is read again 12 elements later. A correction loop of 13
+       to 24 cycles passes a 24-cycle check but uses a stale correction.
+     - high
+     - The loop closes in at most 12 cycles, with write-to-read forwarding. An assertion checks each
+       update against the actual distance to the next read of its entry.
+     - Loop assertion in ``uleq_tracking_file``; bench run ``short_subband`` with the short subband back
+       to back on one carrier.
+   * - 4
+     - The running covariance is read before it was ever written, and the kit's SRAM model ORs each write
+       into the old word.
+     - high
+     - A per-carrier first-slot flag makes the filter ignore the word read. The project's own SRAM model
+       has a plain write and is named as the macro's model.
+     - Bench run ``first_slot``; the four-state Icarus run from reset; sign-off gate simulation.
+   * - 5
+     - A core reset or a configuration change at a subband boundary breaks slot-wide state.
+     - medium
+     - A carrier's slot start is the only boundary. Configuration reaches the shadows only there, and a
+       ``clk_cfg`` reset leaves the shadows alone.
+     - Bench runs ``core_reset``, ``cfg_reset`` and ``apply_mid_slot``, each with an access in the first
+       cycle after the reset or apply.
+   * - 6
+     - The cell area was under-counted, so the planned core would run at 68% instead of 54%.
+     - high
+     - Area counted bottom-up at about 11,000 um2; the outline is fixed at RTL freeze from the measured
+       area.
+     - Synthesis and placement records in ``runs/``.
+   * - 7
+     - The SRAMs did not fit as drawn, and a 56 um band left no exact sites for wide register ranks.
+     - high
+     - Unrotated SRAMs in mirrored pairs around a shared pin channel, in a 157 um tall core, leaving a
+       270-row band.
+     - ``scripts/check_floorplan.tcl`` in CI and the layout picture in ``runs/``.
+   * - 8
+     - An 800 ps stage does not fit after clock-to-output, setup, uncertainty and derate.
+     - medium
+     - Stage budget of 740 ps including wire, SLVT at most 20% at synthesis.
+     - Placed timing at the slow corner in ``runs/``; the Vt-share figure of the synthesis record.
+   * - 9
+     - With ``scan_en`` held at 1, OpenSTA passes no clock through the clock gates, so shift hold behind
+       them would go unrepaired in the flow.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free.
+     - Sign-off in mode ``shift``, hold at the fast corner.
+   * - 10
+     - Sign-off in ``shift`` with ``scan_en`` held at 1 by case analysis also leaves every scan flop behind
+       a clock gate without a clock, so a hold miss between two of them after routing or an ECO would
+       pass.
+     - high
+     - The sign-off SDC of ``shift`` leaves ``scan_en`` free as well, and only ``scan_mode`` is held.
+     - Sign-off in mode ``shift`` at both corners; ``check_setup`` in the flow fails on an unclocked
+       register.
+   * - 11
+     - An apply copied at a slot start would change the modulation of the previous slot's elements still
+       in the lane, when one carrier's slots arrive back to back.
+     - high
+     - Modulation and ``mu`` are taken when an element is accepted and travel with it.
+     - Bench run ``same_carrier_apply``.
+   * - 12
+     - The plan did not say whether a core reset keeps the applied configuration, so software could not
+       know whether to apply again.
+     - medium
+     - A core reset clears the shadows. Each carrier stays inactive until its configuration is applied
+       again, and ``STATUS`` shows which carriers are active.
+     - Bench run ``core_reset``.
+   * - 13
+     - A write to a carrier's fields while its apply is pending would be copied together with the older
+       fields, giving a configuration that software never asked for.
+     - medium
+     - Such writes get SLVERR and change nothing. The pending bit clears only after the copy.
+     - Bench run ``apply_mid_slot``.
+   * - 14
+     - After a core reset in the middle of a reference symbol, an element of pair 0 has the same tag as
+       the slot's first element and would be taken for a slot start.
+     - high
+     - After a core reset all elements are dropped up to and including the first accepted ``tlast``.
+     - Bench run ``core_reset``, with the reset inside reference symbol 1 of subband 0.
+   * - 15
+     - The asynchronous assertion of a reset reached synchronous reset logic untimed, so two flops of one
+       domain could leave reset a cycle apart.
+     - medium
+     - Each reset synchronizer has two plain flops after the asynchronously cleared pair, and every
+       synchronous reset of the domain comes from the last one.
+     - Sign-off ``crossings`` and ``timing`` on the reset paths; bench runs ``core_reset`` and
+       ``cfg_reset``.
