@@ -63,8 +63,8 @@ Registers
 The register bank is an AXI4-Lite slave on ``clk_cfg`` with a 12-bit byte address and 32-bit data. Each
 channel takes one transfer at a time. A write is taken when both its address and its data are valid, and
 ``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle. Byte strobes select the bytes
-written. A read and a write accepted in the same cycle are independent, and a read of the register being
-written returns the value from before the write.
+written, and address bits [1:0] are ignored. A read and a write accepted in the same cycle are
+independent, and a read of the register being written returns the value from before the write.
 
 A write to a read-only or unmapped address, a write to a carrier's configuration while its apply is
 pending, and a ``CONTROL`` value that is not allowed all give SLVERR and change nothing. A read of an
@@ -107,7 +107,9 @@ offset  name            type  reset   fields
 ======  ==============  ====  ======  ==========================================================================
 
 A ``CONTROL`` write is not allowed when its modulation is 3, when ``rs1 >= rs2`` or when ``rs2 > 13``.
-Bits not listed read as zero and are ignored on a write.
+The check applies to the value that the register would hold after the byte strobes. Bits not listed read
+as zero and are ignored on a write. A write to ``APPLY`` always gives OKAY, and only its byte 0 strobe
+sets pending bits.
 
 Apply
 ~~~~~

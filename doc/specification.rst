@@ -29,8 +29,8 @@ Each subband arrives as one block, its last element marked by ``tlast``:
 #. the data, pair by pair: for each pair, data symbol 0 over the pair's subcarriers, then data symbol 1,
    and so on to data symbol 11.
 
-A full subband is 3,360 elements, of which 2,880 produce an output. The short subband is 2,328 elements
-with 2,016 outputs. Subbands of different carriers are interleaved freely, but a subband is never split.
+A full subband is 3,360 elements, of which 2,880 produce an output. The short subband is 2,184 elements
+with 1,872 outputs. Subbands of different carriers are interleaved freely, but a subband is never split.
 
 The element's 16-bit tag is ``{carrier[2:0], symbol[3:0], pair[8:0]}``. The block reads the tag of the
 first element of a subband only. Its carrier selects the carrier, and its pair must be ``10 * b`` for a
@@ -39,7 +39,8 @@ subband's first element. The tag of every element is passed to the output unchan
 
 A slot start is the first element of a subband 0. The slot ends with subband 13. A slot may omit
 subbands, and the block does not check their order. Pilot sequences and the lag correlation then run over
-the subbands that did arrive.
+the subbands that did arrive. The configuration copied by an apply at a slot start (see Configuration)
+already governs that element and its slot, including whether the carrier is active.
 
 Element handling rules
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -52,11 +53,19 @@ no output. An element is dropped when:
 * its subband's first element had a pair field that is not a multiple of 10 or is above 130
   (a framing error),
 * its carrier is not active (see Configuration),
-* it lies beyond the subband's expected length, before the ``tlast`` (a framing error).
+* it lies beyond the subband's expected length, up to and including the ``tlast`` (a framing error).
 
 A ``tlast`` earlier than the expected length ends the subband there and is a framing error. The state that
 the partial subband has already changed stays changed. Framing errors and dropped elements are counted
-(``interface.rst``).
+(``interface.rst``). A subband counts at most one framing error, for its pair field, its early ``tlast``
+or its first element beyond the expected length. The length is checked in every subband with a valid
+pair field, whether its carrier is active or not.
+
+In a subband ended early, every element that arrived has the effect it has in a complete subband, and
+effects that wait for later elements do not happen. The estimate and residual of subcarrier ``k`` are
+formed when element ``k + 1`` of the same reference symbol arrives (both last ones with element
+``K - 1``). A pair's covariance is updated when its last residual of reference symbol 2 is formed, and the
+lag correlation takes subcarrier ``k`` when ``h2[k]`` is formed.
 
 Reference elements of an active carrier are processed but produce no output. Each data element of an
 active carrier produces exactly one output, in stream order.
@@ -83,7 +92,8 @@ is formed exactly before its one rounding. ``conj`` negates the imaginary part.
    of 0 to 15 for which ``x * 4^k < 2^32``. With ``xn = x * 4^k`` (in ``[2^30, 2^32)``),
    ``T = RSQRT_TABLE[(xn >> 24) - 64]``. Then ``1 / sqrt(x)`` is close to ``T * 2^(k - 31)``. The table
    has 192 entries, ``RSQRT_TABLE[i] = round(2^15 / sqrt((i + 64.5) / 256))``, in 16 unsigned bits.
-   ``T2 = rnd(T * T, 16)`` then gives ``1 / x`` as ``T2 * 2^(2k - 46)``.
+   ``T2 = rnd(T * T, 16)`` then gives ``1 / x`` as ``T2 * 2^(2k - 46)``. An argument of 0, which only
+   ``L11`` with a zero loading can give, is taken as 1.
 
 Sine and cosine take a 16-bit binary angle ``phi`` (2^16 is one turn). The angle is first reduced to 10
 bits, ``a = rnd(phi, 6) mod 1024``, with quadrant ``q = a >> 8`` and index ``i = a mod 256``.
@@ -106,28 +116,28 @@ The tables and the pilot generator's jump matrix are written by ``scripts/gen_ta
 Signal formats
 --------------
 
-=========================  ==========  ===========  ================================================
-signal                     bits        LSB          notes
-=========================  ==========  ===========  ================================================
-element I/Q ``y``          16          2^-15        per antenna
-estimate ``h``             16          2^-15        smoothed, per antenna and reference symbol
-residual ``e``             16          2^-15
-covariance ``R``           16          2^-18        ``R11, R22 >= 0``, ``R21`` complex
-loading ``delta``          16 unsigned 2^-18        per carrier register
-whitening ``w11, w22``     16          2^-8         real
-whitening ``w21``          16          2^-8         complex
-whitened ``Wh``, ``Wy``    16          2^-9
-interpolation weight       16          2^-14        complex, two per data symbol
-interpolated ``ht``        16          2^-9
-combined ``g``             34          2^-18        complex
-gain ``p``                 33 unsigned 2^-18
-equalized ``x``, ``x'``    16          2^-14
-correction ``c``           16          2^-14        complex, tracking file
-output gain                16 unsigned 2^-4
-Doppler phase ``omega``    16 unsigned 2^-16 turn   per symbol
-Doppler split ``alpha``    16          2^-15
-regularization ``sigma``   14 unsigned 2^-14        per carrier register
-=========================  ==========  ===========  ================================================
+=========================  ===========  ===========  ================================================
+signal                     bits         LSB          notes
+=========================  ===========  ===========  ================================================
+element I/Q ``y``          16           2^-15        per antenna
+estimate ``h``             16           2^-15        smoothed, per antenna and reference symbol
+residual ``e``             16           2^-15
+covariance ``R``           16           2^-18        ``R11, R22 >= 0``, ``R21`` complex
+loading ``delta``          16 unsigned  2^-18        per carrier register
+whitening ``w11, w22``     16           2^-8         real
+whitening ``w21``          16           2^-8         complex
+whitened ``Wh``, ``Wy``    16           2^-9
+interpolation weight       16           2^-14        complex, two per data symbol
+interpolated ``ht``        16           2^-9
+combined ``g``             34           2^-18        complex
+gain ``p``                 33 unsigned  2^-18
+equalized ``x``, ``x'``    16           2^-14
+correction ``c``           16           2^-14        complex, tracking file
+output gain                16 unsigned  2^-4
+Doppler phase ``omega``    16 unsigned  2^-16 turn   per symbol
+Doppler split ``alpha``    16           2^-15
+regularization ``sigma``   14 unsigned  2^-14        per carrier register
+=========================  ===========  ===========  ================================================
 
 Reference front end
 -------------------
@@ -158,11 +168,12 @@ Descrambling and smoothing
 The reference symbols carry the pilot ``q = (1 - 2 c(2m)) + j (1 - 2 c(2m+1))``, a QPSK point at 3 dB
 above the unit data power. For each antenna::
 
-    z.re = rnd(y.re * q.re + y.im * q.im, 1)
-    z.im = rnd(y.im * q.re - y.re * q.im, 1)
+    z.re = sat(rnd(y.re * q.re + y.im * q.im, 1))
+    z.im = sat(rnd(y.im * q.re - y.re * q.im, 1))
 
-so that ``z`` estimates the channel in the format of ``y``. The comb is smoothed over the subband's
-subcarriers with the edges repeated (``z[-1] = z[0]``, ``z[K] = z[K-1]``)::
+so that ``z`` estimates the channel in the format of ``y``. Only a full-scale ``y`` with both parts at
+-32768 can reach +32768 and saturate. The comb is smoothed over the subband's subcarriers with the edges
+repeated (``z[-1] = z[0]``, ``z[K] = z[K-1]``)::
 
     h[k] = rnd(z[k-1] + 2 z[k] + z[k+1], 2)
     e[k] = sat(z[k] - h[k])
@@ -188,10 +199,10 @@ The running covariance of the pair is then read, filtered and written back::
 for each of the four components. The word ``{R21.im, R21.re, R22, R11}`` lives at index
 ``i = 137 * carrier + pair`` of the covariance store, in SRAM ``i >> 8`` at address ``i mod 256``.
 
-The first-slot flag of a carrier is set by a core reset and when an apply is copied, and cleared when
-the carrier's next slot start after that arrives. A pair that no subband of the carrier's first slot
-updated holds a word that was never written. Traffic must therefore bring the same subbands in the first
-slot as later.
+The first-slot flag of a carrier is set by a core reset. At each slot start of the carrier it is set if
+an apply is copied there and cleared otherwise, so it marks exactly the slot that begins with the copy.
+A pair that no subband of the carrier's first slot updated holds a word that was never written. Traffic
+must therefore bring the same subbands in the first slot as later.
 
 Lag correlation
 ~~~~~~~~~~~~~~~
@@ -265,8 +276,10 @@ Interpolation weights
 ~~~~~~~~~~~~~~~~~~~~~
 
 At the start of every subband of an active carrier, the unit forms the two weights of each data symbol
-``s`` from the carrier's current state. With ``R(tau) = (cos(omega tau), rnd(alpha * sin(omega tau),
-15))``, where ``omega tau`` is taken modulo 2^16, and ``D = rs2 - rs1``::
+from the carrier's current state. In the formulas ``s`` is the data symbol's index in the slot (0 to 13),
+while ``w1(s)`` and ``w2(s)`` are stored by data symbol number (0 to 11). With
+``R(tau) = (cos(omega tau), rnd(alpha * sin(omega tau), 15))``, where ``omega tau`` is taken modulo 2^16,
+and ``D = rs2 - rs1``::
 
     opl    = 16384 + sigma
     det    = max(1, 4 opl^2 - |R(D)|^2)              LSB 2^-30
@@ -331,7 +344,8 @@ Output
 ~~~~~~
 
 The output word is ``{tag, gain, x'.im, x'.re}`` with ``gain = usat(rnd(p, 14), 16)``. ``m_axis_tlast``
-is set on the last output of each subband.
+is set on the last output of each subband, which is the output of the element at the expected length or,
+in a subband ended early in its data phase, of the element that carries ``tlast``.
 
 Correction loop
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,622 @@
+#!/usr/bin/env python3
+# Writes every run's vectors under tests/cases; deterministic, run as python3 model/gen_cases.py.
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from stimulus import CarrierChannel, CarrierSource, constellation, make_tag
+from uleq_model import (ADDRESS_APPLY, ADDRESS_BUILD, ADDRESS_ELEMENTS_DROPPED, ADDRESS_ELEMENTS_IN,
+                        ADDRESS_ELEMENTS_OUT, ADDRESS_FRAMING_ERRORS, ADDRESS_ID, ADDRESS_STATUS, OFFSET_CONTROL,
+                        OFFSET_DOPPLER, OFFSET_LOADING, OFFSET_REGULARIZATION, OFFSET_SCRAMBLING, OKAY, SLVERR,
+                        Model, carrier_address, signed16)
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+EVENT_WRITE = 0x01
+EVENT_READ = 0x02
+EVENT_CORE_RESET = 0x03
+EVENT_CFG_RESET = 0x04
+EVENT_DRAIN = 0x05
+EVENT_READ_RESPONSE = 0x06
+
+COUNTERS = (ADDRESS_ELEMENTS_IN, ADDRESS_ELEMENTS_OUT, ADDRESS_ELEMENTS_DROPPED, ADDRESS_FRAMING_ERRORS)
+
+
+def control_word(enable=1, modulation=0, rs1=2, rs2=11, mu=3):
+    return enable | (modulation << 1) | (rs1 << 4) | (rs2 << 8) | (mu << 12)
+
+
+# CASE RECORDER
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.model = Model()
+        self.elements = []
+        self.expected = []
+        self.events = []
+        self.transmitted = []
+
+    def event(self, kind, address=0, data=0, extra=0):
+        self.events.append((len(self.elements), kind, address, data, extra))
+
+    def write(self, address, data, strobe=0xF, expect=OKAY):
+        if strobe == 0:
+            raise ValueError("a write without strobes cannot be encoded, 0 stands for all four")
+        response = self.model.write(address, data, strobe)
+        if response != expect:
+            raise RuntimeError(f"{self.name}: write {address:#x} gave {response}, expected {expect}")
+        self.event(EVENT_WRITE, address, data, (strobe << 4) | response)
+
+    def read(self, address, expect=None):
+        data, response = self.model.read(address)
+        if expect is not None and (data, response) != expect:
+            raise RuntimeError(f"{self.name}: read {address:#x} gave {(data, response)}, expected {expect}")
+        self.event(EVENT_READ, address, data, response)
+        return data
+
+    def read_response(self, address):
+        _, response = self.model.read(address)
+        self.event(EVENT_READ_RESPONSE, address, 0, response)
+
+    def drain(self):
+        self.event(EVENT_DRAIN)
+
+    def core_reset(self):
+        self.event(EVENT_CORE_RESET, 0, len(self.expected))
+        self.model.core_reset()
+
+    def cfg_reset(self):
+        self.event(EVENT_CFG_RESET)
+        self.model.cfg_reset()
+
+    def configure(self, carrier, control, scrambling=0, loading=None, regularization=None):
+        self.write(carrier_address(carrier, OFFSET_CONTROL), control)
+        self.write(carrier_address(carrier, OFFSET_SCRAMBLING), scrambling)
+        if loading is not None:
+            self.write(carrier_address(carrier, OFFSET_LOADING), loading)
+        if regularization is not None:
+            self.write(carrier_address(carrier, OFFSET_REGULARIZATION), regularization)
+
+    def apply(self, mask):
+        self.write(ADDRESS_APPLY, mask)
+
+    def send(self, blocks, transmitted=None):
+        outputs = 0
+        for tdata, tlast in blocks:
+            self.elements.append((int(tlast), tdata))
+            output = self.model.element(tdata, tlast)
+            if output is not None:
+                self.expected.append(output)
+                outputs += 1
+        if transmitted is not None and outputs == len(transmitted):
+            self.transmitted.extend(transmitted)
+        else:
+            self.transmitted.extend([None] * outputs)
+        return outputs
+
+    def sync(self):
+        self.send([(0, True)])
+
+    def subband(self, source, slot, subband):
+        blocks, transmitted = source.subband(slot, subband)
+        self.send(blocks, transmitted)
+        return len(blocks)
+
+    def finish(self, doppler_carriers=()):
+        self.drain()
+        self.read(ADDRESS_STATUS)
+        self.read(ADDRESS_APPLY)
+        for address in COUNTERS:
+            self.read(address)
+        for carrier in doppler_carriers:
+            self.read(carrier_address(carrier, OFFSET_DOPPLER))
+
+    def save(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        lines = [f"{tlast:01X}{tdata:020X}" for tlast, tdata in self.elements] + ["F" * 21]
+        (folder / "elements.hex").write_text("\n".join(lines) + "\n")
+        lines = [f"{tlast:01X}{tdata:016X}" for tlast, tdata in self.expected] + ["F" * 17]
+        (folder / "expected.hex").write_text("\n".join(lines) + "\n")
+        lines = [f"{index:08X}{kind:02X}{address:04X}{data & 0xFFFFFFFF:08X}{extra:02X}"
+                 for index, kind, address, data, extra in self.events] + ["F" * 24]
+        (folder / "events.hex").write_text("\n".join(lines) + "\n")
+
+
+def split(blocks, count):
+    return blocks[:count], blocks[count:]
+
+
+def truncated(blocks, count):
+    head = [(tdata, False) for tdata, _ in blocks[:count]]
+    head[-1] = (head[-1][0], True)
+    return head
+
+
+def source(rng, carrier, control, scrambling, doppler=600.0, alpha=0.3, snr=24.0, amplitude=0.2, **options):
+    channel = CarrierChannel(rng, carrier, doppler, alpha, snr, amplitude, **options)
+    return CarrierSource(channel, control, scrambling)
+
+
+# RUNS
+
+def workload():
+    case = Case("workload")
+    rng = np.random.default_rng(101)
+    plans = [
+        # carrier, modulation, rs1, rs2, mu, Doppler, alpha, SNR, noise correlation, loading
+        (0, 0, 2, 11, 3, 800.0, 0.4, 14.0, 0.6, 32),
+        (1, 1, 2, 11, 3, 600.0, -0.3, 24.0, 0.6, 32),
+        (2, 2, 3, 10, 4, 300.0, 0.6, 32.0, 0.6, 32),
+        (3, 0, 2, 11, 2, 900.0, 0.0, 18.0, 0.6, 32),
+        (4, 1, 0, 13, 3, 200.0, 0.8, 24.0, 0.6, 32),
+        (5, 2, 4, 9, 4, 100.0, -0.5, 32.0, 0.6, 32),
+        (6, 0, 2, 11, 3, 500.0, 0.2, 10.0, 0.9, 8),
+        (7, 1, 5, 8, 3, 1000.0, 0.5, 26.0, 0.6, 32),
+    ]
+    sources = {}
+    for carrier, modulation, rs1, rs2, mu, doppler, alpha, snr, correlation, loading in plans:
+        control = control_word(1, modulation, rs1, rs2, mu)
+        scrambling = 0x3A00 + 17 * carrier
+        case.configure(carrier, control, scrambling, loading=loading)
+        sources[carrier] = (source(rng, carrier, control, scrambling, doppler, alpha, snr,
+                                   noise_correlation=correlation), modulation)
+    case.apply(0xFF)
+    case.sync()
+
+    evm = {}
+    for slot in range(2):
+        for subband, carriers in ((0, range(8)), (7, (0, 1)), (13, range(8))):
+            for carrier in carriers:
+                start = len(case.transmitted)
+                case.subband(sources[carrier][0], slot, subband)
+                evm.setdefault((carrier, slot), []).append((start, len(case.transmitted)))
+    case.finish(doppler_carriers=range(8))
+    report_evm(case, sources, evm)
+    return case
+
+
+def report_evm(case, sources, evm):
+    names = ("QPSK", "16-QAM", "64-QAM")
+    print("workload: EVM of x' against the transmitted symbols (rms, % of unit power) and symbol errors")
+    print("carrier  modulation   slot 0 EVM  errors   slot 1 EVM  errors")
+    total = {0: [], 1: []}
+    for carrier in range(8):
+        modulation = sources[carrier][1]
+        points = constellation(modulation)
+        figures = []
+        for slot in range(2):
+            errors = []
+            wrong = 0
+            for start, end in evm[(carrier, slot)]:
+                for index in range(start, end):
+                    symbol = case.transmitted[index]
+                    word = case.expected[index][1]
+                    value = complex(signed16(word), signed16(word >> 16)) / 16384
+                    errors.append(abs(value - symbol) ** 2)
+                    wrong += points[np.argmin(np.abs(points - value))] != symbol
+            total[slot].extend(errors)
+            figures.append((100 * math.sqrt(np.mean(errors)), wrong, len(errors)))
+        columns = "   ".join(f"{evm_figure:7.2f}  {wrong:5d}/{count}" for evm_figure, wrong, count in figures)
+        print(f"{carrier:7d}  {names[modulation]:10s}  {columns}")
+    print(f"    all              {100 * math.sqrt(np.mean(total[0])):7.2f}"
+          f"               {100 * math.sqrt(np.mean(total[1])):7.2f}")
+
+
+def backpressure():
+    case = Case("backpressure")
+    rng = np.random.default_rng(102)
+    control_2 = control_word(1, 0, 2, 11, 3)
+    control_5 = control_word(1, 1, 2, 11, 3)
+    case.configure(2, control_2, 0x0102)
+    case.configure(5, control_5, 0x0105)
+    case.apply(0x24)
+    sources = {2: source(rng, 2, control_2, 0x0102, 700.0, 0.3, 20.0),
+               5: source(rng, 5, control_5, 0x0105, 400.0, -0.4, 26.0)}
+    case.sync()
+    for slot in range(2):
+        for subband in (0, 13):
+            for carrier in (2, 5):
+                case.subband(sources[carrier], slot, subband)
+    case.finish(doppler_carriers=(2, 5))
+    return case
+
+
+def core_reset():
+    case = Case("core_reset")
+    rng = np.random.default_rng(103)
+    control_0 = control_word(1, 0, 2, 11, 3)
+    control_1 = control_word(1, 1, 3, 10, 2)
+    case.configure(0, control_0, 0x0200)
+    case.configure(1, control_1, 0x0201)
+    case.apply(0x03)
+    sources = {0: source(rng, 0, control_0, 0x0200, 500.0, 0.3, 20.0),
+               1: source(rng, 1, control_1, 0x0201, 300.0, 0.5, 26.0)}
+    case.sync()
+
+    case.subband(sources[0], 0, 0)
+    case.subband(sources[1], 0, 0)
+    blocks, _ = sources[0].subband(0, 13)
+    head, tail = split(blocks, 312 + 700)
+    case.send(head)
+
+    # Pending apply of an idle carrier must survive the core reset
+    case.configure(2, control_word(1, 2, 2, 11, 4), 0x0202)
+    case.apply(0x04)
+
+    case.core_reset()
+    case.read(ADDRESS_APPLY, (0x04, OKAY))
+    case.read(carrier_address(0, OFFSET_CONTROL), (control_0, OKAY))
+    case.read_response(ADDRESS_STATUS)
+    case.apply(0x03)
+
+    case.send(tail)
+    case.subband(sources[1], 0, 13)
+    for slot in (1, 2):
+        for subband in (0, 13):
+            carriers = (0, 1) if slot == 1 else (0,)
+            for carrier in carriers:
+                case.subband(sources[carrier], slot, subband)
+    case.finish(doppler_carriers=(0, 1))
+    return case
+
+
+def cfg_reset():
+    case = Case("cfg_reset")
+    rng = np.random.default_rng(104)
+    control_4 = control_word(1, 0, 2, 11, 3)
+    control_6 = control_word(1, 2, 2, 11, 4)
+    case.configure(4, control_4, 0x0404, loading=40)
+    case.configure(6, control_6, 0x0406, regularization=512)
+    case.apply(0x50)
+    sources = {4: source(rng, 4, control_4, 0x0404, 600.0, 0.2, 20.0),
+               6: source(rng, 6, control_6, 0x0406, 150.0, 0.4, 32.0)}
+    case.sync()
+
+    case.subband(sources[4], 0, 0)
+    case.subband(sources[6], 0, 0)
+    blocks, transmitted = sources[4].subband(0, 13)
+    head, tail = split(blocks, 312 + 900)
+    case.send(head)
+
+    # New configuration of carrier 6 pending when the bank is reset, so it is never copied
+    case.write(carrier_address(6, OFFSET_CONTROL), control_word(1, 1, 3, 10, 2))
+    case.apply(0x40)
+    case.write(carrier_address(6, OFFSET_LOADING), 99, expect=SLVERR)
+    case.read(ADDRESS_APPLY, (0x40, OKAY))
+
+    case.cfg_reset()
+    case.read(carrier_address(4, OFFSET_CONTROL), (0x3B20, OKAY))
+    case.read(ADDRESS_APPLY, (0, OKAY))
+    case.read(carrier_address(4, OFFSET_SCRAMBLING), (0, OKAY))
+    case.read(carrier_address(4, OFFSET_LOADING), (32, OKAY))
+    case.read(carrier_address(6, OFFSET_REGULARIZATION), (1024, OKAY))
+    case.read(carrier_address(6, OFFSET_CONTROL), (0x3B20, OKAY))
+    case.read(ADDRESS_ID, (0x554C4551, OKAY))
+    case.write(carrier_address(6, OFFSET_LOADING), 77)
+    case.read(carrier_address(6, OFFSET_LOADING), (77, OKAY))
+
+    case.send(tail)
+    case.subband(sources[6], 0, 13)
+    for subband in (0, 13):
+        for carrier in (4, 6):
+            case.subband(sources[carrier], 1, subband)
+    case.finish(doppler_carriers=(4, 6))
+    return case
+
+
+def apply_mid_slot():
+    case = Case("apply_mid_slot")
+    rng = np.random.default_rng(105)
+    control_old = control_word(1, 0, 2, 11, 3)
+    control_new = control_word(1, 1, 3, 10, 2)
+    case.configure(3, control_old, 0x0303)
+    case.apply(0x08)
+    carrier = source(rng, 3, control_old, 0x0303, 400.0, 0.3, 24.0)
+    case.sync()
+
+    case.subband(carrier, 0, 0)
+    blocks, _ = carrier.subband(0, 6)
+    head, tail = split(blocks, 480 + 1500)
+    case.send(head)
+    case.write(carrier_address(3, OFFSET_CONTROL), control_new)
+    case.write(carrier_address(3, OFFSET_SCRAMBLING), 0x0BEE)
+    case.write(carrier_address(3, OFFSET_LOADING), 48)
+    case.apply(0x08)
+    case.write(carrier_address(3, OFFSET_REGULARIZATION), 2048, expect=SLVERR)
+    case.write(carrier_address(3, OFFSET_CONTROL), control_old, expect=SLVERR)
+    case.read(ADDRESS_APPLY, (0x08, OKAY))
+    case.read(carrier_address(3, OFFSET_CONTROL), (control_new, OKAY))
+    case.send(tail)
+    case.subband(carrier, 0, 13)
+
+    carrier.set_config(control_new, 0x0BEE)
+    for slot in (1, 2):
+        for subband in (0, 6, 13):
+            case.subband(carrier, slot, subband)
+            if slot == 1 and subband == 6:
+                case.read(ADDRESS_APPLY, (0, OKAY))
+                case.write(carrier_address(3, OFFSET_REGULARIZATION), 1024)
+    case.finish(doppler_carriers=(3,))
+    return case
+
+
+def short_subband():
+    case = Case("short_subband")
+    rng = np.random.default_rng(106)
+    control = control_word(1, 0, 2, 11, 3)
+    case.configure(7, control, 0x0707)
+    case.apply(0x80)
+    carrier = source(rng, 7, control, 0x0707, 700.0, -0.2, 22.0)
+    case.sync()
+    for slot in range(3):
+        for subband in (0, 13):
+            case.subband(carrier, slot, subband)
+    case.finish(doppler_carriers=(7,))
+    return case
+
+
+def first_slot():
+    case = Case("first_slot")
+    rng = np.random.default_rng(107)
+    control_6 = control_word(1, 1, 2, 11, 3)
+    control_7 = control_word(1, 0, 1, 12, 3)
+    case.configure(6, control_6, 0x0606, loading=16)
+    case.configure(7, control_7, 0x0707, loading=64, regularization=3000)
+    case.apply(0xC0)
+    sources = {6: source(rng, 6, control_6, 0x0606, 300.0, 0.5, 26.0),
+               7: source(rng, 7, control_7, 0x0707, 500.0, -0.6, 16.0, noise_correlation=0.8)}
+    case.sync()
+    for slot in range(2):
+        for subband in (0, 13):
+            for carrier in (7, 6):
+                case.subband(sources[carrier], slot, subband)
+    case.finish(doppler_carriers=(6, 7))
+    return case
+
+
+def modulations():
+    case = Case("modulations")
+    rng = np.random.default_rng(108)
+    control_1 = control_word(1, 1, 3, 10, 2)
+    control_4 = control_word(1, 2, 0, 13, 4)
+    case.configure(1, control_1, 0x1111, regularization=512)
+    case.configure(4, control_4, 0x4444, regularization=256)
+    case.apply(0x12)
+    sources = {1: source(rng, 1, control_1, 0x1111, 400.0, 0.3, 28.0),
+               4: source(rng, 4, control_4, 0x4444, 200.0, 0.7, 34.0)}
+    case.sync()
+    for slot in range(2):
+        for subband in (0, 13):
+            for carrier in (1, 4):
+                case.subband(sources[carrier], slot, subband)
+    case.finish(doppler_carriers=(1, 4))
+    return case
+
+
+def registers():
+    case = Case("registers")
+    rng = np.random.default_rng(109)
+
+    # IDENTITY
+    case.read(ADDRESS_ID, (0x554C4551, OKAY))
+    case.read(ADDRESS_BUILD, (0x801, OKAY))
+    case.read_response(ADDRESS_STATUS)
+    case.read(ADDRESS_APPLY, (0, OKAY))
+    for address in COUNTERS:
+        case.read(address, (0, OKAY))
+
+    # DEFAULTS
+    for carrier in range(8):
+        case.read(carrier_address(carrier, OFFSET_CONTROL), (0x3B20, OKAY))
+        case.read(carrier_address(carrier, OFFSET_SCRAMBLING), (0, OKAY))
+        case.read(carrier_address(carrier, OFFSET_LOADING), (32, OKAY))
+        case.read(carrier_address(carrier, OFFSET_REGULARIZATION), (1024, OKAY))
+        case.read(carrier_address(carrier, OFFSET_DOPPLER), (0, OKAY))
+
+    # READ-ONLY AND UNMAPPED
+    for address in (ADDRESS_ID, ADDRESS_BUILD, ADDRESS_STATUS) + COUNTERS + (carrier_address(2, OFFSET_DOPPLER),):
+        case.write(address, 0xFFFFFFFF, expect=SLVERR)
+    for address in (0x020, 0x040, 0x0FC, 0x114, 0x118, 0x11C, 0x1F4, 0x200, 0x400, 0xFFC):
+        case.read(address, (0, SLVERR))
+        case.write(address, 0x12345678, expect=SLVERR)
+    case.read(ADDRESS_ID, (0x554C4551, OKAY))
+    case.read(carrier_address(2, OFFSET_DOPPLER), (0, OKAY))
+
+    # BYTE STROBES
+    scrambling_1 = carrier_address(1, OFFSET_SCRAMBLING)
+    case.write(scrambling_1, 0xAABBCCDD, strobe=0x1)
+    case.read(scrambling_1, (0x00DD, OKAY))
+    case.write(scrambling_1, 0x11223344, strobe=0x2)
+    case.read(scrambling_1, (0x33DD, OKAY))
+    case.write(scrambling_1, 0x55667788, strobe=0xC)
+    case.read(scrambling_1, (0x33DD, OKAY))
+    case.write(scrambling_1, 0x0000BEEF, strobe=0x3)
+    case.read(scrambling_1, (0xBEEF, OKAY))
+    regularization_1 = carrier_address(1, OFFSET_REGULARIZATION)
+    case.write(regularization_1, 0xFFFFFFFF, strobe=0x2)
+    case.read(regularization_1, (0x3F00, OKAY))
+
+    # CONTROL VALUES
+    control_1 = carrier_address(1, OFFSET_CONTROL)
+    case.write(control_1, control_word(1, 3, 2, 11, 3), expect=SLVERR)
+    case.write(control_1, control_word(1, 0, 5, 5, 3), expect=SLVERR)
+    case.write(control_1, control_word(1, 0, 9, 4, 3), expect=SLVERR)
+    case.write(control_1, control_word(1, 0, 2, 14, 3), expect=SLVERR)
+    case.write(control_1, control_word(1, 0, 0, 15, 3), expect=SLVERR)
+    case.read(control_1, (0x3B20, OKAY))
+    case.write(control_1, 0x0100, strobe=0x2, expect=SLVERR)
+    case.write(control_1, 0x0D00, strobe=0x2)
+    case.read(control_1, (0x0D20, OKAY))
+    case.write(control_1, 0x12345D28)
+    case.read(control_1, (0x5D20, OKAY))
+    case.write(control_1, control_word(1, 2, 0, 13, 7))
+    case.read(control_1, (control_word(1, 2, 0, 13, 7), OKAY))
+    case.write(control_1 | 0x2, 0x3B20)
+    case.read(control_1 | 0x1, (0x3B20, OKAY))
+
+    # APPLY AND PENDING WRITES
+    control_5 = carrier_address(5, OFFSET_CONTROL)
+    case.write(control_5, control_word(1, 1, 2, 11, 3))
+    case.write(ADDRESS_APPLY, 0xFFFFFF20)
+    case.read(ADDRESS_APPLY, (0x20, OKAY))
+    case.write(control_5, control_word(1, 0, 2, 11, 3), expect=SLVERR)
+    case.write(carrier_address(5, OFFSET_SCRAMBLING), 1, expect=SLVERR)
+    case.write(carrier_address(5, OFFSET_LOADING), 1, strobe=0x1, expect=SLVERR)
+    case.write(carrier_address(5, OFFSET_REGULARIZATION), 1, expect=SLVERR)
+    case.read(control_5, (control_word(1, 1, 2, 11, 3), OKAY))
+    case.write(ADDRESS_APPLY, 0x01, strobe=0x2)
+    case.read(ADDRESS_APPLY, (0x20, OKAY))
+    case.write(carrier_address(4, OFFSET_LOADING), 5)
+
+    # TRAFFIC
+    control_0 = control_word(1, 0, 2, 11, 3)
+    case.configure(0, control_0, 0x0001)
+    case.apply(0x01)
+    case.read(ADDRESS_APPLY, (0x21, OKAY))
+    carrier = source(rng, 0, control_0, 0x0001, 500.0, 0.3, 22.0)
+    case.sync()
+    case.subband(carrier, 0, 0)
+    case.subband(carrier, 0, 13)
+    case.finish(doppler_carriers=(0, 5))
+    case.write(carrier_address(0, OFFSET_CONTROL), control_word(1, 1, 2, 11, 3))
+    case.read(carrier_address(0, OFFSET_CONTROL), (control_word(1, 1, 2, 11, 3), OKAY))
+    return case
+
+
+def framing():
+    case = Case("framing")
+    rng = np.random.default_rng(110)
+    control = control_word(1, 0, 2, 11, 3)
+    case.configure(2, control, 0x2222)
+    case.apply(0x04)
+    carrier = source(rng, 2, control, 0x2222, 500.0, 0.3, 22.0)
+    idle = source(rng, 3, control_word(1, 0, 2, 11, 3), 0x3333, 300.0, 0.0, 20.0)
+    case.sync()
+
+    # Complete first slot, so every pair used later has been written
+    case.subband(carrier, 0, 0)
+    case.subband(carrier, 0, 13)
+
+    # Bad pair fields
+    blocks, _ = carrier.subband(0, 1)
+    for pair, count in ((5, 100), (140, 50), (0x1FF, 3)):
+        bad = [((tdata & ~(0x1FF << 64)) | (pair << 64), False) for tdata, _ in blocks[:count]]
+        bad[-1] = (bad[-1][0], True)
+        case.send(bad)
+
+    # Inactive carrier, early tlast, and a one-element subband 0
+    blocks, _ = idle.subband(0, 13)
+    case.send(truncated(blocks, 500))
+    case.send([(make_tag(3, 2, 0) << 64, True)])
+
+    # Early tlast in the data phase
+    case.subband(carrier, 1, 0)
+    blocks, _ = carrier.subband(1, 13)
+    case.send(truncated(blocks, 312 + 600))
+
+    # Overlong subband, then early tlast in reference symbol 2
+    blocks, _ = carrier.subband(2, 0)
+    extra = [(blocks[-1][0], False)] * 4 + [(blocks[-1][0], True)]
+    case.send([(tdata, False) for tdata, _ in blocks] + extra)
+    blocks, _ = carrier.subband(2, 13)
+    case.send(truncated(blocks, 156 + 100))
+
+    # Early tlast in reference symbol 1 of a subband never sent otherwise
+    blocks, _ = carrier.subband(2, 5)
+    case.send(truncated(blocks, 50))
+
+    case.subband(carrier, 3, 0)
+    case.subband(carrier, 3, 13)
+    case.finish(doppler_carriers=(2, 3))
+    return case
+
+
+def same_carrier_apply():
+    case = Case("same_carrier_apply")
+    rng = np.random.default_rng(111)
+    control_qpsk = control_word(1, 0, 2, 11, 3)
+    control_64qam = control_word(1, 2, 2, 11, 4)
+    case.configure(4, control_qpsk, 0x4040)
+    case.apply(0x10)
+    carrier = source(rng, 4, control_qpsk, 0x4040, 120.0, 0.5, 32.0)
+    case.sync()
+
+    case.subband(carrier, 0, 0)
+    blocks, _ = carrier.subband(0, 13)
+    head, tail = split(blocks, 312 + 1000)
+    case.send(head)
+    case.write(carrier_address(4, OFFSET_CONTROL), control_64qam)
+    case.apply(0x10)
+    case.send(tail)
+
+    carrier.set_config(control_64qam, 0x4040)
+    case.subband(carrier, 1, 0)
+    case.subband(carrier, 1, 13)
+
+    # Apply written just before the slot start element
+    case.drain()
+    case.read(ADDRESS_APPLY, (0, OKAY))
+    case.write(carrier_address(4, OFFSET_REGULARIZATION), 512)
+    case.apply(0x10)
+    case.subband(carrier, 2, 0)
+    case.subband(carrier, 2, 13)
+    case.finish(doppler_carriers=(4,))
+    return case
+
+
+def random_gaps():
+    case = Case("random_gaps")
+    rng = np.random.default_rng(112)
+    control_2 = control_word(1, 0, 2, 11, 3)
+    control_5 = control_word(1, 1, 2, 11, 2)
+    control_6 = control_word(1, 0, 4, 9, 3)
+    case.configure(2, control_2, 0x2020)
+    case.configure(5, control_5, 0x5050)
+    case.configure(6, control_6, 0x6060, loading=0)
+    case.apply(0x64)
+
+    # Carrier 5 is driven far beyond full scale and carrier 6 receives only zeros
+    sources = {2: source(rng, 2, control_2, 0x2020, 600.0, 0.3, 20.0),
+               5: source(rng, 5, control_5, 0x5050, 400.0, 0.4, 30.0, amplitude=1.5),
+               6: source(rng, 6, control_6, 0x6060, 0.0, 0.0, 20.0, amplitude=0.0)}
+    case.sync()
+
+    # Both antennas at -32768 on both parts, the one input that saturates the descrambler
+    blocks, transmitted = sources[5].subband(0, 0)
+    corner = sum(0x8000 << (16 * part) for part in range(4))
+    for index in range(40, 240, 10):
+        tdata, tlast = blocks[index]
+        blocks[index] = ((tdata >> 64 << 64) | corner, tlast)
+    case.send(blocks, transmitted)
+
+    for subband in (0, 13):
+        for carrier in (2, 6) if subband == 0 else (5, 2, 6):
+            case.subband(sources[carrier], 0, subband)
+    for subband in (0, 13):
+        case.subband(sources[5], 1, subband)
+    case.finish(doppler_carriers=(2, 5, 6))
+    return case
+
+
+RUNS = (workload, backpressure, core_reset, cfg_reset, apply_mid_slot, short_subband, first_slot, modulations,
+        registers, framing, same_carrier_apply, random_gaps)
+
+
+def main():
+    print("run                  elements  outputs  events")
+    summary = []
+    for run in RUNS:
+        case = run()
+        case.save()
+        summary.append(f"{case.name:20s} {len(case.elements):8d} {len(case.expected):8d} {len(case.events):7d}")
+    print("\n".join(summary))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
