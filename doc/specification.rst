@@ -210,8 +210,8 @@ Lag correlation
 During reference symbol 2 the front end reads symbol 1's estimate at the same subcarrier back and
 accumulates, per carrier::
 
-    r = ssat32(r + rnd(sum over antennas of h2 * conj(h1), 12))
-    P = usat32(P + rnd(sum over antennas of |h1|^2 + |h2|^2, 13))
+    r = sat(r + rnd(sum over antennas of h2 * conj(h1), 12), 32)      both parts
+    P = usat(P + rnd(sum over antennas of |h1|^2 + |h2|^2, 13), 32)
 
 Both are cleared at the carrier's slot start. ``r`` has LSB 2^-18 and ``P`` LSB 2^-18 of the mean power
 of the two symbols.
