@@ -42,7 +42,10 @@ module uleq #(
   // SCAN
   input logic scan_en,
   input logic scan_mode,
+  // Read only once the flow has stitched the chains.
+  /* verilator lint_off UNUSEDSIGNAL */
   input logic [15:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] scan_out
 );
 
@@ -59,7 +62,6 @@ module uleq #(
   logic [CARRIERS-1:0] apply_pending;
   logic [CARRIERS-1:0] apply_done;
   carrier_config_t shadow [CARRIERS];
-  logic [CARRIERS-1:0] first_slot;
   logic [CARRIERS-1:0] model_clear;
   logic lookup_start;
   logic [2:0] lookup_carrier;
@@ -203,7 +205,6 @@ module uleq #(
     .lookup_mu(lookup_mu),
     .lookup_first_slot(lookup_first_slot),
     .shadow(shadow),
-    .first_slot(first_slot),
     .model_clear(model_clear)
   );
 
@@ -273,6 +274,7 @@ module uleq #(
   // ESTIMATE BUFFER
   uleq_estimate_buffer u_estimates (
     .clk(clk_core),
+    .reset(core_reset),
     .est_write_valid(est_write_valid),
     .est_write_buffer(est_write_buffer),
     .est_write_symbol(est_write_symbol),
@@ -292,6 +294,7 @@ module uleq #(
   // COVARIANCE STORE
   uleq_covariance_store u_covariance (
     .clk(clk_core),
+    .reset(core_reset),
     .cov_read_valid(cov_read_valid),
     .cov_read_index(cov_read_index),
     .cov_read_data(cov_read_data),

@@ -20,7 +20,6 @@ module uleq_carrier_shadows
 
   // CORE VIEW
   output carrier_config_t shadow [CARRIERS],
-  output logic [CARRIERS-1:0] first_slot,
   output logic [CARRIERS-1:0] model_clear
 );
 
@@ -31,6 +30,7 @@ module uleq_carrier_shadows
   logic [CARRIERS-1:0] copy_q;
   logic [CARRIERS-1:0] done_q;
   logic copy_now;
+  logic [CARRIERS-1:0] first_slot;
 
   // PENDING SAMPLE
   // Two stages, so that an apply whose response was given at least two clk_core cycles before the slot's
