@@ -1,0 +1,69 @@
+// Gold sequence generators of every carrier and reference symbol, two bits per reference element.
+module uleq_pilot_generator
+  import uleq_pkg::*;
+  import uleq_tables_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+
+  // REFERENCE ELEMENT ON THE BUS
+  input logic step,
+  input logic [2:0] carrier,
+  input logic reference_symbol,   // 0 for RS1, 1 for RS2
+  input logic slot_start,
+  input logic [3:0] symbol_index,  // rs1 or rs2 of the carrier
+  input logic [15:0] scrambling_id,
+
+  // PILOT BITS, ONE CYCLE LATER
+  output logic [1:0] pilot        // c(2m) in bit 0, c(2m+1) in bit 1
+);
+
+  logic [30:0] x1_state [CARRIERS][2];
+  logic [30:0] x2_state [CARRIERS][2];
+  logic [CARRIERS-1:0] rs2_start_pending;
+
+  // START
+  // Both generators of a carrier start at its slot start. The RS2 generator is idle until the slot's first
+  // RS2 element, so it is loaded there instead and the jump matrix serves both.
+  logic start;
+  logic [30:0] c_init;
+
+  assign start = slot_start | (reference_symbol & rs2_start_pending[carrier]);
+  assign c_init = {7'd0, scrambling_id, 1'b0, symbol_index, carrier};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rs2_start_pending <= '0;
+    end else if (step) begin
+      if (slot_start) begin
+        rs2_start_pending[carrier] <= 1'b1;
+      end else if (reference_symbol) begin
+        rs2_start_pending[carrier] <= 1'b0;
+      end
+    end
+  end
+
+  // TWO STEPS PER ELEMENT
+  logic [30:0] x1;
+  logic [30:0] x2;
+  logic [30:0] x1_next;
+  logic [30:0] x2_next;
+
+  assign x1 = start ? PILOT_X1_START : x1_state[carrier][reference_symbol];
+  assign x2 = start ? pilot_x2_start(c_init) : x2_state[carrier][reference_symbol];
+
+  assign x1_next = {x1[4] ^ x1[1], x1[3] ^ x1[0], x1[30:2]};
+  assign x2_next = {x2[4] ^ x2[3] ^ x2[2] ^ x2[1], x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:2]};
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      x1_state[carrier][reference_symbol] <= x1_next;
+      x2_state[carrier][reference_symbol] <= x2_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pilot <= x1[1:0] ^ x2[1:0];
+  end
+
+endmodule
