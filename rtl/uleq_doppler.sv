@@ -225,6 +225,14 @@ module uleq_doppler
   assign start_alpha = start_clear ? '0 : alpha[start_carrier];
   assign start_valid = ~start_clear & valid_q[start_carrier];
 
+  // The configuration is selected whole before its fields are taken, which Icarus needs. Only rs1, rs2 and
+  // sigma are read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  carrier_config_t start_config;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign start_config = shadow[start_carrier];
+
   // ENGINE
   uleq_doppler_sequencer u_sequencer (
     .clk(engine_clock),
@@ -254,9 +262,9 @@ module uleq_doppler
     .start_omega(start_omega),
     .start_alpha(start_alpha),
     .start_valid(start_valid),
-    .start_rs1(shadow[start_carrier].rs1),
-    .start_rs2(shadow[start_carrier].rs2),
-    .start_sigma(shadow[start_carrier].regularization),
+    .start_rs1(start_config.rs1),
+    .start_rs2(start_config.rs2),
+    .start_sigma(start_config.regularization),
     .start_lag_re(lag_re[start_carrier]),
     .start_lag_im(lag_im[start_carrier]),
     .start_power(power[start_carrier]),
