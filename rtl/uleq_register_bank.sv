@@ -256,7 +256,7 @@ module uleq_register_bank
         REG_ELEMENTS_IN: read_data = elements_in;
         REG_ELEMENTS_OUT: read_data = elements_out;
         REG_ELEMENTS_DROPPED: read_data = elements_dropped;
-        default: read_data = framing_errors;
+        REG_FRAMING_ERRORS: read_data = framing_errors;
       endcase
     end else if (read_carrier) begin
       read_mapped = read_index <= REG_DOPPLER;
