@@ -64,6 +64,7 @@ module uleq #(
   carrier_config_t shadow [CARRIERS];
   logic [CARRIERS-1:0] model_clear;
   logic lookup_start;
+  logic [2:0] start_carrier;
   logic [2:0] lookup_carrier;
   logic lookup_enable;
   logic [1:0] lookup_modulation;
@@ -199,6 +200,7 @@ module uleq #(
     .apply_pending(apply_pending),
     .apply_done(apply_done),
     .lookup_start(lookup_start),
+    .start_carrier(start_carrier),
     .lookup_carrier(lookup_carrier),
     .lookup_enable(lookup_enable),
     .lookup_modulation(lookup_modulation),
@@ -221,6 +223,7 @@ module uleq #(
     .s_axis_tready(s_axis_tready),
     .lane_room(lane_room),
     .lookup_start(lookup_start),
+    .start_carrier(start_carrier),
     .lookup_carrier(lookup_carrier),
     .lookup_enable(lookup_enable),
     .lookup_modulation(lookup_modulation),

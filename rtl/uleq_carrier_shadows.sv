@@ -12,6 +12,7 @@ module uleq_carrier_shadows
 
   // INPUT STAGE LOOKUP
   input logic lookup_start,
+  input logic [2:0] start_carrier,
   input logic [2:0] lookup_carrier,
   output logic lookup_enable,
   output logic [1:0] lookup_modulation,
@@ -47,12 +48,13 @@ module uleq_carrier_shadows
 
   // COPY DECISION
   // A carrier that has just copied ignores its pending bit until the bank is seen to have cleared it.
-  assign copy_now = lookup_start & pending_sample_q[lookup_carrier] & ~copied_q[lookup_carrier];
-
   always_comb begin
-    copy = '0;
-    copy[lookup_carrier] = copy_now;
+    for (int c = 0; c < CARRIERS; c++) begin
+      copy[c] = lookup_start & (start_carrier == c[2:0]) & pending_sample_q[c] & ~copied_q[c];
+    end
   end
+
+  assign copy_now = |copy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -78,7 +80,7 @@ module uleq_carrier_shadows
     if (reset) begin
       first_slot <= '1;
     end else if (lookup_start) begin
-      first_slot[lookup_carrier] <= copy_now;
+      first_slot[start_carrier] <= copy_now;
     end
   end
 

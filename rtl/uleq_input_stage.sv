@@ -17,6 +17,7 @@ module uleq_input_stage
 
   // CONFIGURATION LOOKUP
   output logic lookup_start,
+  output logic [2:0] start_carrier,
   output logic [2:0] lookup_carrier,
   input logic lookup_enable,
   input logic [1:0] lookup_modulation,
@@ -64,11 +65,10 @@ module uleq_input_stage
     end
   end
 
+  // Loaded every cycle so that the port goes straight to its flops; in_valid_q marks a transfer.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data_q <= s_axis_tdata;
-      in_last_q <= s_axis_tlast;
-    end
+    in_data_q <= s_axis_tdata;
+    in_last_q <= s_axis_tlast;
   end
 
   // TAG DECODE
@@ -106,7 +106,7 @@ module uleq_input_stage
 
   // SUBBAND STATE
   logic lost_q;                 // dropping up to the first tlast after reset
-  logic starting_q;             // next element opens a subband
+  logic starting_q;             // next element opens a subband, position known
   logic framed_q;               // pair field of the subband was valid
   logic processed_q;            // subband of an active carrier
   logic beyond_q;               // expected length reached, waiting for tlast
@@ -125,7 +125,6 @@ module uleq_input_stage
   logic [7:0] pair_base_q;
 
   // CURRENT ELEMENT
-  logic starting;
   logic framed;
   logic processed;
   logic counted;
@@ -143,13 +142,14 @@ module uleq_input_stage
   logic overlong;
   logic framing_error;
 
-  assign starting = ~lost_q & starting_q;
-  assign framed = starting ? tag_pair_ok : framed_q;
-  assign lookup_start = in_valid_q & starting & tag_pair_ok & (tag_subband == 4'd0);
-  assign lookup_carrier = starting ? tag_carrier : carrier_q;
-  assign subband = starting ? tag_subband : subband_q;
-  assign short_subband = starting ? (tag_subband == 4'd13) : short_q;
-  assign processed = starting ? (tag_pair_ok & lookup_enable) : processed_q;
+  // While the position is lost, starting_q and framed_q stay low, so nothing below is counted.
+  assign framed = starting_q ? tag_pair_ok : framed_q;
+  assign lookup_start = in_valid_q & starting_q & (tag_pair == 9'd0);
+  assign start_carrier = tag_carrier;
+  assign lookup_carrier = starting_q ? tag_carrier : carrier_q;
+  assign subband = starting_q ? tag_subband : subband_q;
+  assign short_subband = starting_q ? (tag_subband == 4'd13) : short_q;
+  assign processed = starting_q ? (tag_pair_ok & lookup_enable) : processed_q;
 
   assign single_pair = short_subband & (pair_q == 4'd6);
   assign last_pair = short_subband ? (pair_q == 4'd6) : (pair_q == 4'd9);
@@ -160,18 +160,18 @@ module uleq_input_stage
 
   // Elements of a subband with a bad pair field are counted as one framing error and never judged on
   // their length.
-  assign counted = in_valid_q & ~lost_q & framed & ~beyond_q;
+  assign counted = in_valid_q & framed & ~beyond_q;
   assign keep = counted & processed;
   assign subband_end = expected_end | in_last_q;
   assign early_last = counted & in_last_q & ~expected_end;
-  assign overlong = in_valid_q & ~lost_q & framed_q & beyond_q & ~starting_q;
-  assign framing_error = (in_valid_q & starting & ~tag_pair_ok) | early_last | (overlong & ~error_seen_q);
+  assign overlong = in_valid_q & framed_q & beyond_q & ~starting_q;
+  assign framing_error = (in_valid_q & starting_q & ~tag_pair_ok) | early_last | (overlong & ~error_seen_q);
 
   // SUBBAND STATE UPDATE
   always_ff @(posedge clk) begin
     if (reset) begin
       lost_q <= 1'b1;
-      starting_q <= 1'b1;
+      starting_q <= 1'b0;
       framed_q <= 1'b0;
       processed_q <= 1'b0;
       beyond_q <= 1'b0;
@@ -180,17 +180,16 @@ module uleq_input_stage
       subband_q <= '0;
       short_q <= 1'b0;
     end else if (in_valid_q) begin
+      starting_q <= in_last_q;
       if (in_last_q) begin
         lost_q <= 1'b0;
-        starting_q <= 1'b1;
         beyond_q <= 1'b0;
         error_seen_q <= 1'b0;
       end else begin
-        starting_q <= lost_q;
         beyond_q <= beyond_q | (counted & expected_end);
         error_seen_q <= error_seen_q | overlong;
       end
-      if (starting) begin
+      if (starting_q) begin
         framed_q <= tag_pair_ok;
         processed_q <= tag_pair_ok & lookup_enable;
         carrier_q <= tag_carrier;
@@ -279,7 +278,7 @@ module uleq_input_stage
     element_next.pair_last = pair_last;
     element_next.subband_last = subband_end;
     element_next.buffer = buffer_q;
-    element_next.slot_start = starting & (tag_subband == 4'd0);
+    element_next.slot_start = starting_q & (tag_pair == 9'd0);
     element_next.first_slot = lookup_first_slot;
     element_next.modulation = lookup_modulation;
     element_next.mu = lookup_mu;

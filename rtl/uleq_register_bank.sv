@@ -89,6 +89,21 @@ module uleq_register_bank
     end
   end
 
+  // WRITE REQUEST REGISTER
+  // The request is captured in the cycle in which the ready is raised. Address and data must then stay
+  // stable until the transfer, so the decode below runs from flops and not from the ports.
+  logic [11:2] write_address_q;
+  logic [15:0] write_data_q;
+  logic [1:0] write_strobe_q;
+
+  always_ff @(posedge clk) begin
+    if (~write_ready_q) begin
+      write_address_q <= s_axil_awaddr[11:2];
+      write_data_q <= s_axil_wdata[15:0];
+      write_strobe_q <= s_axil_wstrb[1:0];
+    end
+  end
+
   // WRITE DECODE
   logic write_global;
   logic write_carrier;
@@ -105,11 +120,11 @@ module uleq_register_bank
   logic control_refused;
   logic write_error;
 
-  assign write_global = s_axil_awaddr[11:5] == 7'd0;
-  assign write_carrier = s_axil_awaddr[11:8] == 4'd1;
-  assign write_index = s_axil_awaddr[4:2];
-  assign write_carrier_number = s_axil_awaddr[7:5];
-  assign write_mask = {{8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
+  assign write_global = write_address_q[11:5] == 7'd0;
+  assign write_carrier = write_address_q[11:8] == 4'd1;
+  assign write_index = write_address_q[4:2];
+  assign write_carrier_number = write_address_q[7:5];
+  assign write_mask = {{8{write_strobe_q[1]}}, {8{write_strobe_q[0]}}};
 
   assign write_apply = write_global & (write_index == REG_APPLY);
   assign write_config = write_carrier & (write_index <= REG_REGULARIZATION);
@@ -129,7 +144,7 @@ module uleq_register_bank
     endcase
   end
 
-  assign write_word = (s_axil_wdata[15:0] & write_mask) | (write_old_word & ~write_mask);
+  assign write_word = (write_data_q & write_mask) | (write_old_word & ~write_mask);
   assign control_refused = (write_word[2:1] == 2'd3) | (write_word[7:4] >= write_word[11:8]) | (write_word[11:8] > 4'd13);
 
   assign write_error = write_unmapped | (write_config & write_config_pending) | (write_config & (write_index == REG_CONTROL) & control_refused);
@@ -187,7 +202,7 @@ module uleq_register_bank
   // request that the core has not seen.
   logic [CARRIERS-1:0] apply_set;
 
-  assign apply_set = (write_fire & write_apply & s_axil_wstrb[0]) ? s_axil_wdata[7:0] : '0;
+  assign apply_set = (write_fire & write_apply & write_strobe_q[0]) ? write_data_q[7:0] : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -221,6 +236,15 @@ module uleq_register_bank
     end
   end
 
+  // READ REQUEST REGISTER
+  logic [11:2] read_address_q;
+
+  always_ff @(posedge clk) begin
+    if (~read_ready_q) begin
+      read_address_q <= s_axil_araddr[11:2];
+    end
+  end
+
   // READ DECODE
   logic read_global;
   logic read_carrier;
@@ -231,10 +255,10 @@ module uleq_register_bank
   logic [31:0] read_data;
   logic read_mapped;
 
-  assign read_global = s_axil_araddr[11:5] == 7'd0;
-  assign read_carrier = s_axil_araddr[11:8] == 4'd1;
-  assign read_index = s_axil_araddr[4:2];
-  assign read_carrier_number = s_axil_araddr[7:5];
+  assign read_global = read_address_q[11:5] == 7'd0;
+  assign read_carrier = read_address_q[11:8] == 4'd1;
+  assign read_index = read_address_q[4:2];
+  assign read_carrier_number = read_address_q[7:5];
   assign read_config = bank_config[read_carrier_number];
 
   always_comb begin

@@ -37,7 +37,8 @@ module uleq_reset_sync (
   assign reset = reset_q;
 
   // PORT READY
-  // Falls with the asynchronous stage and rises only once the synchronous reset has been released.
-  assign ready = release_stage & ~hold_q & ~reset_q;
+  // Falls with the asynchronous stage. It rises one cycle before the synchronous reset is released, when
+  // every ready flop of the domain has already been cleared, and leaves the heavily loaded reset net alone.
+  assign ready = release_stage & ~hold_q;
 
 endmodule
