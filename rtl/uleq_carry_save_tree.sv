@@ -3,7 +3,7 @@ module uleq_carry_save_tree #(
   parameter int ROWS = 3,
   parameter int WIDTH = 32
 ) (
-  input logic [WIDTH-1:0] rows [ROWS],
+  input logic [ROWS-1:0][WIDTH-1:0] rows,
   output logic [WIDTH-1:0] sum,
   output logic [WIDTH-1:0] carry
 );
@@ -33,28 +33,27 @@ module uleq_carry_save_tree #(
   for (genvar level = 0; level <= LEVELS; level++) begin : stage
     localparam int COUNT = rows_after(ROWS, level);
 
-    logic [WIDTH-1:0] row [COUNT];
+    logic [COUNT-1:0][WIDTH-1:0] row;
 
     if (level == 0) begin : inputs
-      always_comb begin
-        for (int index = 0; index < COUNT; index++) begin
-          row[index] = rows[index];
-        end
-      end
+      assign row = rows;
     end else begin : adders
       localparam int PREVIOUS = rows_after(ROWS, level - 1);
       localparam int GROUPS = PREVIOUS / 3;
 
+      logic [PREVIOUS-1:0][WIDTH-1:0] addend;
+
+      assign addend = stage[level - 1].row;
+
       always_comb begin
         for (int group = 0; group < GROUPS; group++) begin
-          row[2 * group] = stage[level - 1].row[3 * group] ^ stage[level - 1].row[3 * group + 1]
-                           ^ stage[level - 1].row[3 * group + 2];
-          row[2 * group + 1] = ((stage[level - 1].row[3 * group] & stage[level - 1].row[3 * group + 1])
-                               | (stage[level - 1].row[3 * group] & stage[level - 1].row[3 * group + 2])
-                               | (stage[level - 1].row[3 * group + 1] & stage[level - 1].row[3 * group + 2])) << 1;
+          row[2 * group] = addend[3 * group] ^ addend[3 * group + 1] ^ addend[3 * group + 2];
+          row[2 * group + 1] = ((addend[3 * group] & addend[3 * group + 1])
+                               | (addend[3 * group] & addend[3 * group + 2])
+                               | (addend[3 * group + 1] & addend[3 * group + 2])) << 1;
         end
         for (int rest = 0; rest < PREVIOUS % 3; rest++) begin
-          row[2 * GROUPS + rest] = stage[level - 1].row[3 * GROUPS + rest];
+          row[2 * GROUPS + rest] = addend[3 * GROUPS + rest];
         end
       end
     end

@@ -110,18 +110,25 @@ module uleq_covariance_store
     whitening_bank_q[1] <= whitening_bank_q[0];
   end
 
-  function automatic covariance_t select_bank(logic [2:0] bank, covariance_t data [BANKS]);
-    case (bank)
-      3'd0: return data[0];
-      3'd1: return data[1];
-      3'd2: return data[2];
-      3'd3: return data[3];
-      default: return data[4];
+  always_comb begin
+    case (front_bank_q[1])
+      3'd0: cov_read_data = bank_data[0];
+      3'd1: cov_read_data = bank_data[1];
+      3'd2: cov_read_data = bank_data[2];
+      3'd3: cov_read_data = bank_data[3];
+      default: cov_read_data = bank_data[4];
     endcase
-  endfunction
+  end
 
-  assign cov_read_data = select_bank(front_bank_q[1], bank_data);
-  assign wht_read_data = select_bank(whitening_bank_q[1], bank_data);
+  always_comb begin
+    case (whitening_bank_q[1])
+      3'd0: wht_read_data = bank_data[0];
+      3'd1: wht_read_data = bank_data[1];
+      3'd2: wht_read_data = bank_data[2];
+      3'd3: wht_read_data = bank_data[3];
+      default: wht_read_data = bank_data[4];
+    endcase
+  end
 
   // FRONT END ACCESSES
   front_end_single_access : assert property (@(posedge clk) disable iff (reset)

@@ -16,7 +16,7 @@ module uleq_product_pair #(
   localparam int DIGITS = B_WIDTH / 2;
   localparam int ROWS = 2 * DIGITS + 2;
 
-  logic [WIDTH-1:0] rows [ROWS];
+  logic [ROWS-1:0][WIDTH-1:0] rows;
 
   // BOOTH ROWS
   // Each row is the selected multiple of a, inverted for a negative digit, with its sign bit inverted and

@@ -62,6 +62,8 @@ module uleq_reference_frontend
     logic first_slot;
     logic single_pair;
     logic short_subband;
+    logic last_pair;        // pair 9, or pair 6 of the short subband
+    logic [4:0] pair_subcarrier;
     logic pair_first;
     logic pair_last;
     logic symbol_first;
@@ -146,9 +148,15 @@ module uleq_reference_frontend
   logic [1:0] pilot;
   logic second_on_bus;
   logic [3:0] symbol_index;
+  // The whole shadow entry is selected first, since Icarus cannot take a member of an indexed array
+  // element. Only the pilot fields are read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  carrier_config_t bus_config;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign second_on_bus = element.phase == PHASE_RS2;
-  assign symbol_index = second_on_bus ? shadow[element.carrier].rs2 : shadow[element.carrier].rs1;
+  assign bus_config = shadow[element.carrier];
+  assign symbol_index = second_on_bus ? bus_config.rs2 : bus_config.rs1;
 
   uleq_pilot_generator u_pilot (
     .clk(frontend_clock),
@@ -158,7 +166,7 @@ module uleq_reference_frontend
     .reference_symbol(second_on_bus),
     .slot_start(element.slot_start),
     .symbol_index(symbol_index),
-    .scrambling_id(shadow[element.carrier].scrambling_id),
+    .scrambling_id(bus_config.scrambling_id),
     .pilot(pilot)
   );
 
@@ -178,6 +186,8 @@ module uleq_reference_frontend
     bus_position.first_slot = element.first_slot;
     bus_position.single_pair = element.single_pair;
     bus_position.short_subband = element.short_subband;
+    bus_position.last_pair = element.pair == (element.short_subband ? 4'd6 : 4'd9);
+    bus_position.pair_subcarrier = element.pair_subcarrier;
     bus_position.pair_first = element.pair_subcarrier == 5'd0;
     bus_position.pair_last = element.pair_last;
     bus_position.symbol_first = element.symbol_first;
@@ -305,11 +315,12 @@ module uleq_reference_frontend
   end
 
   // STAGE 5: RESIDUAL PRODUCTS
-  // The covariance read of a pair goes out here so that its word arrives with the filter input.
-  logic [SUM_WIDTH-1:0] product_sum [4];
-  logic [SUM_WIDTH-1:0] product_carry [4];
-  logic [SUM_WIDTH-1:0] product_sum_q [4];
-  logic [SUM_WIDTH-1:0] product_carry_q [4];
+  // The running covariance of a pair is read here so that its word arrives with the filter input. The
+  // partial sums that RS1 leaves for the next pair are read here too, at the pair's subcarriers 4 to 6.
+  logic [3:0][SUM_WIDTH-1:0] product_sum;
+  logic [3:0][SUM_WIDTH-1:0] product_carry;
+  logic [3:0][SUM_WIDTH-1:0] product_sum_q;
+  logic [3:0][SUM_WIDTH-1:0] product_carry_q;
   logic accumulate_valid;
   // The whole position is staged here for readability; synthesis drops the fields that are not read.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -365,11 +376,8 @@ module uleq_reference_frontend
   always_ff @(posedge frontend_clock) begin
     if (reset) begin
       accumulate_valid <= 1'b0;
-      cov_read_valid <= 1'b0;
     end else begin
       accumulate_valid <= residual_valid;
-      cov_read_valid <= residual_valid & residual_position.second & residual_position.pair_last
-                        & ~residual_position.first_slot;
     end
   end
 
@@ -382,36 +390,84 @@ module uleq_reference_frontend
     end
   end
 
-  assign cov_read_index = accumulate_index;
+  // COVARIANCE STORE READS
+  // RS1's partial sums of a pair wait in spare words of the covariance store, three words per pair from
+  // index PARTIAL_BASE on, until RS2 reaches the pair. RS1's last pair fetches pair 0's, and every RS2
+  // pair but the last fetches the next pair's.
+  localparam logic [10:0] PARTIAL_BASE = 11'(PAIRS_PER_CARRIER * CARRIERS);
+
+  logic covariance_read;
+  logic partial_read;
+  logic [3:0] partial_pair;
+  logic [1:0] partial_word;
+  logic [10:0] partial_index;
+  logic partial_read_q;
+  logic [1:0] partial_word_q;
+  logic [1:0] partial_return;
+  logic [1:0][1:0] partial_return_word;
+  pair_sums_t next_partial;
+
+  assign covariance_read = residual_valid & residual_position.second & residual_position.pair_last
+                           & ~residual_position.first_slot;
+  assign partial_read = residual_valid
+                        & (residual_position.pair_subcarrier >= 5'd4) & (residual_position.pair_subcarrier <= 5'd6)
+                        & (residual_position.second ^ residual_position.last_pair);
+  assign partial_pair = residual_position.second ? residual_position.pair + 4'd1 : 4'd0;
+  assign partial_word = 2'(residual_position.pair_subcarrier - 5'd4);
+  assign partial_index = PARTIAL_BASE + (11'(partial_pair) << 1) + 11'(partial_pair) + 11'(partial_word);
+
+  always_ff @(posedge frontend_clock) begin
+    if (reset) begin
+      cov_read_valid <= 1'b0;
+      partial_read_q <= 1'b0;
+      partial_return <= '0;
+    end else begin
+      cov_read_valid <= covariance_read | partial_read;
+      partial_read_q <= partial_read;
+      partial_return <= {partial_return[0], partial_read_q};
+    end
+  end
+
+  always_ff @(posedge frontend_clock) begin
+    if (residual_valid) begin
+      cov_read_index <= partial_read ? partial_index : residual_index;
+      partial_word_q <= partial_word;
+    end
+  end
+
+  always_ff @(posedge frontend_clock) begin
+    partial_return_word <= {partial_return_word[0], partial_word_q};
+  end
+
+  always_ff @(posedge frontend_clock) begin
+    if (partial_return[1]) begin
+      case (partial_return_word[1])
+        2'd0: next_partial[63:0] <= cov_read_data;
+        2'd1: next_partial[127:64] <= cov_read_data;
+        default: next_partial[4 * SUM_WIDTH - 1:128] <= (4 * SUM_WIDTH - 128)'(cov_read_data);
+      endcase
+    end
+  end
 
   // STAGE 6: PAIR SUMS
-  // RS1 leaves each pair's partial sums in a shift register that RS2 takes them from in the same order. A
-  // short subband fills only its last seven entries.
-  localparam int PAIRS = PAIRS_PER_SUBBAND;
-  localparam int SHORT_PAIRS = 7;
-
-  pair_sums_t partial [PAIRS];
   pair_sums_t running;
   pair_sums_t running_next;
-  pair_sums_t partial_first;
-  logic [SUM_WIDTH-1:0] base [4];
-  logic [SUM_WIDTH-1:0] addends [4][3];
-  logic [SUM_WIDTH-1:0] total_sum [4];
-  logic [SUM_WIDTH-1:0] total_carry [4];
-  logic [SUM_WIDTH-1:0] total [4];
-
-  assign partial_first = accumulate_position.short_subband ? partial[PAIRS - SHORT_PAIRS] : partial[0];
+  logic [3:0][SUM_WIDTH-1:0] base;
+  logic [3:0][2:0][SUM_WIDTH-1:0] addends;
+  logic [3:0][SUM_WIDTH-1:0] total_sum;
+  logic [3:0][SUM_WIDTH-1:0] total_carry;
+  logic [3:0][SUM_WIDTH-1:0] total;
 
   always_comb begin
     if (!accumulate_position.pair_first) begin
-      base = '{running.a11, running.a22, running.a21_re, running.a21_im};
+      base = running;
     end else if (accumulate_position.second) begin
-      base = '{partial_first.a11, partial_first.a22, partial_first.a21_re, partial_first.a21_im};
+      base = next_partial;
     end else begin
-      base = '{default: '0};
+      base = '0;
     end
     for (int part = 0; part < 4; part++) begin
-      addends[part] = '{base[part], product_sum_q[part], product_carry_q[part]};
+      addends[part] = {base[part], product_sum_q[part], product_carry_q[part]};
     end
   end
 
@@ -428,7 +484,7 @@ module uleq_reference_frontend
     assign total[part] = total_sum[part] + total_carry[part];
   end
 
-  assign running_next = '{a21_im: total[3], a21_re: total[2], a22: total[1], a11: total[0]};
+  assign running_next = {total[3], total[2], total[1], total[0]};
 
   always_ff @(posedge frontend_clock) begin
     if (accumulate_valid) begin
@@ -436,26 +492,24 @@ module uleq_reference_frontend
     end
   end
 
-  always_ff @(posedge frontend_clock) begin
-    if (accumulate_valid & accumulate_position.pair_last) begin
-      for (int entry = 0; entry < PAIRS - 1; entry++) begin
-        partial[entry] <= partial[entry + 1];
-      end
-      partial[PAIRS - 1] <= running_next;
-    end
-  end
-
   // STAGE 7: PAIR COVARIANCE
+  // The running sums still hold a pair's totals in the cycle after its last sample, since the next
+  // sample only overwrites them at the end of that cycle.
   logic sums_valid;
-  pair_sums_t sums;
+  logic [4 * SUM_WIDTH - 129:0] partial_top;
   logic sums_single_pair;
   logic sums_first_slot;
   logic sums_pair0;
   logic [2:0] sums_carrier;
   logic [10:0] sums_index;
+  logic pair_end;
   logic sums_end;
+  logic partial_write;
+  logic [1:0] partial_write_step;
 
-  assign sums_end = accumulate_valid & accumulate_position.second & accumulate_position.pair_last;
+  assign pair_end = accumulate_valid & accumulate_position.pair_last;
+  assign sums_end = pair_end & accumulate_position.second;
+  assign partial_write = pair_end & ~accumulate_position.second;
 
   always_ff @(posedge frontend_clock) begin
     if (reset) begin
@@ -466,8 +520,13 @@ module uleq_reference_frontend
   end
 
   always_ff @(posedge frontend_clock) begin
+    if (partial_write_step == 2'd1) begin
+      partial_top <= running[4 * SUM_WIDTH - 1:128];
+    end
+  end
+
+  always_ff @(posedge frontend_clock) begin
     if (sums_end) begin
-      sums <= running_next;
       sums_single_pair <= accumulate_position.single_pair;
       sums_first_slot <= accumulate_position.first_slot;
       sums_pair0 <= accumulate_position.pair == 4'd0;
@@ -503,10 +562,10 @@ module uleq_reference_frontend
 
   always_ff @(posedge frontend_clock) begin
     if (sums_valid) begin
-      update_new.r11 <= scale(sums.a11, sums_single_pair);
-      update_new.r22 <= scale(sums.a22, sums_single_pair);
-      update_new.r21_re <= scale(sums.a21_re, sums_single_pair);
-      update_new.r21_im <= scale(sums.a21_im, sums_single_pair);
+      update_new.r11 <= scale(running.a11, sums_single_pair);
+      update_new.r22 <= scale(running.a22, sums_single_pair);
+      update_new.r21_re <= scale(running.a21_re, sums_single_pair);
+      update_new.r21_im <= scale(running.a21_im, sums_single_pair);
       update_first_slot <= sums_first_slot;
       update_pair0 <= sums_pair0;
       update_carrier <= sums_carrier;
@@ -537,12 +596,17 @@ module uleq_reference_frontend
     filtered.r21_im = filter(update_new.r21_im, cov_read_data.r21_im, update_first_slot);
   end
 
+  // COVARIANCE STORE WRITES
+  // An RS1 pair end writes its partial sums in three words, in the three cycles after it. An RS2 pair end
+  // writes the filtered covariance three cycles after it, so the two never meet.
   always_ff @(posedge frontend_clock) begin
     if (reset) begin
       cov_write_valid <= 1'b0;
+      partial_write_step <= '0;
       pair0_valid <= 1'b0;
     end else begin
-      cov_write_valid <= update_valid;
+      cov_write_valid <= update_valid | partial_write | (partial_write_step != 2'd0);
+      partial_write_step <= partial_write ? 2'd1 : ((partial_write_step == 2'd1) ? 2'd2 : 2'd0);
       pair0_valid <= update_valid & update_pair0;
     end
   end
@@ -552,8 +616,21 @@ module uleq_reference_frontend
       cov_write_data <= filtered;
       cov_write_index <= update_index;
       pair0_carrier <= update_carrier;
+    end else if (partial_write) begin
+      cov_write_data <= running_next[63:0];
+      cov_write_index <= PARTIAL_BASE + (11'(accumulate_position.pair) << 1) + 11'(accumulate_position.pair);
+    end else if (partial_write_step == 2'd1) begin
+      cov_write_data <= running[127:64];
+      cov_write_index <= cov_write_index + 11'd1;
+    end else if (partial_write_step == 2'd2) begin
+      cov_write_data <= 64'(partial_top);
+      cov_write_index <= cov_write_index + 11'd1;
     end
   end
+
+  single_writer : assert property (@(posedge frontend_clock) disable iff (reset)
+                                   !(update_valid && (partial_write || partial_write_step != 2'd0)))
+    else $error("uleq_reference_frontend: covariance update and partial sums written in one cycle");
 
   assign pair0_covariance = cov_write_data;
 
@@ -561,9 +638,11 @@ module uleq_reference_frontend
   // The RS1 word read in stage 3 arrives in stage 5 and is registered once more beside the front end.
   logic [2:0] lag_valid;
   logic [2:0] lag_fit;
-  logic [2:0] lag_carrier [3];
-  sample_t lag_h2 [3];
+  logic [2:0][2:0] lag_carrier;
+  logic [2:0][$bits(sample_t)-1:0] lag_h2;
   sample_t lag_h1;
+  sample_t lag_h2_aligned;
+  sample_t lag_h2_last;
 
   always_ff @(posedge frontend_clock) begin
     if (reset) begin
@@ -575,21 +654,24 @@ module uleq_reference_frontend
 
   always_ff @(posedge frontend_clock) begin
     lag_fit <= {lag_fit[1:0], event_position.symbol_last & (event_position.subband == 4'd13)};
-    lag_carrier <= '{event_position.carrier, lag_carrier[0], lag_carrier[1]};
-    lag_h2 <= '{event_h, lag_h2[0], lag_h2[1]};
+    lag_carrier <= {lag_carrier[1:0], event_position.carrier};
+    lag_h2 <= {lag_h2[1:0], event_h};
   end
 
   // STAGE 6 OF THE LAG: PRODUCTS
   // The power uses |h1 + h2|^2 = |h1|^2 + |h2|^2 + 2 Re(h2 conj(h1)), so it needs four squares instead of
   // eight. The sums h1 + h2 are 17 bits wide and are formed as the read data arrives.
-  logic signed [16:0] lag_u [2][2];
-  logic signed [16:0] lag_u_q [2][2];
+  logic [1:0][1:0][16:0] lag_u;
+  logic [1:0][1:0][16:0] lag_u_q;
+
+  assign lag_h2_aligned = lag_h2[1];
+  assign lag_h2_last = lag_h2[2];
 
   always_comb begin
-    lag_u[0][0] = 17'(est_read_data.antenna0.re) + 17'(lag_h2[1].antenna0.re);
-    lag_u[0][1] = 17'(est_read_data.antenna0.im) + 17'(lag_h2[1].antenna0.im);
-    lag_u[1][0] = 17'(est_read_data.antenna1.re) + 17'(lag_h2[1].antenna1.re);
-    lag_u[1][1] = 17'(est_read_data.antenna1.im) + 17'(lag_h2[1].antenna1.im);
+    lag_u[0][0] = 17'(est_read_data.antenna0.re) + 17'(lag_h2_aligned.antenna0.re);
+    lag_u[0][1] = 17'(est_read_data.antenna0.im) + 17'(lag_h2_aligned.antenna0.im);
+    lag_u[1][0] = 17'(est_read_data.antenna1.re) + 17'(lag_h2_aligned.antenna1.re);
+    lag_u[1][1] = 17'(est_read_data.antenna1.im) + 17'(lag_h2_aligned.antenna1.im);
   end
 
   always_ff @(posedge frontend_clock) begin
@@ -599,17 +681,17 @@ module uleq_reference_frontend
     end
   end
 
-  logic [LAG_WIDTH-1:0] lag_product_sum [6];
-  logic [LAG_WIDTH-1:0] lag_product_carry [6];
-  logic [LAG_WIDTH-1:0] lag_product_sum_q [6];
-  logic [LAG_WIDTH-1:0] lag_product_carry_q [6];
+  logic [5:0][LAG_WIDTH-1:0] lag_product_sum;
+  logic [5:0][LAG_WIDTH-1:0] lag_product_carry;
+  logic [5:0][LAG_WIDTH-1:0] lag_product_sum_q;
+  logic [5:0][LAG_WIDTH-1:0] lag_product_carry_q;
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : u_lag_antenna
     complex16_t h1;
     complex16_t h2;
 
     assign h1 = antenna == 0 ? lag_h1.antenna0 : lag_h1.antenna1;
-    assign h2 = antenna == 0 ? lag_h2[2].antenna0 : lag_h2[2].antenna1;
+    assign h2 = antenna == 0 ? lag_h2_last.antenna0 : lag_h2_last.antenna1;
 
     uleq_product_pair #(
       .WIDTH(LAG_WIDTH)
@@ -640,9 +722,9 @@ module uleq_reference_frontend
       .WIDTH(LAG_WIDTH)
     ) u_lag_power (
       .a0(lag_u_q[antenna][0]),
-      .b0(18'(lag_u_q[antenna][0])),
+      .b0(18'($signed(lag_u_q[antenna][0]))),
       .a1(lag_u_q[antenna][1]),
-      .b1(18'(lag_u_q[antenna][1])),
+      .b1(18'($signed(lag_u_q[antenna][1]))),
       .sum(lag_product_sum[4 + antenna]),
       .carry(lag_product_carry[4 + antenna])
     );
@@ -671,9 +753,9 @@ module uleq_reference_frontend
 
   // STAGE 7 OF THE LAG: ROUNDED TERMS
   // Negating a carry-save pair costs one at each of its two words, so the power tree adds four.
-  logic [LAG_WIDTH-1:0] lag_re_rows [5];
-  logic [LAG_WIDTH-1:0] lag_im_rows [5];
-  logic [LAG_WIDTH-1:0] power_rows [9];
+  logic [4:0][LAG_WIDTH-1:0] lag_re_rows;
+  logic [4:0][LAG_WIDTH-1:0] lag_im_rows;
+  logic [8:0][LAG_WIDTH-1:0] power_rows;
   logic [LAG_WIDTH-1:0] lag_re_sum;
   logic [LAG_WIDTH-1:0] lag_re_carry;
   logic [LAG_WIDTH-1:0] lag_im_sum;
@@ -685,14 +767,14 @@ module uleq_reference_frontend
   logic [LAG_WIDTH-1:0] power_total;
 
   always_comb begin
-    lag_re_rows = '{lag_product_sum_q[0], lag_product_carry_q[0], lag_product_sum_q[1], lag_product_carry_q[1],
-                    LAG_WIDTH'(1 << 11)};
-    lag_im_rows = '{lag_product_sum_q[2], lag_product_carry_q[2], lag_product_sum_q[3], lag_product_carry_q[3],
-                    LAG_WIDTH'(1 << 11)};
-    power_rows = '{lag_product_sum_q[4], lag_product_carry_q[4], lag_product_sum_q[5], lag_product_carry_q[5],
-                   ~(lag_product_sum_q[0] << 1), ~(lag_product_carry_q[0] << 1),
-                   ~(lag_product_sum_q[1] << 1), ~(lag_product_carry_q[1] << 1),
-                   LAG_WIDTH'((1 << 12) + 4)};
+    lag_re_rows = {lag_product_sum_q[0], lag_product_carry_q[0], lag_product_sum_q[1], lag_product_carry_q[1],
+                   LAG_WIDTH'(1 << 11)};
+    lag_im_rows = {lag_product_sum_q[2], lag_product_carry_q[2], lag_product_sum_q[3], lag_product_carry_q[3],
+                   LAG_WIDTH'(1 << 11)};
+    power_rows = {lag_product_sum_q[4], lag_product_carry_q[4], lag_product_sum_q[5], lag_product_carry_q[5],
+                  ~(lag_product_sum_q[0] << 1), ~(lag_product_carry_q[0] << 1),
+                  ~(lag_product_sum_q[1] << 1), ~(lag_product_carry_q[1] << 1),
+                  LAG_WIDTH'((1 << 12) + 4)};
   end
 
   uleq_carry_save_tree #(

@@ -9,24 +9,26 @@ module uleq_rsqrt_lookup
 );
 
   logic [31:0] argument;
+  logic [31:10] by16;
+  logic [31:18] by8;
+  logic [31:22] by4;
   logic [3:0] pair_shift;
   logic [7:0] normalized;
 
   // NORMALIZATION
-  // A zero argument is taken as one. The shift k is the number of leading all-zero bit pairs.
-  always_comb begin
-    argument = x;
-    if (x == '0) begin
-      argument = 32'd1;
-    end
-    pair_shift = 4'd15;
-    for (int pair = 0; pair < 16; pair++) begin
-      if (argument[2 * pair +: 2] != 2'b00) begin
-        pair_shift = 4'(15 - pair);
-      end
-    end
-    normalized = 8'((argument << {pair_shift, 1'b0}) >> 24);
-  end
+  // A zero argument is taken as one. The shift k is the number of leading all-zero bit pairs, found by
+  // halving so that the depth grows with the logarithm of the width. Each step keeps only the bits that
+  // can still reach the table index.
+  assign argument = {x[31:1], x[0] | (x == '0)};
+
+  assign pair_shift[3] = argument[31:16] == '0;
+  assign by16 = pair_shift[3] ? {argument[15:0], 6'd0} : argument[31:10];
+  assign pair_shift[2] = by16[31:24] == '0;
+  assign by8 = pair_shift[2] ? by16[23:10] : by16[31:18];
+  assign pair_shift[1] = by8[31:28] == '0;
+  assign by4 = pair_shift[1] ? by8[27:18] : by8[31:22];
+  assign pair_shift[0] = by4[31:30] == '0;
+  assign normalized = pair_shift[0] ? by4[29:22] : by4[31:24];
 
   // TABLE
   always_ff @(posedge clk) begin

@@ -140,10 +140,18 @@ module uleq_whitening
   logic signed [15:0] w21_re;
   logic [32:0] square_sum;
 
+  // The whole shadow entry is selected first, since Icarus cannot take a member of an indexed array
+  // element. Only its loading is read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  carrier_config_t job_config;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign job_config = shadow[pair0_valid ? pair0_carrier : read_carrier];
+
   always_ff @(posedge engine_clock) begin
     if (start) begin
       covariance <= pair0_valid ? pair0_covariance : wht_read_data;
-      loading <= shadow[pair0_valid ? pair0_carrier : read_carrier].loading;
+      loading <= job_config.loading;
     end
   end
 
@@ -270,12 +278,17 @@ module uleq_whitening
   end
 
   // FACTOR
+  whitening_factor_t result;
+
+  assign result = {w11, w22, saturate16(negated >>> 16), w21_re};
+
   always_ff @(posedge engine_clock) begin
     if (busy && step == 5'(LAST_STEP)) begin
-      factor[target].w11 <= w11;
-      factor[target].w22 <= w22;
-      factor[target].w21.re <= w21_re;
-      factor[target].w21.im <= saturate16(negated >>> 16);
+      if (target) begin
+        factor[1] <= result;
+      end else begin
+        factor[0] <= result;
+      end
     end
   end
 
