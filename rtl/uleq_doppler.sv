@@ -37,9 +37,12 @@ module uleq_doppler
   // ELEMENT BUS EVENTS
   logic subband_start;
   logic subband_end;
+  logic fit_trigger;
 
   assign subband_start = element_valid & (element.phase == PHASE_RS1) & element.symbol_first;
   assign subband_end = element_valid & (element.phase == PHASE_DATA) & element.subband_last;
+  assign fit_trigger = element_valid & (element.phase == PHASE_RS2) & element.symbol_last
+                       & element.short_subband;
 
   // LANE CLEARANCE
   // Subband ends accepted on the element bus that have not yet left the interpolation stage.
@@ -59,6 +62,7 @@ module uleq_doppler
   assign lane_clear = outstanding_q == '0;
 
   // REQUESTS
+  logic fit_expected_q;         // last reference element of a subband 13 seen, its fit request not yet
   logic fit_pending_q;
   logic [2:0] fit_carrier_q;
   logic weights_pending_q;
@@ -82,7 +86,7 @@ module uleq_doppler
   // SEQUENCER OUTPUTS
   operation_t operation;
   multiply_control_t multiply_control;
-  accumulate_control_t accumulate_control;
+  logic accumulate_load;
   result_control_t result_control;
   lookup_t lookup_request;
   lookup_t lookup_write;
@@ -103,7 +107,7 @@ module uleq_doppler
   // 26 cycles ahead of a weight job of 243 keeps both within their deadlines.
   assign fit_cleared = model_clear[fit_carrier_q];
   assign start_fit = ~busy_q & fit_pending_q & ~fit_cleared;
-  assign start_weights = ~busy_q & ~fit_pending_q & weights_pending_q;
+  assign start_weights = ~busy_q & ~fit_pending_q & ~fit_expected_q & weights_pending_q;
   assign start = start_fit | start_weights;
   assign start_carrier = start_fit ? fit_carrier_q : weights_carrier_q;
   assign abort = subband_start & busy_q & ~job_fit_q;
@@ -112,6 +116,17 @@ module uleq_doppler
   assign stall = weights_ready & ~lane_clear;
   assign advance = busy_q & ~stall;
   assign finish = advance & done;
+
+  // The fit request trails its subband's last reference element by the front end's latency. A subband
+  // ended right there can be followed at once by another subband start, whose weight job must still wait
+  // for the fit that the specification orders before it.
+  always_ff @(posedge clk) begin
+    if (reset | fit_request) begin
+      fit_expected_q <= 1'b0;
+    end else if (fit_trigger) begin
+      fit_expected_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -168,6 +183,27 @@ module uleq_doppler
       weight_write <= busy_q & weights_ready & lane_clear & ~abort;
       weight_symbol <= weights_symbol;
     end
+  end
+
+  // FIT SNAPSHOT
+  // The front end keeps a carrier's sums in place only while its fit request is high, so they are taken
+  // then. No other request comes before this fit has ended.
+  logic snapshot_clock;
+  logic signed [31:0] snapshot_re_q;
+  logic signed [31:0] snapshot_im_q;
+  logic [31:0] snapshot_power_q;
+
+  uleq_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(fit_request),
+    .test_enable(test_enable),
+    .gated_clock(snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    snapshot_re_q <= lag_re[fit_carrier];
+    snapshot_im_q <= lag_im[fit_carrier];
+    snapshot_power_q <= power[fit_carrier];
   end
 
   // CLOCK GATES
@@ -243,7 +279,7 @@ module uleq_doppler
     .power_zero(power_zero),
     .operation(operation),
     .multiply_control(multiply_control),
-    .accumulate_control(accumulate_control),
+    .accumulate_load(accumulate_load),
     .result_control(result_control),
     .lookup_request(lookup_request),
     .lookup_write(lookup_write),
@@ -265,12 +301,12 @@ module uleq_doppler
     .start_rs1(start_config.rs1),
     .start_rs2(start_config.rs2),
     .start_sigma(start_config.regularization),
-    .start_lag_re(lag_re[start_carrier]),
-    .start_lag_im(lag_im[start_carrier]),
-    .start_power(power[start_carrier]),
+    .fit_lag_re(snapshot_re_q),
+    .fit_lag_im(snapshot_im_q),
+    .fit_power(snapshot_power_q),
     .operation(operation),
     .multiply_control(multiply_control),
-    .accumulate_control(accumulate_control),
+    .accumulate_load(accumulate_load),
     .result_control(result_control),
     .lookup_request(lookup_request),
     .lookup_write(lookup_write),
@@ -316,7 +352,8 @@ module uleq_doppler
       if (weight_write & (weight_symbol == 4'd11)) begin
         assert (weights_age_q <= 9'd312);
       end
-      assert (~(fit_request & fit_pending_q));
+      assert (~(fit_request & (fit_pending_q | (busy_q & job_fit_q))));
+      assert (~(fit_request & ~fit_expected_q));
       assert (~(interp_subband_end & ~subband_end & (outstanding_q == '0)));
       assert (~(subband_end & ~interp_subband_end & (outstanding_q == '1)));
     end

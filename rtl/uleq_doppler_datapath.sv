@@ -15,16 +15,16 @@ module uleq_doppler_datapath
   input logic [3:0] start_rs1,
   input logic [3:0] start_rs2,
   input logic [13:0] start_sigma,
-  input logic signed [31:0] start_lag_re,
-  input logic signed [31:0] start_lag_im,
-  input logic [31:0] start_power,
+  input logic signed [31:0] fit_lag_re,
+  input logic signed [31:0] fit_lag_im,
+  input logic [31:0] fit_power,
 
   // SEQUENCER
   // The operation's result fields and the lookups' other fields are used by the sequencer's own stages.
   /* verilator lint_off UNUSEDSIGNAL */
   input operation_t operation,
   input multiply_control_t multiply_control,
-  input accumulate_control_t accumulate_control,
+  input logic accumulate_load,
   input result_control_t result_control,
   input lookup_t lookup_request,
   input lookup_t lookup_write,
@@ -47,7 +47,7 @@ module uleq_doppler_datapath
   logic [3:0] rs1_q;
   logic [3:0] rs2_q;
   logic [13:0] sigma_q;
-  logic [63:0] correlation_q;   // {im, re}, re moved out once used
+  logic imaginary_q;            // the fit's products have moved on to lag_im
   logic [31:0] rsqrt_input_q;
 
   // WORK REGISTERS
@@ -88,9 +88,9 @@ module uleq_doppler_datapath
 
   always_ff @(posedge clk) begin
     if (start) begin
-      correlation_q <= {start_lag_im, start_lag_re};
+      imaginary_q <= 1'b0;
     end else if (running & correlation_advance) begin
-      correlation_q[31:0] <= correlation_q[63:32];
+      imaginary_q <= 1'b1;
     end
   end
 
@@ -109,8 +109,10 @@ module uleq_doppler_datapath
   // OPERAND A
   logic [17:0] operand_a;
   logic a_negative;
+  logic [31:0] correlation;
   logic [16:0] lag_reciprocal;
 
+  assign correlation = imaginary_q ? fit_lag_im : fit_lag_re;
   assign lag_reciprocal = lag_table(rs2_q - rs1_q);
 
   // Codes beyond the enumeration select zero.
@@ -120,8 +122,8 @@ module uleq_doppler_datapath
     /* verilator lint_off CASEINCOMPLETE */
     case (operation.a)
       A_RSQRT: operand_a = {2'b00, rsqrt_value};
-      A_CORRELATION_LOW: operand_a = {2'b00, correlation_q[15:0]};
-      A_CORRELATION_HIGH: operand_a = {{2{correlation_q[31]}}, correlation_q[31:16]};
+      A_CORRELATION_LOW: operand_a = {2'b00, correlation[15:0]};
+      A_CORRELATION_HIGH: operand_a = {{2{correlation[31]}}, correlation[31:16]};
       A_LAG_RECIPROCAL: operand_a = {1'b0, lag_reciprocal};
       A_OMEGA: operand_a = {2'b00, omega_q};
       A_ALPHA: operand_a = {{2{alpha_q[15]}}, alpha_q};
@@ -215,7 +217,8 @@ module uleq_doppler_datapath
   end
 
   // PARTIAL PRODUCTS
-  // The first product of a sum carries the sum's rounding bias, so the result stage only shifts.
+  // The first product of a sum carries the sum's rounding bias, so the result stage only shifts. A
+  // product weighted by 2^16 leaves the multiplier shifted.
   logic [49:0] bias;
   logic [49:0] product_sum;
   logic [49:0] product_carry;
@@ -237,6 +240,7 @@ module uleq_doppler_datapath
     .digit_two(digit_two_q),
     .digit_negative(digit_negative_q),
     .bias(bias),
+    .high(multiply_control.high),
     .sum(product_sum),
     .carry(product_carry)
   );
@@ -244,17 +248,13 @@ module uleq_doppler_datapath
   // ACCUMULATE
   logic [49:0] accumulator_q;
   logic [49:0] addend;
-  logic [49:0] weighted_sum;
-  logic [49:0] weighted_carry;
   logic [49:0] merged_sum;
   logic [49:0] merged_carry;
 
-  assign addend = accumulate_control.load ? '0 : accumulator_q;
-  assign weighted_sum = accumulate_control.high ? product_sum << 16 : product_sum;
-  assign weighted_carry = accumulate_control.high ? product_carry << 16 : product_carry;
-  assign merged_sum = addend ^ weighted_sum ^ weighted_carry;
-  assign merged_carry = ((addend & weighted_sum) | (addend & weighted_carry)
-                         | (weighted_sum & weighted_carry)) << 1;
+  assign addend = accumulate_load ? '0 : accumulator_q;
+  assign merged_sum = addend ^ product_sum ^ product_carry;
+  assign merged_carry = ((addend & product_sum) | (addend & product_carry)
+                         | (product_sum & product_carry)) << 1;
 
   always_ff @(posedge clk) begin
     accumulator_q <= merged_sum + merged_carry;
@@ -380,7 +380,7 @@ module uleq_doppler_datapath
   // RESULT DESTINATIONS
   always_ff @(posedge clk) begin
     if (start) begin
-      rsqrt_input_q <= start_power;
+      rsqrt_input_q <= fit_power;
     end else if (result_write & (result_control.destination == DEST_RSQRT)) begin
       rsqrt_input_q <= value;
     end

@@ -6,6 +6,7 @@ module uleq_doppler_multiplier (
   input logic [8:0] digit_two,
   input logic [8:0] digit_negative,
   input logic [49:0] bias,
+  input logic high,
   output logic [49:0] sum,
   output logic [49:0] carry
 );
@@ -14,9 +15,7 @@ module uleq_doppler_multiplier (
   localparam int WIDTH = 50;
   localparam int ROWS = DIGITS + 2;
 
-  logic [WIDTH-1:0] rows [ROWS];
-  logic [WIDTH-1:0] tree_sum;
-  logic [WIDTH-1:0] tree_carry;
+  logic [ROWS-1:0][WIDTH-1:0] rows;
 
   // SIGN EXTENSION CONSTANT
   // Every row carries its inverted sign bit at bit 18 and no extension, which adds 2^18 per row; the
@@ -51,18 +50,39 @@ module uleq_doppler_multiplier (
   end
 
   // REDUCTION
-  uleq_carry_save_tree #(
-    .ROWS(ROWS),
-    .WIDTH(WIDTH)
-  ) u_tree (
-    .rows(rows),
-    .sum(tree_sum),
-    .carry(tree_carry)
-  );
+  // Eleven rows reduce to two in five levels of full adders. The constant and the bias rows join at the
+  // third level, behind the bias decode.
+  function automatic logic [1:0][WIDTH-1:0] full_adders(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b,
+                                                         logic [WIDTH-1:0] c);
+    full_adders[0] = a ^ b ^ c;
+    full_adders[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
+  logic [5:0][WIDTH-1:0] level1;
+  logic [3:0][WIDTH-1:0] level2;
+  logic [3:0][WIDTH-1:0] level3;
+  logic [1:0][WIDTH-1:0] level4;
+  logic [1:0][WIDTH-1:0] level5;
+
+  assign level1[1:0] = full_adders(rows[0], rows[1], rows[2]);
+  assign level1[3:2] = full_adders(rows[3], rows[4], rows[5]);
+  assign level1[5:4] = full_adders(rows[6], rows[7], rows[8]);
+  assign level2[1:0] = full_adders(level1[0], level1[1], level1[2]);
+  assign level2[3:2] = full_adders(level1[3], level1[4], level1[5]);
+  assign level3[1:0] = full_adders(level2[0], level2[1], level2[2]);
+  assign level3[3:2] = full_adders(level2[3], rows[DIGITS], rows[DIGITS + 1]);
+  assign level4 = full_adders(level3[0], level3[1], level3[2]);
+  assign level5 = full_adders(level4[0], level4[1], level3[3]);
+
+  // PRODUCT WEIGHT
   always_ff @(posedge clk) begin
-    sum <= tree_sum;
-    carry <= tree_carry;
+    if (high) begin
+      sum <= level5[0] << 16;
+      carry <= level5[1] << 16;
+    end else begin
+      sum <= level5[0];
+      carry <= level5[1];
+    end
   end
 
 endmodule

@@ -120,15 +120,10 @@ package uleq_doppler_pkg;
   // CONTROL OF THE MULTIPLY STAGE
   typedef struct packed {
     logic load;
+    logic high;
     logic bias30;
     logic [4:0] amount;
   } multiply_control_t;
-
-  // CONTROL OF THE ACCUMULATE STAGE
-  typedef struct packed {
-    logic load;
-    logic high;
-  } accumulate_control_t;
 
   // CONTROL OF THE RESULT STAGE
   typedef struct packed {

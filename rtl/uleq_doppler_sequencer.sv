@@ -12,7 +12,7 @@ module uleq_doppler_sequencer
   // DATAPATH CONTROL
   output operation_t operation,
   output multiply_control_t multiply_control,
-  output accumulate_control_t accumulate_control,
+  output logic accumulate_load,
   output result_control_t result_control,
   output lookup_t lookup_request,
   output lookup_t lookup_write,
@@ -414,28 +414,25 @@ module uleq_doppler_sequencer
   // so a sum is in the result stage three cycles after its last product was issued.
   result_control_t multiply_result_q;
   result_control_t accumulate_result_q;
-  logic multiply_high_q;
 
   always_ff @(posedge clk) begin
     if (reset | start) begin
       multiply_control <= '0;
-      multiply_high_q <= 1'b0;
       multiply_result_q <= '0;
-      accumulate_control <= '0;
+      accumulate_load <= 1'b0;
       accumulate_result_q <= '0;
       result_control <= '0;
       lookup_write <= '0;
     end else begin
       multiply_control.load <= operation.load;
+      multiply_control.high <= operation.high;
       multiply_control.bias30 <= operation.bias30;
       multiply_control.amount <= amount;
-      multiply_high_q <= operation.high;
       multiply_result_q.valid <= operation.valid;
       multiply_result_q.amount <= amount;
       multiply_result_q.mode <= operation.mode;
       multiply_result_q.destination <= operation.destination;
-      accumulate_control.load <= multiply_control.load;
-      accumulate_control.high <= multiply_high_q;
+      accumulate_load <= multiply_control.load;
       accumulate_result_q <= multiply_result_q;
       result_control <= accumulate_result_q;
       lookup_write <= lookup_request;
