@@ -29,7 +29,7 @@ port                     dir  use
 ``element_valid``             subband end: ``phase == PHASE_DATA`` and ``subband_last``
 ``shadow``               in   ``rs1``, ``rs2`` and ``regularization`` of the job's carrier
 ``model_clear``          in   clears a carrier's ``omega``, ``alpha`` and valid bit
-``lag_re``, ``lag_im``,  in   the carrier's lag correlation and power, taken when its fit starts
+``lag_re``, ``lag_im``,  in   the carrier's lag correlation and power, taken with its fit request
 ``power``
 ``fit_request``,         in   one-cycle request at the end of subband 13's reference symbol 2
 ``fit_carrier``
@@ -46,8 +46,8 @@ Engine
 A product is decoded from the step counter, and in the next cycle its operands are selected and
 registered, with operand B already recoded into nine Booth digits. The multiplier reduces the nine
 rows, the sign-extension constant and the rounding bias to a sum and a carry word in the following
-cycle. The accumulator then either starts a sum from them or adds them to the running sum, with the
-product weighted by 2^16 when asked, and the result stage shifts right and limits the sum. A product
+cycle, weighted by 2^16 when asked. The accumulator then either starts a sum from them or adds them to
+the running sum, and the result stage shifts right and limits the sum. A product
 whose operands are selected in cycle ``t`` has its result written at the end of cycle ``t + 3``, and a
 product selected in cycle ``t + 4`` can use it. The schedules below list the work by the slot in which
 it is decoded, one cycle before it is carried out.
@@ -69,8 +69,9 @@ symbol ``s``. Steps skip the reference symbols, so after each period ``s`` is th
 Fit
 ---
 
-The fit takes ``r`` and ``P`` of its carrier when it starts. With ``P = 0`` it ends in its second slot
-and changes nothing. Otherwise it runs these products:
+The unit takes ``r`` and ``P`` of the carrier in the cycle of the fit request, the only cycle in which
+the front end guarantees them, and the fit reads them from there. With ``P = 0`` the fit ends in its
+second slot and changes nothing. Otherwise it runs these products:
 
 =====  ==============================================  ===================================
 slot   product                                         result
@@ -153,12 +154,17 @@ each kind. When the engine is free a pending fit starts first, so that a weight 
 that waits behind it uses the new state, as the specification's order of events requires. Neither job
 is preempted by the other, and the two worst cases in the table above stay well inside both deadlines.
 
-In conforming traffic the two never meet. A fit request comes after reference symbol 2 of subband 13,
-at least 312 cycles after that subband's own weight job started, which has ended by then. The next
-subband start comes at least 1,872 data elements after the request, when the fit has long ended. They
-meet only around a subband ended early. An assertion checks that a fit still waiting or running at a
-subband start follows fewer than 1,872 data elements, and another that the twelfth weight write comes
-within 312 cycles of its subband start.
+In conforming traffic the two jobs never meet. A fit request comes after reference symbol 2 of
+subband 13, at least 312 cycles after that subband's own weight job started, which has ended by then.
+The next subband start comes at least 1,872 data elements after the request, when the fit has long
+ended. They meet only around a subband ended early. An assertion checks that a fit still waiting or
+running at a subband start follows fewer than 1,872 data elements, and another that the twelfth weight
+write comes within 312 cycles of its subband start.
+
+The fit request trails the last element of reference symbol 2 by the front end's latency. If that
+element ends subband 13 early, the next subband start can come before the request. The unit therefore
+notes that element on the element bus and holds every weight job until the request has arrived, so the
+fit still goes first. In conforming traffic the hold never acts.
 
 A subband start while a weight job runs abandons that job and leaves a new one pending. The abandoned
 subband has then ended before any of its data, since a job needs 244 of the at least 312 cycles of the
@@ -181,9 +187,10 @@ Clock gating and reset
 
 The engine (sequencer and datapath) runs on its own gated clock, enabled during reset, in the cycle a
 job starts, and while a job runs and is not waiting for the lane. The model state of the eight carriers
-has a second gated clock, enabled by reset, ``model_clear`` and its own writes. Requests, the clearance
-count and ``weight_write`` stay on ``clk``. A core reset clears the requests, the running job and the
-model state. Datapath registers have no reset: every job loads what it reads before it reads it.
+has a second gated clock, enabled by reset, ``model_clear`` and its own writes, and the fit's copy of
+``r`` and ``P`` a third, enabled by the fit request. Requests, the clearance count and ``weight_write``
+stay on ``clk``. A core reset clears the requests, the running job and the model state. Datapath
+registers have no reset: every job loads what it reads before it reads it.
 
 Ranges
 ------
