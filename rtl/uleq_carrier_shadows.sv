@@ -86,9 +86,17 @@ module uleq_carrier_shadows
 
   // LOOKUP FOR THE DECODED ELEMENT
   // The element that starts a slot already carries the configuration copied at that start.
-  assign lookup_enable = copy_now ? bank_config[lookup_carrier].enable : shadow[lookup_carrier].enable;
-  assign lookup_modulation = copy_now ? bank_config[lookup_carrier].modulation : shadow[lookup_carrier].modulation;
-  assign lookup_mu = copy_now ? bank_config[lookup_carrier].mu : shadow[lookup_carrier].mu;
+  // Only the fields that travel with the element are read from the selected configurations.
+  /* verilator lint_off UNUSEDSIGNAL */
+  carrier_config_t bank_selected;
+  carrier_config_t shadow_selected;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign bank_selected = bank_config[lookup_carrier];
+  assign shadow_selected = shadow[lookup_carrier];
+  assign lookup_enable = copy_now ? bank_selected.enable : shadow_selected.enable;
+  assign lookup_modulation = copy_now ? bank_selected.modulation : shadow_selected.modulation;
+  assign lookup_mu = copy_now ? bank_selected.mu : shadow_selected.mu;
   assign lookup_first_slot = lookup_start ? copy_now : first_slot[lookup_carrier];
 
   // COMPLETION TO THE BANK

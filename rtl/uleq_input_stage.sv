@@ -224,7 +224,11 @@ module uleq_input_stage
 
       if (phase_q != PHASE_DATA) begin
         if (symbol_last) begin
-          phase_q <= (phase_q == PHASE_RS1) ? PHASE_RS2 : PHASE_DATA;
+          if (phase_q == PHASE_RS1) begin
+            phase_q <= PHASE_RS2;
+          end else begin
+            phase_q <= PHASE_DATA;
+          end
           pair_q <= '0;
           subcarrier_q <= '0;
         end else begin

@@ -167,32 +167,32 @@ module uleq_register_bank
 
   // CARRIER CONFIGURATION
   logic write_accepted;
+  carrier_config_t write_new;
 
   assign write_accepted = write_fire & write_config & ~write_error;
+
+  always_comb begin
+    write_new = write_old;
+    case (write_index)
+      REG_CONTROL: begin
+        write_new.enable = write_word[0];
+        write_new.modulation = write_word[2:1];
+        write_new.rs1 = write_word[7:4];
+        write_new.rs2 = write_word[11:8];
+        write_new.mu = write_word[14:12];
+      end
+      REG_SCRAMBLING: write_new.scrambling_id = write_word;
+      REG_LOADING: write_new.loading = write_word;
+      default: write_new.regularization = write_word[13:0];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
       if (reset) begin
         bank_config[c] <= CARRIER_CONFIG_RESET;
       end else if (write_accepted && (write_carrier_number == c[2:0])) begin
-        case (write_index)
-          REG_CONTROL: begin
-            bank_config[c].enable <= write_word[0];
-            bank_config[c].modulation <= write_word[2:1];
-            bank_config[c].rs1 <= write_word[7:4];
-            bank_config[c].rs2 <= write_word[11:8];
-            bank_config[c].mu <= write_word[14:12];
-          end
-          REG_SCRAMBLING: begin
-            bank_config[c].scrambling_id <= write_word;
-          end
-          REG_LOADING: begin
-            bank_config[c].loading <= write_word;
-          end
-          default: begin
-            bank_config[c].regularization <= write_word[13:0];
-          end
-        endcase
+        bank_config[c] <= write_new;
       end
     end
   end
@@ -261,10 +261,15 @@ module uleq_register_bank
   assign read_carrier_number = read_address_q[7:5];
   assign read_config = bank_config[read_carrier_number];
 
-  always_comb begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      shadow_enable[c] = shadow[c].enable;
-    end
+  // Whole entries are copied first, since Icarus cannot take a member of an indexed array. Only the
+  // enable bits are read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  carrier_config_t [CARRIERS-1:0] shadow_entries;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_shadow_enable
+    assign shadow_entries[c] = shadow[c];
+    assign shadow_enable[c] = shadow_entries[c].enable;
   end
 
   always_comb begin
