@@ -153,6 +153,8 @@ module uleq_tb;
   logic [31:0] last_rdata;
   logic [1:0] last_rresp;
   int unsigned event_pointer;
+  longint unsigned input_stall_cycles;
+  longint unsigned output_stall_cycles;
 
   // FAILURE
   task automatic fail(input string message);
@@ -319,6 +321,14 @@ module uleq_tb;
       end
       output_index <= output_index + 1;
       progress_cycle <= core_cycle;
+    end
+
+    // stall statistics
+    if (s_axis_tvalid && s_axis_tready !== 1'b1 && rst_core_n) begin
+      input_stall_cycles <= input_stall_cycles + 1;
+    end
+    if (m_axis_tvalid === 1'b1 && !m_axis_tready) begin
+      output_stall_cycles <= output_stall_cycles + 1;
     end
 
     // drain detection
@@ -613,6 +623,9 @@ module uleq_tb;
   endtask
 
   task automatic offer_element(input int unsigned index);
+    if (accepted_count > index) begin
+      return;
+    end
     if (!offer_at_once) begin
       stream_random = next_random(stream_random);
       while (stream_random % 1000 < gap_permille) begin
@@ -633,22 +646,17 @@ module uleq_tb;
   endtask
 
   // Outputs may stop short before a reset, so the monitor jumps to the resume line inside it.
-  // The next element is offered through the reset unless more events come before it, because
-  // the stream must be paused during those and tvalid may not fall before its transfer.
+  // The next element is offered through the reset and taken before any later event of its index.
+  // It is always dropped, because its subband began before the first tlast after the reset.
   task automatic core_reset_pulse(input int unsigned resume, input int unsigned next_element,
                                   input int unsigned number);
-    logic offer;
-    offer = next_element < element_count;
-    if (number + 1 < event_count && event_memory[number + 1][95:64] == next_element) begin
-      offer = 1'b0;
-    end
     agent_idle();
     if (resume > expected_count) begin
       fail($sformatf("event %0d resumes at output %0d beyond the %0d expected", number, resume, expected_count));
     end
     $display("%0.3f ns: core reset before element %0d, outputs resume at %0d", $realtime, next_element, resume);
     rst_core_n = 1'b0;
-    if (offer) begin
+    if (next_element < element_count) begin
       s_axis_tdata = element_memory[next_element][79:0];
       s_axis_tlast = element_memory[next_element][80];
       s_axis_tvalid = 1'b1;
@@ -661,6 +669,9 @@ module uleq_tb;
     resume_requests = resume_requests + 1;
     repeat (2) core_edge();
     rst_core_n = 1'b1;
+    if (next_element < element_count) begin
+      offer_element(next_element);
+    end
   endtask
 
   task automatic drain();
@@ -839,6 +850,8 @@ module uleq_tb;
     stall_left = 0;
     release_left = 0;
     event_pointer = 0;
+    input_stall_cycles = 0;
+    output_stall_cycles = 0;
     element_count = 0;
     expected_count = 0;
     event_count = 0;
@@ -921,6 +934,7 @@ module uleq_tb;
 
     // figures
     $display("elements accepted %0d, outputs %0d, events %0d", accepted_count, output_index, event_count);
+    $display("cycles with an element refused %0d, with an output held %0d", input_stall_cycles, output_stall_cycles);
     if (case_name == "workload") begin
       if (accepted_count == 0) begin
         fail("the workload accepted no element");
