@@ -4,9 +4,12 @@ module uleq_complex_multiplier #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16,
   parameter int TERMS = 1,
-  parameter string MODE_0 = "product",    // product, conjugate (a times conj b), real (b real), norm
-  parameter string MODE_1 = "product",
-  parameter int SHIFT = 0,                // rounding shift of the sum
+  parameter bit CONJUGATE_0 = 1'b0,      // a times conj(b)
+  parameter bit CONJUGATE_1 = 1'b0,
+  parameter bit REAL_0 = 1'b0,           // b real
+  parameter bit REAL_1 = 1'b0,
+  parameter bit NORM = 1'b0,             // |a|^2 + |b|^2, one term
+  parameter int SHIFT = 0,               // rounding shift of the sum
   parameter int RESULT_WIDTH = A_WIDTH + B_WIDTH + 2
 ) (
   input logic clock_partial,
@@ -27,34 +30,25 @@ module uleq_complex_multiplier #(
   localparam int EXACT_WIDTH = A_WIDTH + B_WIDTH + 2;
   localparam int SHIFTED_WIDTH = EXACT_WIDTH - SHIFT;
   localparam int SLOTS = 2 * TERMS;
-  localparam bit NORM = MODE_0 == "norm";
 
   // PRODUCT TABLE
   // Slot 2*term+index holds one product of the real part and the matching product of the imaginary
   // part, so a shared multiplier takes the real operands first and the imaginary ones in the next cycle.
-  // The norm mode gives |a|^2 as its real part and |b|^2 as its imaginary part, and sums both.
-  function automatic bit slot_used(string mode, int index);
-    return mode != "real" || index == 0;
-  endfunction
-
-  function automatic bit negate_re(string mode, int index);
-    return mode == "product" && index == 1;
-  endfunction
-
-  function automatic bit negate_im(string mode, int index);
-    return mode == "conjugate" && index == 0;
-  endfunction
-
+  // The norm gives |a|^2 as its real part and |b|^2 as its imaginary part, and sums both.
   function automatic logic [SLOTS-1:0] slot_mask(int kind);
     logic [SLOTS-1:0] mask;
     mask = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      string mode;
-      mode = slot < 2 ? MODE_0 : MODE_1;
+      logic conjugate;
+      logic real_b;
+      logic first;
+      conjugate = slot < 2 ? CONJUGATE_0 : CONJUGATE_1;
+      real_b = slot < 2 ? REAL_0 : REAL_1;
+      first = slot % 2 == 0;
       case (kind)
-        0: mask[slot] = slot_used(mode, slot % 2);
-        1: mask[slot] = negate_re(mode, slot % 2);
-        default: mask[slot] = negate_im(mode, slot % 2);
+        0: mask[slot] = !real_b || first;
+        1: mask[slot] = !conjugate && !real_b && !NORM && !first;
+        default: mask[slot] = conjugate && first;
       endcase
     end
     return mask;
@@ -64,33 +58,33 @@ module uleq_complex_multiplier #(
   localparam logic [SLOTS-1:0] RE_NEGATIVE = slot_mask(1);
   localparam logic [SLOTS-1:0] IM_NEGATIVE = slot_mask(2);
 
-  logic signed [PRODUCT_WIDTH-1:0] re_products [SLOTS];
-  logic signed [PRODUCT_WIDTH-1:0] im_products [SLOTS];
+  logic [SLOTS-1:0][PRODUCT_WIDTH-1:0] re_products;
+  logic [SLOTS-1:0][PRODUCT_WIDTH-1:0] im_products;
 
   for (genvar term = 0; term < TERMS; term++) begin : term_g
-    localparam string MODE = term == 0 ? MODE_0 : MODE_1;
+    localparam bit REAL_B = term == 0 ? REAL_0 : REAL_1;
 
     for (genvar index = 0; index < 2; index++) begin : slot_g
       localparam int SLOT = 2 * term + index;
 
-      if (slot_used(MODE, index)) begin : multiply_g
+      if (!REAL_B || index == 0) begin : multiply_g
         logic [A_WIDTH-1:0] re_a;
         logic [B_WIDTH-1:0] re_b;
         logic [A_WIDTH-1:0] im_a;
         logic [B_WIDTH-1:0] im_b;
 
         // OPERANDS
-        if (MODE == "real") begin : real_g
+        if (REAL_B) begin : real_g
           assign re_a = a_re[term];
           assign re_b = b_re[term];
           assign im_a = a_im[term];
           assign im_b = b_re[term];
-        end else if (MODE == "norm" && index == 0) begin : norm_re_g
+        end else if (NORM && index == 0) begin : norm_re_g
           assign re_a = a_re[term];
           assign re_b = a_re[term];
           assign im_a = b_re[term];
           assign im_b = b_re[term];
-        end else if (MODE == "norm") begin : norm_im_g
+        end else if (NORM) begin : norm_im_g
           assign re_a = a_im[term];
           assign re_b = a_im[term];
           assign im_a = b_im[term];
@@ -177,13 +171,15 @@ module uleq_complex_multiplier #(
   localparam logic signed [EXACT_WIDTH-1:0] ROUND = SHIFT > 0 ? EXACT_WIDTH'(1) <<< (SHIFT - 1) : '0;
 
   // Sums one product of every used slot, with a product negated by inverting it and adding one.
-  function automatic logic signed [EXACT_WIDTH-1:0] slot_sum(logic signed [PRODUCT_WIDTH-1:0] products [SLOTS],
+  function automatic logic signed [EXACT_WIDTH-1:0] slot_sum(logic [SLOTS-1:0][PRODUCT_WIDTH-1:0] products,
                                                            logic [SLOTS-1:0] negative);
     logic signed [EXACT_WIDTH-1:0] total;
+    logic signed [EXACT_WIDTH-1:0] extended;
     total = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (USED[slot]) begin
-        total = total + (negative[slot] ? ~EXACT_WIDTH'(products[slot]) : EXACT_WIDTH'(products[slot]));
+        extended = EXACT_WIDTH'(signed'(products[slot]));
+        total = total + (negative[slot] ? ~extended : extended);
         total = total + EXACT_WIDTH'(negative[slot]);
       end
     end

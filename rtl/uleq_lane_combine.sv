@@ -58,8 +58,8 @@ module uleq_lane_combine
   uleq_complex_multiplier #(
     .LANE_CYCLES(LANE_CYCLES),
     .TERMS(2),
-    .MODE_0("conjugate"),
-    .MODE_1("conjugate")
+    .CONJUGATE_0(1'b1),
+    .CONJUGATE_1(1'b1)
   ) u_combine (
     .clock_partial(clock_partial),
     .clock_product(clock_product),
@@ -82,7 +82,7 @@ module uleq_lane_combine
   uleq_complex_multiplier #(
     .LANE_CYCLES(LANE_CYCLES),
     .TERMS(1),
-    .MODE_0("norm")
+    .NORM(1'b1)
   ) u_power (
     .clock_partial(clock_partial),
     .clock_product(clock_product),
@@ -99,6 +99,13 @@ module uleq_lane_combine
   );
 
   assign power = power_sum[32:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset && result_valid) begin
+      assert (!power_sum[33])
+      else $error("negative gain %0d", power_sum);
+    end
+  end
 
   // SIDE RANKS
   logic [2:0] side_clock;

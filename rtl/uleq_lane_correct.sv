@@ -72,7 +72,7 @@ module uleq_lane_correct
   complex16_t correction;
 
   assign tracking_read_index = read_index;
-  assign correction = read_symbol_first ? complex16_t'{re: 16'sd16384, im: 16'sd0} : tracking_read_data;
+  assign correction = read_symbol_first ? {16'sd0, 16'sd16384} : tracking_read_data;
 
   uleq_clock_gate u_gate_read (
     .clk(clk),
@@ -122,7 +122,6 @@ module uleq_lane_correct
   uleq_complex_multiplier #(
     .LANE_CYCLES(LANE_CYCLES),
     .TERMS(1),
-    .MODE_0("product"),
     .SHIFT(14),
     .RESULT_WIDTH(16)
   ) u_correct (
@@ -242,7 +241,7 @@ module uleq_lane_correct
   uleq_complex_multiplier #(
     .LANE_CYCLES(LANE_CYCLES),
     .TERMS(1),
-    .MODE_0("conjugate")
+    .CONJUGATE_0(1'b1)
   ) u_step (
     .clock_partial(step_partial),
     .clock_product(step_product),
@@ -326,7 +325,7 @@ module uleq_lane_correct
       for (int distance = 1; distance < LOOP; distance++) begin
         assert (!(read_valid && !read_symbol_first && correct_valid_q[distance]
                   && correct_index_q[distance] == read_index))
-        else $error("correction loop: entry %0d read %0d cycles after the read of its pending update, loop is %0d",
+        else $error("correction loop: entry %0d read %0d cycles after its pending update was read, loop %0d",
                     read_index, distance, LOOP);
       end
       assert (correct_valid_q[LOOP-1] == step_valid)

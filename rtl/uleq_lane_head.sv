@@ -223,7 +223,9 @@ module uleq_lane_head
   always_comb begin
     pair_waiting = 1'b0;
     for (int cycle = 1; cycle < READ_CYCLE; cycle++) begin
-      pair_waiting = pair_waiting || (head_valid_q[cycle] && pair_flags[(cycle + LANE_CYCLES - 1) / LANE_CYCLES]);
+      logic flag;
+      flag = pair_flags[(cycle + LANE_CYCLES - 1) / LANE_CYCLES];
+      pair_waiting = pair_waiting || (head_valid_q[cycle] && flag);
     end
   end
 

@@ -104,8 +104,6 @@ module uleq_lane_interpolate
     uleq_complex_multiplier #(
       .LANE_CYCLES(LANE_CYCLES),
       .TERMS(2),
-      .MODE_0("product"),
-      .MODE_1("product"),
       .SHIFT(14),
       .RESULT_WIDTH(16)
     ) u_interpolate (

@@ -284,7 +284,7 @@ module uleq_lane_normalize
     .A_WIDTH(20),
     .B_WIDTH(17),
     .TERMS(1),
-    .MODE_0("real"),
+    .REAL_0(1'b1),
     .SHIFT(16),
     .RESULT_WIDTH(16)
   ) u_scale (

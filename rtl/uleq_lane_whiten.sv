@@ -80,7 +80,7 @@ module uleq_lane_whiten
     uleq_complex_multiplier #(
       .LANE_CYCLES(LANE_CYCLES),
       .TERMS(1),
-      .MODE_0("real"),
+      .REAL_0(1'b1),
       .SHIFT(14),
       .RESULT_WIDTH(16)
     ) u_antenna0 (
@@ -101,8 +101,7 @@ module uleq_lane_whiten
     uleq_complex_multiplier #(
       .LANE_CYCLES(LANE_CYCLES),
       .TERMS(2),
-      .MODE_0("product"),
-      .MODE_1("real"),
+      .REAL_1(1'b1),
       .SHIFT(14),
       .RESULT_WIDTH(16)
     ) u_antenna1 (
