@@ -206,8 +206,11 @@ module uleq_tb;
   int unsigned stall_left;
   int unsigned release_left;
 
+  // Held low until the first reset has acted, so a random start state never counts as an output.
   always @(posedge clk_core) begin
-    if (stall_cycles != 0) begin
+    if (!core_checks_on) begin
+      m_axis_tready <= 1'b0;
+    end else if (stall_cycles != 0) begin
       if (stall_left != 0) begin
         m_axis_tready <= 1'b0;
         stall_left = stall_left - 1;
@@ -402,10 +405,10 @@ module uleq_tb;
     end
 
     // responses only for accepted requests
-    if (s_axil_bvalid === 1'b1 && b_count >= aw_count) begin
+    if (cfg_checks_on && s_axil_bvalid === 1'b1 && b_count >= aw_count) begin
       fail("write response without an accepted write");
     end
-    if (s_axil_rvalid === 1'b1 && r_count >= ar_count) begin
+    if (cfg_checks_on && s_axil_rvalid === 1'b1 && r_count >= ar_count) begin
       fail("read response without an accepted read");
     end
 
