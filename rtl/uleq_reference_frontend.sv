@@ -638,6 +638,7 @@ module uleq_reference_frontend
   // The RS1 word read in stage 3 arrives in stage 5 and is registered once more beside the front end.
   logic [2:0] lag_valid;
   logic [2:0] lag_fit;
+  logic [2:0] lag_first;
   logic [2:0][2:0] lag_carrier;
   logic [2:0][$bits(sample_t)-1:0] lag_h2;
   sample_t lag_h1;
@@ -654,6 +655,7 @@ module uleq_reference_frontend
 
   always_ff @(posedge frontend_clock) begin
     lag_fit <= {lag_fit[1:0], event_position.symbol_last & (event_position.subband == 4'd13)};
+    lag_first <= {lag_first[1:0], event_position.subcarrier == 8'd0};
     lag_carrier <= {lag_carrier[1:0], event_position.carrier};
     lag_h2 <= {lag_h2[1:0], event_h};
   end
@@ -732,6 +734,7 @@ module uleq_reference_frontend
 
   logic lag_term_valid;
   logic lag_term_fit;
+  logic lag_term_first;
   logic [2:0] lag_term_carrier;
 
   always_ff @(posedge frontend_clock) begin
@@ -747,6 +750,7 @@ module uleq_reference_frontend
       lag_product_sum_q <= lag_product_sum;
       lag_product_carry_q <= lag_product_carry;
       lag_term_fit <= lag_fit[2];
+      lag_term_first <= lag_first[2];
       lag_term_carrier <= lag_carrier[2];
     end
   end
@@ -810,6 +814,10 @@ module uleq_reference_frontend
 
   logic accumulate_lag;
   logic accumulate_fit;
+  logic accumulate_first;
+  logic signed [31:0] lag_re_start;
+  logic signed [31:0] lag_im_start;
+  logic [31:0] power_start;
   logic [2:0] accumulate_carrier;
   logic signed [23:0] lag_re_term;
   logic signed [23:0] lag_im_term;
@@ -829,6 +837,10 @@ module uleq_reference_frontend
       lag_im_term <= 24'($signed(lag_im_total) >>> 12);
       power_term <= 22'(power_total >> 13);
       accumulate_fit <= lag_term_fit;
+      accumulate_first <= lag_term_first;
+      lag_re_start <= lag_re[lag_term_carrier];
+      lag_im_start <= lag_im[lag_term_carrier];
+      power_start <= power[lag_term_carrier];
       accumulate_carrier <= lag_term_carrier;
     end
   end
@@ -854,13 +866,18 @@ module uleq_reference_frontend
     end
   end
 
+  // The sums of the symbol's carrier are kept in a working copy, so that the carrier select stays out of
+  // the one-cycle accumulation loop. The first event of a symbol starts from the carrier's sums, taken a
+  // stage earlier; no other subband of the carrier can be within reach then.
+  logic signed [31:0] lag_re_working;
+  logic signed [31:0] lag_im_working;
+  logic [31:0] power_working;
   logic signed [32:0] lag_re_next;
   logic signed [32:0] lag_im_next;
   logic [32:0] power_next;
-
-  assign lag_re_next = 33'(lag_re[accumulate_carrier]) + 33'(lag_re_term);
-  assign lag_im_next = 33'(lag_im[accumulate_carrier]) + 33'(lag_im_term);
-  assign power_next = 33'(power[accumulate_carrier]) + 33'(power_term);
+  logic signed [31:0] lag_re_saturated;
+  logic signed [31:0] lag_im_saturated;
+  logic [31:0] power_saturated;
 
   function automatic logic signed [31:0] saturate32(logic signed [32:0] value);
     if (value[32] != value[31]) begin
@@ -869,6 +886,21 @@ module uleq_reference_frontend
     return value[31:0];
   endfunction
 
+  assign lag_re_next = 33'(accumulate_first ? lag_re_start : lag_re_working) + 33'(lag_re_term);
+  assign lag_im_next = 33'(accumulate_first ? lag_im_start : lag_im_working) + 33'(lag_im_term);
+  assign power_next = 33'(accumulate_first ? power_start : power_working) + 33'(power_term);
+  assign lag_re_saturated = saturate32(lag_re_next);
+  assign lag_im_saturated = saturate32(lag_im_next);
+  assign power_saturated = power_next[32] ? 32'hFFFFFFFF : power_next[31:0];
+
+  always_ff @(posedge frontend_clock) begin
+    if (accumulate_lag) begin
+      lag_re_working <= lag_re_saturated;
+      lag_im_working <= lag_im_saturated;
+      power_working <= power_saturated;
+    end
+  end
+
   always_ff @(posedge frontend_clock) begin
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
       if (clear_valid[CLEAR_DELAY-1] && clear_carrier[CLEAR_DELAY-1] == carrier[2:0]) begin
@@ -876,9 +908,9 @@ module uleq_reference_frontend
         lag_im[carrier] <= '0;
         power[carrier] <= '0;
       end else if (accumulate_lag && accumulate_carrier == carrier[2:0]) begin
-        lag_re[carrier] <= saturate32(lag_re_next);
-        lag_im[carrier] <= saturate32(lag_im_next);
-        power[carrier] <= power_next[32] ? 32'hFFFFFFFF : power_next[31:0];
+        lag_re[carrier] <= lag_re_saturated;
+        lag_im[carrier] <= lag_im_saturated;
+        power[carrier] <= power_saturated;
       end
     end
   end
