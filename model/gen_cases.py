@@ -22,6 +22,9 @@ EVENT_CFG_RESET = 0x04
 EVENT_DRAIN = 0x05
 EVENT_READ_RESPONSE = 0x06
 
+# The top's default build is the half-rate lane, which the BUILD register reports.
+LANE_CYCLES = 2
+
 COUNTERS = (ADDRESS_ELEMENTS_IN, ADDRESS_ELEMENTS_OUT, ADDRESS_ELEMENTS_DROPPED, ADDRESS_FRAMING_ERRORS)
 
 
@@ -34,7 +37,7 @@ def control_word(enable=1, modulation=0, rs1=2, rs2=11, mu=3):
 class Case:
     def __init__(self, name):
         self.name = name
-        self.model = Model()
+        self.model = Model(LANE_CYCLES)
         self.elements = []
         self.expected = []
         self.events = []
@@ -261,6 +264,20 @@ def core_reset():
             carriers = (0, 1) if slot == 1 else (0,)
             for carrier in carriers:
                 case.subband(sources[carrier], slot, subband)
+
+    # Reset inside reference symbol 1 of a slot start. The next element, subcarrier 7 of pair 0, has the
+    # same tag as the slot's first element and must not be taken for a slot start.
+    blocks, _ = sources[0].subband(3, 0)
+    head, tail = split(blocks, 7)
+    case.send(head)
+    case.core_reset()
+    case.apply(0x01)
+    case.send(tail)
+    case.subband(sources[0], 3, 13)
+    for subband in (0, 13):
+        case.subband(sources[0], 4, subband)
+    case.drain()
+    case.read(ADDRESS_STATUS, (0x01, OKAY))
     case.finish(doppler_carriers=(0, 1))
     return case
 
@@ -404,7 +421,7 @@ def registers():
 
     # IDENTITY
     case.read(ADDRESS_ID, (0x554C4551, OKAY))
-    case.read(ADDRESS_BUILD, (0x801, OKAY))
+    case.read(ADDRESS_BUILD, (0x402, OKAY))
     case.read_response(ADDRESS_STATUS)
     case.read(ADDRESS_APPLY, (0, OKAY))
     for address in COUNTERS:

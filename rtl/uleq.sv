@@ -1,6 +1,6 @@
 // Uplink equalizer with Doppler-spectrum tracking, top level.
 module uleq #(
-  parameter int LANE_CYCLES = 1
+  parameter int LANE_CYCLES = 2
 ) (
   // CLOCKS AND RESETS
   input logic clk_core,

@@ -29,7 +29,7 @@ module uleq_tb;
   localparam logic [11:0] ADDRESS_BUILD = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [31:0] ID_VALUE = 32'h554C_4551;
-  localparam logic [31:0] BUILD_VALUE = 32'h0000_0801;   // LANE_CYCLES 1, 8 carriers
+  localparam logic [31:0] BUILD_VALUE = 32'h0000_0402;   // LANE_CYCLES 2, 4 carriers
   localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0100;
   localparam logic [31:0] STATUS_RESET_MASK = 32'h0000_01FF;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
