@@ -4,8 +4,7 @@ Reference front end and whitening unit
 The reference front end (``uleq_reference_frontend``) turns the reference elements of a subband into
 channel estimates, residual covariances and lag sums, one element per cycle and without stalls. The
 whitening unit (``uleq_whitening``) turns each pair's updated covariance into its whitening factor, one
-pair ahead of the lane. Both follow ``specification.rst`` bit for bit. This note gives their pipelines and
-schedules, and how they use the estimate buffer and the covariance store.
+pair ahead of the lane. Both follow ``specification.rst`` bit for bit.
 
 ==============================  ======================================================================
 module                          contents
@@ -122,23 +121,23 @@ The job latches the covariance and the carrier's loading, then runs a fixed sche
 multiplier (24 x 16 bits: operands registered, carry-save words, product) and the reciprocal square root
 lookup. A product issued in step ``n`` is ready in step ``n + 3``.
 
-=====  =====================================================================
-step   work
-=====  =====================================================================
-0      ``L11`` into the lookup, ``L22 = R22 + delta``
-2      ``w11 = sat(rnd(T, 14 - k))``
-3, 4   issue ``R21.re * w11``, ``R21.im * w11``
-6, 7   ``l21 = sat(rnd(., 10))``; step 7 issues ``l21.re^2``
-8      issue ``l21.im^2``
-9, 10  issue ``l21.re * w11``, ``l21.im * w11``; step 10 starts the square sum
-11     square sum complete
-12     ``max(1, L22 - rnd(., 14))`` into the lookup; ``t.re = rnd(., 8)``
-13     ``t.im``
-14     ``w22 = sat(rnd(T, 14 - k))``
-15, 16 issue ``t.re * w22``, ``t.im * w22``
-18     ``w21.re = sat(rnd(-(t.re * w22), 16))``
-19     ``w21.im``; the factor is written
-=====  =====================================================================
+======  =====================================================================
+step    work
+======  =====================================================================
+0       ``L11`` into the lookup, ``L22 = R22 + delta``
+2       ``w11 = sat(rnd(T, 14 - k))``
+3, 4    issue ``R21.re * w11``, ``R21.im * w11``
+6, 7    ``l21 = sat(rnd(., 10))``; step 7 issues ``l21.re^2``
+8       issue ``l21.im^2``
+9, 10   issue ``l21.re * w11``, ``l21.im * w11``; step 10 starts the square sum
+11      square sum complete
+12      ``max(1, L22 - rnd(., 14))`` into the lookup; ``t.re = rnd(., 8)``
+13      ``t.im``
+14      ``w22 = sat(rnd(T, 14 - k))``
+15, 16  issue ``t.re * w22``, ``t.im * w22``
+18      ``w21.re = sat(rnd(-(t.re * w22), 16))``
+19      ``w21.im``; the factor is written
+======  =====================================================================
 
 The 24-bit saturation of ``t`` never acts, because ``|l21 * w11|`` stays below 2^30.
 
@@ -185,6 +184,13 @@ request (``SRAM_READ_LATENCY``). The output register loads only after a read. Th
 the port, and a simulation assertion reports any cycle in which both ask. The macro's own model in
 ``rtl/models`` writes the word plainly and returns the old word on a read in the cycle of a write.
 
+Subbands use the two buffers in turn, so the lane's reads of one subband and the front end's writes of the
+next never share an SRAM. The subband after that writes the lane's buffer again, from the fourth cycle
+after its first element, while the lane reads a subband's estimates until 16 cycles after its last
+element. A processed subband of fewer than 12 elements between the two, which only a framing error can
+give, therefore lets the front end's RS1 writes meet the lane's last reads. The front end wins and the
+wrapper assertion fires. Nothing in the front end prevents it.
+
 Verification
 ------------
 
@@ -197,7 +203,8 @@ elements. The front-end runs compare every estimate write, covariance write, pai
 and final lag sum, and every factor at its pair start, with realistic and full-scale samples, truncated
 subbands, bad pair fields, an inactive carrier, an apply between slots and random gaps. A lane stand-in
 reads the estimates 16 cycles behind the bus, so the SRAM wrappers' assertions see the real access
-pattern.
+pattern. A processed subband cut to 5 elements between two full ones makes the assertion of ``u_rs1_a``
+fire, and one cut to 12 elements does not.
 
 The benches are not part of the repository's testbench. They do not cover a core reset in mid-traffic or
 ``LANE_CYCLES = 2``; the top-level bench does.
