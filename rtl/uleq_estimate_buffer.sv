@@ -42,7 +42,7 @@ module uleq_estimate_buffer
     end
   end
 
-  assign rs1_address = est_write_valid ? est_write_address : est_read_address;
+  assign rs1_address = (est_write_valid & ~est_write_symbol) ? est_write_address : est_read_address;
 
   // MEMORIES
   sample_t rs1_a_data;
