@@ -380,7 +380,7 @@ a 5% derate.
 The lane's head delays each element by ``D`` cycles before its estimate read, where ``D`` is at least the
 front end's latency from an element's arrival to its last estimate access. This keeps the last reference
 elements' writes and read-backs off the cycles in which the first data elements read the same buffer.
-The values of ``D``, the lane depth and the output FIFO depth are given in ``interface.rst``.
+The values of ``D``, the lane depth and the output FIFO depth are derived in ``lane.rst``.
 
 Memories
 ~~~~~~~~
@@ -396,13 +396,19 @@ instances  use                                                   accesses
            address = subcarrier in subband                        and reads RS1 back during RS2; the lane
                                                                   reads both in the data phase, D cycles
                                                                   behind the stream
-5          running covariance of 1,096 pairs                      one read and one write per pair in the
-                                                                  reference phase; one read per pair in the
-                                                                  previous pair's data phase
+5          running covariance of 1,096 pairs (indices 0 to        one read and one write per pair in the
+           1,095), and the partial residual sums of reference     reference phase; one read per pair in the
+           symbol 1 of the current subband's pairs in spare       previous pair's data phase; three writes
+           words (indices 1,096 to 1,125, SRAM 4)                 per pair at the end of its reference
+                                                                  symbol 1 and three reads during its
+                                                                  reference symbol 2
 =========  ====================================================  ==========================================
 
-Consecutive subbands in the stream use buffers A and B in turn, so the lane's reads of one subband never
-meet the front end's accesses to the next.
+A subband that reaches its data phase moves the estimate buffer on, so consecutive subbands with data
+use buffers A and B in turn, and the lane's reads of one subband never meet the front end's accesses to
+the next. A subband cut short in its reference symbols leaves nothing for the lane to read and keeps the
+buffer for the subband after it. The partial sums keep 1,520 flops out of the front end. They are written
+and read only in the reference phase, when the factor engine does not read the store.
 
 Whitening schedule
 ~~~~~~~~~~~~~~~~~~

@@ -547,7 +547,11 @@ def framing():
     blocks, _ = carrier.subband(2, 5)
     case.send(truncated(blocks, 50))
 
+    # A one-element subband between two full ones must not move the estimate buffer on, or the next
+    # subband's reference writes meet the lane's last reads of the one before
     case.subband(carrier, 3, 0)
+    blocks, _ = carrier.subband(3, 6)
+    case.send(truncated(blocks, 1))
     case.subband(carrier, 3, 13)
     case.finish(doppler_carriers=(2, 3))
     return case

@@ -254,10 +254,13 @@ module uleq_input_stage
   end
 
   // ESTIMATE BUFFER SELECT
+  // Only a subband that reached its data phase moves the buffer on. One cut short in its reference
+  // symbols leaves nothing for the lane to read, and toggling after it would let the next subband's
+  // writes meet the lane's reads of the subband before it.
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_q <= 1'b0;
-    end else if (keep & subband_end) begin
+    end else if (keep & subband_end & (phase_q == PHASE_DATA)) begin
       buffer_q <= ~buffer_q;
     end
   end

@@ -76,15 +76,16 @@ package uleq_pkg;
     logic [13:0] regularization;
   } carrier_config_t;
 
-  localparam carrier_config_t CARRIER_CONFIG_RESET = '{
-    enable: 1'b0,
-    modulation: MODULATION_QPSK,
-    rs1: 4'd2,
-    rs2: 4'd11,
-    mu: 3'd3,
-    scrambling_id: 16'd0,
-    loading: 16'd32,
-    regularization: 14'd1024
+  // Written as a concatenation in field order, since Icarus takes no named pattern for a packed struct.
+  localparam carrier_config_t CARRIER_CONFIG_RESET = {
+    1'b0,
+    MODULATION_QPSK,
+    4'd2,
+    4'd11,
+    3'd3,
+    16'd0,
+    16'd32,
+    14'd1024
   };
 
   // WHITENING FACTOR
