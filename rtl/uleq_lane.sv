@@ -300,6 +300,10 @@ module uleq_lane
   );
 
   // OUTPUT
+  logic data_element;
+
+  assign data_element = element_valid && element.phase == PHASE_DATA;
+
   uleq_output_fifo #(
     .DEPTH(FIFO_DEPTH),
     .MARGIN(ROOM_MARGIN)
@@ -307,7 +311,7 @@ module uleq_lane
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .allocate(element_valid && element.phase == PHASE_DATA),
+    .allocate(data_element),
     .allocate_tag(element.tag),
     .allocate_last(element.subband_last),
     .complete(complete),

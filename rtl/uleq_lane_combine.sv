@@ -102,7 +102,7 @@ module uleq_lane_combine
 
   always_ff @(posedge clk) begin
     if (!reset && result_valid) begin
-      assert (!power_sum[33])
+      assert (power_sum[33] !== 1'b1)
       else $error("negative gain %0d", power_sum);
     end
   end

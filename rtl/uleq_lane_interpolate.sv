@@ -88,9 +88,9 @@ module uleq_lane_interpolate
   );
 
   // W1 U1 + W2 U2 PER ANTENNA
-  complex16_t first [2];
-  complex16_t second [2];
-  complex16_t antennas [2];
+  complex16_t [1:0] first;
+  complex16_t [1:0] second;
+  complex16_t [1:0] antennas;
 
   assign first[0] = whitened1.antenna0;
   assign first[1] = whitened1.antenna1;

@@ -136,7 +136,7 @@ module uleq_lane_normalize
   end
 
   // ROUNDED NUMERATOR
-  logic signed [19:0] numerator [2];
+  logic [1:0][19:0] numerator;
 
   for (genvar part = 0; part < 2; part++) begin : numerator_g
     logic signed [21:0] rounded;
@@ -224,7 +224,7 @@ module uleq_lane_normalize
     end
 
     if (rank >= 2) begin : numerator_g
-      logic signed [19:0] normalize_numerator_q [2];
+      logic [1:0][19:0] normalize_numerator_q;
 
       if (rank == 2) begin : first_g
         always_ff @(posedge rank_clock[rank]) begin

@@ -64,8 +64,8 @@ module uleq_lane_whiten
 
   // W TIMES EACH VECTOR
   // (W v)0 = w11 v0 and (W v)1 = w21 v0 + w22 v1, each rounded by 14 bits and saturated once.
-  sample_t vectors [3];
-  sample_t whitened [3];
+  sample_t [2:0] vectors;
+  sample_t [2:0] whitened;
 
   assign vectors[0] = estimate1;
   assign vectors[1] = estimate2;
