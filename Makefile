@@ -7,12 +7,13 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 YOSYS := yosys
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SETTINGS := flow/settings.tcl flow/libraries.tcl
+SYNTH_SETTINGS := flow/settings_synth.tcl flow/libraries.tcl
+SETTINGS := $(SYNTH_SETTINGS) flow/settings.tcl
 COMMON := $(SETTINGS) flow/common.tcl
 FLOW_SDC := constraints/uleq_flow.sdc constraints/clocks.tcl constraints/ports_stream.tcl \
 	constraints/ports_axil.tcl constraints/ports_scan.tcl /opt/signoff/sdc.tcl
 
-SYNTH_INPUTS := $(RTL) $(SETTINGS) flow/synth.tcl
+SYNTH_INPUTS := $(RTL) $(SYNTH_SETTINGS) flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(COMMON) $(FLOW_SDC) flow/floorplan.tcl flow/macros.tcl \
 	flow/reserve_m7.tcl flow/pins.tcl flow/power.tcl
 SCAN_INPUTS := $(BUILD)/2_floorplan.odb $(COMMON) flow/scan_replace.tcl

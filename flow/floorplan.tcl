@@ -4,12 +4,11 @@ read_physical_views
 read_timing_views
 read_verilog $build_dir/1_synth.v
 link_design $design
+set_dont_use $synth_dont_use
 read_constraints constraints/uleq_flow.sdc
 count_cells 1_synth
 
 # OUTLINE
-set die_width [expr {$bundle_count * $bundle_period_tracks * $m7_pitch}]
-set die_height [expr {$core_height + 2 * $core_y}]
 set core_east [expr {$core_x + $core_width}]
 set core_north [expr {$core_y + $core_height}]
 initialize_floorplan -site $site \

@@ -3,6 +3,7 @@ source flow/common.tcl
 read_physical_views
 read_timing_views
 read_db $build_dir/4_slices.odb
+set_dont_use $synth_dont_use
 read_constraints constraints/uleq_flow.sdc
 set_wire_parasitics
 set block [ord::get_db_block]

@@ -14,7 +14,6 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap]
   lassign $strap width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-set bundle_period [expr {$bundle_period_tracks * $m7_pitch}]
 set m7_pair_offset [expr {$bundle_period - $m7_strap_width - $m7_strap_spacing / 2 - $core_x}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $bundle_period -offset $m7_pair_offset

@@ -3,6 +3,7 @@ source flow/common.tcl
 read_physical_views
 read_timing_views
 read_db $build_dir/2_floorplan.odb
+set_dont_use $synth_dont_use
 
 set db [ord::get_db]
 set block [ord::get_db_block]

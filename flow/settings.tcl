@@ -1,39 +1,42 @@
-set design uleq
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set library_dir $platform_dir/lib/NLDM
-set build_dir build/flow
+source flow/settings_synth.tcl
 
-# SYNTHESIS
-set clock_period 941
-set vt_base L
-set vt_fast SL
-set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-set tie_high {TIEHIx1_ASAP7_75t_L H}
-set tie_low {TIELOx1_ASAP7_75t_L L}
-set abc_driver BUFx2_ASAP7_75t_L
-set abc_load 3.898
+# CONSTRAINTS
+set asynchronous_inputs {rst_core_n rst_cfg_n}
 
 # FLOORPLAN
-# The core is sized for 54% utilization. Its height is fixed by the two SRAM rows and the lane's band
-# between them, and must stay a multiple of 8 rows (2.16 um), which is also a multiple of the M4 pitch, so
-# that SRAMs flush with both core edges have their pins on M4 tracks.
+# The core is set here alone, in sites and rows; the die, the band and the slices follow from it. Its
+# height must stay a multiple of 8 rows (2.16 um, also 45 M4 pitches), so that SRAMs flush with both core
+# edges have their pins on M4 tracks.
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
-set core_width 203.904
-set core_height 157.680
-set core_x 2.484
-set core_y 2.160
+set core_sites 5387
+set core_rows 832
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_y [expr {8 * $row_height}]
 set utilization_target 0.54
 set utilization_range {0.46 0.58}
 
+# M7 RESERVATION
+# One third of the M7 tracks is kept for the chip's fronthaul buses: a bundle of 64 tracks in every
+# 192, centred in each 12.288 um period from the die's west edge. The die is a whole number of periods
+# wide, with the core centred in it on a 0.108 um grid, the common step of sites and M1 tracks.
+set m7_pitch 0.064
+set m7_offset 0.016
+set bundle_period_tracks 192
+set bundle_tracks 64
+set bundle_period [expr {$bundle_period_tracks * $m7_pitch}]
+set bundle_count [expr {int(ceil(($core_width + 4.0) / $bundle_period))}]
+set die_width [expr {$bundle_count * $bundle_period}]
+set die_height [expr {$core_height + 2 * $core_y}]
+set core_x [expr {floor(($die_width - $core_width) / 2 / 0.108) * 0.108}]
+
 # MACROS
-set sram_master fakeram_256x64
 set sram_width 16.720
 set sram_height 42.000
 set pair_channel 10.0
 set single_channel 5.0
-set blank_gap 1.0
 # name  instance pattern  row  x from the core's west edge  orientation
 set sram_slots {
   COV0  u_covariance.u_bank_0.*  north   0.00  MY
@@ -47,15 +50,6 @@ set sram_slots {
   ERS2B u_estimates.u_rs2_b.*    south  92.88  R0
 }
 set macro_row_halo {1.0 0.0}
-
-# M7 RESERVATION
-# One third of the M7 tracks is kept for the chip's fronthaul buses: a bundle of 64 tracks in every
-# 192, centred in each 12.288 um period from the die's west edge. The die is 17 periods wide.
-set m7_pitch 0.064
-set m7_offset 0.016
-set bundle_period_tracks 192
-set bundle_tracks 64
-set bundle_count 17
 
 # PINS
 set pin_layer_west_east M4
@@ -77,13 +71,19 @@ set m9_strap {1.600 1.600 24.576 11.000}
 set via_cut_pitch {M6_M7 0.078 M7_M8 0.078 M8_M9 0.114}
 
 # SLICES
-# The band between the SRAM rows has 272 rows from row 156, 17 for each of 16 bit slices. East of the
-# SRAMs a slice has 36 rows, from row 4 of 584.
+# The band between the SRAM rows is cut into 16 bit slices of whole rows, as is the full core height
+# east of the SRAMs. Rows left over are split between the two ends.
 set slice_count 16
-set band_first_row 156
-set band_slice_rows 17
-set full_first_row 4
-set full_slice_rows 36
+set band_first_row [expr {int(ceil($sram_height / $row_height))}]
+set band_rows [expr {int(floor(($core_height - $sram_height) / $row_height)) - $band_first_row}]
+set band_slice_rows [expr {$band_rows / $slice_count}]
+set band_first_row [expr {$band_first_row + ($band_rows - $slice_count * $band_slice_rows) / 2}]
+set full_slice_rows [expr {$core_rows / $slice_count}]
+set full_first_row [expr {($core_rows - $slice_count * $full_slice_rows) / 2}]
+set band_east 0.0
+foreach {slot pattern row offset orientation} $sram_slots {
+  set band_east [expr {max($band_east, $offset + $sram_width + [lindex $macro_row_halo 0])}]
+}
 
 # PLACEMENT
 set place_density 0.62

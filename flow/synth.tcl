@@ -1,5 +1,5 @@
 yosys -import
-source flow/settings.tcl
+source flow/settings_synth.tcl
 source flow/libraries.tcl
 
 set report_dir $build_dir/reports
@@ -35,7 +35,7 @@ delete t:\$print
 
 # REGISTER NAMES
 # Every flop takes the name of the register bit it drives, which placement, scan and equivalence rely on.
-rename -wire -move-to-cell t:\$_*DFF* t:\$_*DLATCH*
+yosys rename -wire -move-to-cell t:\$_*DFF* t:\$_*DLATCH*
 opt -purge
 
 # FLOPS

@@ -1,0 +1,32 @@
+set slice_scope u_lane.*
+
+# COLUMNS, WEST TO EAST
+# Each column gives its name, its x in um from the core's west edge, how multiples of 16 bits are cut
+# and the registers it takes (a regular expression on the RTL name, matched in this order).
+#   packed  a 32- or 64-bit register holds 16-bit parts, so bit b goes to slice b mod 16
+#   spread  a register is one wide number, so its bits spread evenly over the 16 slices
+# Registers narrower than 16 bits are control fields and sit in the middle slices either way.
+set multiplier_first {\.partial_(sum|carry)_q\[}
+set multiplier_second {\.product\[}
+set slice_columns [list \
+  [list head_delay         86 packed {^u_lane\.u_head\.rank_g\[}] \
+  [list head_operands     100 packed {^u_lane\.u_head\.}] \
+  [list whiten_partial    118 spread "^u_lane\\.u_whiten\\..*$multiplier_first"] \
+  [list whiten_product    126 spread "^u_lane\\.u_whiten\\..*$multiplier_second"] \
+  [list whiten_result     134 packed {^u_lane\.u_whiten\.}] \
+  [list weights           144 packed {^u_lane\.u_weights\.}] \
+  [list interpolate_partial 154 spread "^u_lane\\.u_interpolate\\..*$multiplier_first"] \
+  [list interpolate_product 162 spread "^u_lane\\.u_interpolate\\..*$multiplier_second"] \
+  [list interpolate_result  170 packed {^u_lane\.u_interpolate\.}] \
+  [list combine_partial   182 spread "^u_lane\\.u_combine\\..*$multiplier_first"] \
+  [list combine_product   190 spread "^u_lane\\.u_combine\\..*$multiplier_second"] \
+  [list combine_result    198 spread {^u_lane\.u_combine\.}] \
+  [list normalize_early   210 spread {^u_lane\.u_normalize\.(rank_g|normalize_(combined|negated|negative|range|mantissa|reciprocal|refined|shift|valid)_q|u_step|u_residual)}] \
+  [list normalize_scale   220 spread {^u_lane\.u_normalize\.}] \
+  [list correct_multiply  232 spread "^u_lane\\.u_correct\\..*($multiplier_first|$multiplier_second)"] \
+  [list correct_update    242 packed {^u_lane\.u_correct\.}] \
+  [list tracking_file     250 packed {^u_lane\.u_tracking\.}] \
+  [list fifo_early        262 packed {^u_lane\.u_output_fifo\.entry_g\[([0-9]|1[0-9]|2[0-3])\]\.}] \
+  [list fifo_late         274 packed {^u_lane\.u_output_fifo\.entry_g\[}] \
+  [list fifo_output       284 packed {^u_lane\.u_output_fifo\.}] \
+]
