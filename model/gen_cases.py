@@ -21,6 +21,7 @@ EVENT_CORE_RESET = 0x03
 EVENT_CFG_RESET = 0x04
 EVENT_DRAIN = 0x05
 EVENT_READ_RESPONSE = 0x06
+HOLD = 0x04
 
 # The top's default build is the half-rate lane, which the BUILD register reports.
 LANE_CYCLES = 2
@@ -44,21 +45,27 @@ class Case:
         self.transmitted = []
 
     def event(self, kind, address=0, data=0, extra=0):
+        if self.events and self.events[-1][1] in (EVENT_WRITE, EVENT_READ) and self.events[-1][4] & HOLD:
+            channel = (EVENT_WRITE,) if self.events[-1][1] == EVENT_WRITE else (EVENT_READ, EVENT_READ_RESPONSE)
+            if kind not in channel or len(self.elements) != self.events[-1][0]:
+                raise RuntimeError(f"{self.name}: a held response must be followed at once by a request on its channel")
         self.events.append((len(self.elements), kind, address, data, extra))
 
-    def write(self, address, data, strobe=0xF, expect=OKAY):
+    # A held response waits, with its ready low, until the next request of its channel has been refused
+    # for a while.
+    def write(self, address, data, strobe=0xF, expect=OKAY, hold=False):
         if strobe == 0:
             raise ValueError("a write without strobes cannot be encoded, 0 stands for all four")
         response = self.model.write(address, data, strobe)
         if response != expect:
             raise RuntimeError(f"{self.name}: write {address:#x} gave {response}, expected {expect}")
-        self.event(EVENT_WRITE, address, data, (strobe << 4) | response)
+        self.event(EVENT_WRITE, address, data, (strobe << 4) | (HOLD if hold else 0) | response)
 
-    def read(self, address, expect=None):
+    def read(self, address, expect=None, hold=False):
         data, response = self.model.read(address)
         if expect is not None and (data, response) != expect:
             raise RuntimeError(f"{self.name}: read {address:#x} gave {(data, response)}, expected {expect}")
-        self.event(EVENT_READ, address, data, response)
+        self.event(EVENT_READ, address, data, (HOLD if hold else 0) | response)
         return data
 
     def read_response(self, address):
@@ -119,6 +126,8 @@ class Case:
             self.read(carrier_address(carrier, OFFSET_DOPPLER))
 
     def save(self):
+        if self.events and self.events[-1][1] in (EVENT_WRITE, EVENT_READ) and self.events[-1][4] & HOLD:
+            raise RuntimeError(f"{self.name}: the last event holds its response")
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
         lines = [f"{tlast:01X}{tdata:020X}" for tlast, tdata in self.elements] + ["F" * 21]
@@ -489,6 +498,18 @@ def registers():
     case.write(ADDRESS_APPLY, 0x01, strobe=0x2)
     case.read(ADDRESS_APPLY, (0x20, OKAY))
     case.write(carrier_address(4, OFFSET_LOADING), 5)
+
+    # ONE TRANSFER PER CHANNEL
+    # Each request is offered while the response before it is held, and must wait for it.
+    loading_3 = carrier_address(3, OFFSET_LOADING)
+    case.write(loading_3, 0x1111, hold=True)
+    case.write(loading_3, 0x2222, hold=True)
+    case.write(ADDRESS_ID, 0, expect=SLVERR, hold=True)
+    case.write(loading_3, 0x3333, strobe=0x1)
+    case.read(loading_3, (0x2233, OKAY), hold=True)
+    case.read(0x020, (0, SLVERR), hold=True)
+    case.read(ADDRESS_ID, (0x554C4551, OKAY), hold=True)
+    case.read(loading_3, (0x2233, OKAY))
 
     # TRAFFIC
     control_0 = control_word(1, 0, 2, 11, 3)

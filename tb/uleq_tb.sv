@@ -11,6 +11,7 @@ module uleq_tb;
   localparam int DRAIN_QUIET_CYCLES = 512;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 6;
+  localparam int HOLD_CYCLES = 8;
 
   // The reset synchronizer needs a few edges before synchronous resets act, so outputs are
   // judged only from the fifth edge of a reset on. The ready outputs are judged at once.
@@ -33,6 +34,7 @@ module uleq_tb;
   localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0100;
   localparam logic [31:0] STATUS_RESET_MASK = 32'h0000_01FF;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam int EXTRA_HOLD = 2;
 
   // PORTS
   logic clk_core;
@@ -412,6 +414,16 @@ module uleq_tb;
       fail("read response without an accepted read");
     end
 
+    // one transfer at a time on each channel
+    if (cfg_checks_on && s_axil_awvalid && s_axil_awready === 1'b1
+        && aw_count != b_count + ((s_axil_bvalid === 1'b1 && s_axil_bready) ? 1 : 0)) begin
+      fail("write accepted while an earlier write response is outstanding");
+    end
+    if (cfg_checks_on && s_axil_arvalid && s_axil_arready === 1'b1
+        && ar_count != r_count + ((s_axil_rvalid === 1'b1 && s_axil_rready) ? 1 : 0)) begin
+      fail("read accepted while an earlier read response is outstanding");
+    end
+
     // responses hold until taken
     if (cfg_falls_seen == cfg_reset_falls && rst_cfg_n) begin
       if (write_response_held && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== write_response_word)) begin
@@ -468,8 +480,24 @@ module uleq_tb;
   logic [31:0] request_mask;
   logic [3:0] request_strobe;
   logic [1:0] request_response;
+  logic request_hold;
   int unsigned request_event;
   logic [31:0] agent_random;
+
+  // HELD RESPONSES
+  logic write_held;
+  int unsigned held_write_target;
+  logic [31:0] held_write_data;
+  logic [11:0] held_write_address;
+  logic [1:0] held_write_response;
+  string held_write_origin;
+  logic read_held;
+  int unsigned held_read_target;
+  logic [31:0] held_read_data;
+  logic [31:0] held_read_mask;
+  logic [11:0] held_read_address;
+  logic [1:0] held_read_response;
+  string held_read_origin;
 
   task automatic cfg_edge();
     @(posedge clk_cfg);
@@ -486,8 +514,37 @@ module uleq_tb;
     repeat (delay) cfg_edge();
   endtask
 
+  // A held response is taken only after the next request of its channel has been offered for
+  // HOLD_CYCLES, and the monitor fails the run if that request is accepted first.
+  task automatic release_write();
+    repeat (HOLD_CYCLES) cfg_edge();
+    s_axil_bready = 1'b1;
+    wait (b_count == held_write_target);
+    #(drive_skew);
+    s_axil_bready = 1'b0;
+    write_held = 1'b0;
+    if (last_bresp !== held_write_response) begin
+      fail($sformatf("%s: held write of %08h to %03h: expected bresp %0d, got %0d",
+                     held_write_origin, held_write_data, held_write_address, held_write_response, last_bresp));
+    end
+  endtask
+
+  task automatic release_read();
+    repeat (HOLD_CYCLES) cfg_edge();
+    s_axil_rready = 1'b1;
+    wait (r_count == held_read_target);
+    #(drive_skew);
+    s_axil_rready = 1'b0;
+    read_held = 1'b0;
+    if (last_rresp !== held_read_response || ((last_rdata ^ held_read_data) & held_read_mask) != 0) begin
+      fail($sformatf("%s: held read of %03h: expected rresp %0d data %08h (mask %08h), got rresp %0d data %08h",
+                     held_read_origin, held_read_address, held_read_response, held_read_data, held_read_mask,
+                     last_rresp, last_rdata));
+    end
+  endtask
+
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           input logic [1:0] response, input string origin);
+                           input logic [1:0] response, input logic hold, input string origin);
     int unsigned target;
     target = aw_count + 1;
     cfg_edge();
@@ -496,6 +553,9 @@ module uleq_tb;
     s_axil_wstrb = strobe;
     s_axil_awvalid = 1'b1;
     s_axil_wvalid = 1'b1;
+    if (write_held) begin
+      release_write();
+    end
     wait (aw_count == target && w_count == target);
     #(drive_skew);
     s_axil_awvalid = 1'b0;
@@ -503,6 +563,16 @@ module uleq_tb;
     agent_random = next_random(agent_random);
     s_axil_awaddr = agent_random[11:0];
     s_axil_wdata = next_random(agent_random);
+    if (hold) begin
+      wait (s_axil_bvalid === 1'b1);
+      write_held = 1'b1;
+      held_write_target = target;
+      held_write_data = data;
+      held_write_address = address;
+      held_write_response = response;
+      held_write_origin = origin;
+      return;
+    end
     response_delay();
     s_axil_bready = 1'b1;
     wait (b_count == target);
@@ -516,7 +586,7 @@ module uleq_tb;
 
   // A read whose arvalid is already up is not offered again, so it can be raised inside a reset.
   task automatic axi_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask,
-                          input logic [1:0] response, input string origin);
+                          input logic [1:0] response, input logic hold, input string origin);
     int unsigned target;
     target = ar_count + 1;
     if (!s_axil_arvalid) begin
@@ -524,11 +594,25 @@ module uleq_tb;
       s_axil_araddr = address;
       s_axil_arvalid = 1'b1;
     end
+    if (read_held) begin
+      release_read();
+    end
     wait (ar_count == target);
     #(drive_skew);
     s_axil_arvalid = 1'b0;
     agent_random = next_random(agent_random);
     s_axil_araddr = agent_random[11:0];
+    if (hold) begin
+      wait (s_axil_rvalid === 1'b1);
+      read_held = 1'b1;
+      held_read_target = target;
+      held_read_data = data;
+      held_read_mask = mask;
+      held_read_address = address;
+      held_read_response = response;
+      held_read_origin = origin;
+      return;
+    end
     response_delay();
     s_axil_rready = 1'b1;
     wait (r_count == target);
@@ -549,7 +633,7 @@ module uleq_tb;
     s_axil_arvalid = 1'b1;
     cfg_edge();
     rst_cfg_n = 1'b1;
-    axi_read(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, RESPONSE_OKAY, origin);
+    axi_read(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, RESPONSE_OKAY, 1'b0, origin);
   endtask
 
   initial begin
@@ -567,11 +651,13 @@ module uleq_tb;
     agent_done = 0;
     agent_ready = 1'b0;
     agent_random = 32'h2545_F491;
+    write_held = 1'b0;
+    read_held = 1'b0;
 
     // first reset
     wait (drive_skew > 0.0);
     cfg_reset_pulse("reset");
-    axi_read(ADDRESS_BUILD, BUILD_VALUE, 32'hFFFF_FFFF, RESPONSE_OKAY, "reset");
+    axi_read(ADDRESS_BUILD, BUILD_VALUE, 32'hFFFF_FFFF, RESPONSE_OKAY, 1'b0, "reset");
     agent_ready = 1'b1;
 
     // requests
@@ -579,11 +665,11 @@ module uleq_tb;
       wait (agent_requests != agent_done);
       case (request_kind)
         EVENT_WRITE: begin
-          axi_write(request_address, request_data, request_strobe, request_response,
+          axi_write(request_address, request_data, request_strobe, request_response, request_hold,
                     $sformatf("event %0d", request_event));
         end
         EVENT_READ, EVENT_READ_RESPONSE: begin
-          axi_read(request_address, request_data, request_mask, request_response,
+          axi_read(request_address, request_data, request_mask, request_response, request_hold,
                    $sformatf("event %0d", request_event));
         end
         EVENT_CFG_RESET: begin
@@ -613,7 +699,7 @@ module uleq_tb;
 
   task automatic post_request(input logic [7:0] kind, input logic [11:0] address, input logic [31:0] data,
                               input logic [31:0] mask, input logic [3:0] strobe, input logic [1:0] response,
-                              input int unsigned number);
+                              input logic hold, input int unsigned number);
     agent_idle();
     request_kind = kind;
     request_address = address;
@@ -621,6 +707,7 @@ module uleq_tb;
     request_mask = mask;
     request_strobe = strobe;
     request_response = response;
+    request_hold = hold;
     request_event = number;
     agent_requests = agent_requests + 1;
   endtask
@@ -666,7 +753,7 @@ module uleq_tb;
       offer_at_once = 1'b1;
     end
     repeat (CORE_RESET_CYCLES) core_edge();
-    post_request(EVENT_READ, ADDRESS_STATUS, STATUS_IN_RESET, STATUS_RESET_MASK, 4'h0, RESPONSE_OKAY, number);
+    post_request(EVENT_READ, ADDRESS_STATUS, STATUS_IN_RESET, STATUS_RESET_MASK, 4'h0, RESPONSE_OKAY, 1'b0, number);
     agent_idle();
     resume_line = resume;
     resume_requests = resume_requests + 1;
@@ -699,20 +786,23 @@ module uleq_tb;
     if (entry[55:52] != 0) begin
       fail($sformatf("event %0d: address %04h is wider than 12 bits", number, entry[55:40]));
     end
+    if ((write_held && kind != EVENT_WRITE) || (read_held && kind != EVENT_READ && kind != EVENT_READ_RESPONSE)) begin
+      fail($sformatf("event %0d: a held response must be followed by a request on its channel", number));
+    end
     case (kind)
       EVENT_WRITE: begin
         strobe = extra[7:4] == 0 ? 4'hF : extra[7:4];
-        post_request(kind, address, data, 32'h0, strobe, extra[1:0], number);
+        post_request(kind, address, data, 32'h0, strobe, extra[1:0], extra[EXTRA_HOLD], number);
         agent_idle();
         core_edge();
       end
       EVENT_READ: begin
-        post_request(kind, address, data, 32'hFFFF_FFFF, 4'h0, extra[1:0], number);
+        post_request(kind, address, data, 32'hFFFF_FFFF, 4'h0, extra[1:0], extra[EXTRA_HOLD], number);
         agent_idle();
         core_edge();
       end
       EVENT_READ_RESPONSE: begin
-        post_request(kind, address, data, 32'h0, 4'h0, extra[1:0], number);
+        post_request(kind, address, data, 32'h0, 4'h0, extra[1:0], extra[EXTRA_HOLD], number);
         agent_idle();
         core_edge();
       end
@@ -720,7 +810,7 @@ module uleq_tb;
         core_reset_pulse(data, entry[95:64], number);
       end
       EVENT_CFG_RESET: begin
-        post_request(kind, 12'h0, 32'h0, 32'h0, 4'h0, 2'b00, number);
+        post_request(kind, 12'h0, 32'h0, 32'h0, 4'h0, 2'b00, 1'b0, number);
       end
       EVENT_DRAIN: begin
         agent_idle();
@@ -924,12 +1014,18 @@ module uleq_tb;
         event_pointer = event_pointer + 1;
       end
       if (element < element_count) begin
+        if (write_held || read_held) begin
+          fail($sformatf("element %0d offered while a held response waits for the next request", element));
+        end
         offer_element(element);
       end
     end
 
     // final drain
     agent_idle();
+    if (write_held || read_held) begin
+      fail("the run ends with a held response");
+    end
     drain();
     if (output_index != expected_count) begin
       fail($sformatf("only %0d of %0d expected outputs arrived", output_index, expected_count));
