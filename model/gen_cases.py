@@ -6,11 +6,12 @@ from pathlib import Path
 
 import numpy as np
 
-from stimulus import CarrierChannel, CarrierSource, constellation, make_tag
+from stimulus import CarrierChannel, CarrierSource, constellation, element_word, make_tag, pilots
 from uleq_model import (ADDRESS_APPLY, ADDRESS_BUILD, ADDRESS_ELEMENTS_DROPPED, ADDRESS_ELEMENTS_IN,
                         ADDRESS_ELEMENTS_OUT, ADDRESS_FRAMING_ERRORS, ADDRESS_ID, ADDRESS_STATUS, OFFSET_CONTROL,
                         OFFSET_DOPPLER, OFFSET_LOADING, OFFSET_REGULARIZATION, OFFSET_SCRAMBLING, OKAY, SLVERR,
-                        Model, carrier_address, signed16)
+                        CarrierConfig, Model, carrier_address, data_position, pair_size, pilot_c_init, rnd,
+                        signed16, subband_subcarriers, whitening_factor)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -152,6 +153,42 @@ def truncated(blocks, count):
 def source(rng, carrier, control, scrambling, doppler=600.0, alpha=0.3, snr=24.0, amplitude=0.2, **options):
     channel = CarrierChannel(rng, carrier, doppler, alpha, snr, amplitude, **options)
     return CarrierSource(channel, control, scrambling)
+
+
+# DIRECTED SOURCE
+# A noise-free channel that is flat over the subband, so every smoothed estimate equals its descrambled
+# value and every residual is zero. Reference elements carry z * q, which descrambles to z exactly.
+class FlatSource:
+    def __init__(self, carrier, control, scrambling):
+        self.carrier = carrier
+        self.config = CarrierConfig(control, scrambling)
+        self.pilot_index = [0, 0]
+
+    def subband(self, subband, references, data):
+        if subband == 0:
+            self.pilot_index = [0, 0]
+        config = self.config
+        size = subband_subcarriers(subband)
+        elements = []
+
+        for reference, symbol in enumerate((config.rs1, config.rs2)):
+            c_init = pilot_c_init(config.scrambling_id, symbol, self.carrier)
+            q = pilots(c_init, self.pilot_index[reference], size)
+            self.pilot_index[reference] += size
+            z0, z1 = references[reference]
+            for k in range(size):
+                tag = make_tag(self.carrier, symbol, 10 * subband + k // 24)
+                elements.append(element_word(tag, z0 * q[k], z1 * q[k]))
+
+        symbols = config.data_symbol_indices()
+        for local_pair in range((size + 23) // 24):
+            for data_symbol, symbol in enumerate(symbols):
+                for j in range(pair_size(subband, local_pair)):
+                    tag = make_tag(self.carrier, symbol, 10 * subband + local_pair)
+                    a0, a1 = data(local_pair, data_symbol, j)
+                    elements.append(element_word(tag, a0, a1))
+
+        return [(tdata, index == len(elements) - 1) for index, tdata in enumerate(elements)]
 
 
 # RUNS
@@ -641,8 +678,70 @@ def random_gaps():
             case.subband(sources[carrier], 0, subband)
     for subband in (0, 13):
         case.subband(sources[5], 1, subband)
-    case.finish(doppler_carriers=(2, 5, 6))
+    whitened_bounds(case, rng)
+    correction_bound(case, rng)
+    case.finish(doppler_carriers=(0, 2, 3, 5, 6))
     return case
+
+
+def qpsk(rng):
+    return complex(rng.choice((-1, 1)), rng.choice((-1, 1))) * math.sqrt(0.5)
+
+
+# Carrier 0 has flat channels, zero residuals and a loading of 8, so w11 = w22 = 128 and w21 = 0. Antenna 1
+# of the whitened RS2 estimate then passes the 16-bit range, below it in subband 0 and above it in
+# subband 13.
+def whitened_bounds(case, rng):
+    control = control_word(1, 0, 2, 11, 3)
+    case.configure(0, control, 0x0A0A, loading=8)
+    case.apply(0x01)
+    flat = FlatSource(0, control, 0x0A0A)
+    w22 = whitening_factor((0, 0, 0, 0), 8)[2]
+    for subband, sign in ((0, -1), (13, 1)):
+        rs1 = (6000 + 0j, complex(0, 8000 * sign))
+        rs2 = (6000 + 0j, complex(0, 20000 * sign))
+        inside = [-32768 <= rnd(w22 * int(estimate[1].imag), 14) <= 32767 for estimate in (rs1, rs2)]
+        if inside != [True, False]:
+            raise RuntimeError("random_gaps: only the RS2 estimate of antenna 1 must leave the whitened range")
+
+        def data(local_pair, data_symbol, subcarrier):
+            symbol = qpsk(rng)
+            return np.round(symbol * 6000), np.round(symbol * complex(0, 14000 * sign))
+
+        case.send(flat.subband(subband, (rs1, rs2), data))
+
+
+# Carrier 3 has a flat channel and mu = 0. Data symbol 0 puts x' at full scale on the real part and sweeps
+# the imaginary part in steps of 3 to 4 LSB, so that some updates of c land just above -32768, which
+# data symbol 1 then reads.
+def correction_bound(case, rng):
+    control = control_word(1, 0, 2, 11, 0)
+    case.configure(3, control, 0x0B0B)
+    case.apply(0x08)
+    flat = FlatSource(3, control, 0x0B0B)
+    channel = (8000 + 0j, 8000j)
+    near_bound = 0
+    for subband in (0, 13):
+        size = subband_subcarriers(subband)
+
+        def data(local_pair, data_symbol, subcarrier):
+            if data_symbol == 0:
+                symbol = complex(2.2, 1.03 + 0.04 * (24 * local_pair + subcarrier) / size)
+            else:
+                symbol = qpsk(rng)
+            return np.round(symbol * channel[0]), np.round(symbol * channel[1])
+
+        blocks = flat.subband(subband, (channel, channel), data)
+        for position, block in enumerate(blocks):
+            case.send([block])
+            if position < 2 * size:
+                continue
+            _, data_symbol, subcarrier = data_position(subband, position - 2 * size)
+            if data_symbol == 0:
+                correction = case.model.core.current.tracking[subcarrier]
+                near_bound += any(-32768 < part < -32736 for part in correction)
+    if near_bound < 4:
+        raise RuntimeError(f"random_gaps: {near_bound} correction updates just above -32768, at least 4 wanted")
 
 
 RUNS = (workload, backpressure, core_reset, cfg_reset, apply_mid_slot, short_subband, first_slot, modulations,
