@@ -416,9 +416,25 @@ def short_subband():
     case.apply(0x80)
     carrier = source(rng, 7, control, 0x0707, 700.0, -0.2, 22.0)
     case.sync()
-    for slot in range(3):
-        for subband in (0, 13):
-            case.subband(carrier, slot, subband)
+    first = [carrier.subband(0, subband) for subband in (0, 13)]
+    for blocks, transmitted in first:
+        case.send(blocks, transmitted)
+
+    # Slot 1 repeats slot 0, so its fit finds the model that the first fit set and leaves the state as it
+    # is. DOPPLER is read over and over while that fit runs, right after reference symbol 2 of subband 13.
+    doppler = carrier_address(7, OFFSET_DOPPLER)
+    state = case.model.read(doppler)[0]
+    case.send(*first[0])
+    head, tail = split(first[1][0], 312)
+    case.send(head)
+    if case.model.read(doppler)[0] != state or (state & 0xFFFF) == 0 or (state >> 16) == 0:
+        raise RuntimeError("short_subband: the repeated slot must keep a Doppler state with both fields set")
+    for _ in range(12):
+        case.read(doppler)
+    case.send(tail)
+
+    for subband in (0, 13):
+        case.subband(carrier, 2, subband)
     case.finish(doppler_carriers=(7,))
     return case
 
