@@ -67,7 +67,8 @@ four adder levels before its register.
 
 ``uleq_complex_multiplier`` forms one or two complex products (product, product with the conjugate,
 product with a real ``b``, or the two norms ``|a|^2 + |b|^2``), adds them exactly with the rounding
-constant, and saturates once in its third rank. At full rate each real product has its own multiplier.
+constant, and saturates once in its third rank. A product that enters a sum negatively is negated in its
+multiplier by negating every Booth digit, so the sum rank only adds. At full rate each real product has its own multiplier.
 At half rate one multiplier makes a real-part product in the first cycle of the element and the
 matching imaginary-part product in the second. The real part of the sum waits one cycle in a hold
 register, so both parts leave together and stay for the two cycles of the element.
@@ -119,6 +120,13 @@ decision rank (``e``)                1          1
 update rank, written                 1          1
 loop                                 9          11
 ===================================  =========  =========
+
+The decision ``d`` has the sign of ``x'`` and a magnitude below 2^15, so ``e = sat(d - x')`` never
+saturates. The decision rank forms the difference to each of the seven signed levels while the thresholds
+are compared, and selects one. The update rank takes ``rnd(v, 14 + mu)`` as ``v >>> (14 + mu)``, with bit
+``13 + mu`` of ``v`` as the carry into the addition of ``c``, and ``mu`` arrives one-hot from the decision
+rank. These two ranks are the deepest logic in the loop, and neither can be split at half rate without
+exceeding 12 cycles.
 
 The update rank drives the tracking file's write port, and the tracking file forwards a write to a read
 of the same entry in the same cycle. An update is therefore readable ``2 L + 3`` cycles after its read,

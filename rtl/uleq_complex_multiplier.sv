@@ -17,7 +17,6 @@ module uleq_complex_multiplier #(
   input logic clock_hold,
   input logic clock_sum,
   input logic select_imaginary_operand,
-  input logic select_imaginary_sum,
   input logic [TERMS-1:0][A_WIDTH-1:0] a_re,
   input logic [TERMS-1:0][A_WIDTH-1:0] a_im,
   input logic [TERMS-1:0][B_WIDTH-1:0] b_re,
@@ -111,6 +110,7 @@ module uleq_complex_multiplier #(
             .clock_product(clock_product),
             .a(re_a),
             .b(re_b),
+            .negate(RE_NEGATIVE[SLOT]),
             .product(re_products[SLOT])
           );
 
@@ -122,10 +122,18 @@ module uleq_complex_multiplier #(
             .clock_product(clock_product),
             .a(im_a),
             .b(im_b),
+            .negate(IM_NEGATIVE[SLOT]),
             .product(im_products[SLOT])
           );
         end else begin : half_rate_g
           logic signed [PRODUCT_WIDTH-1:0] product;
+          logic [A_WIDTH-1:0] shared_a;
+          logic [B_WIDTH-1:0] shared_b;
+          logic shared_negate;
+
+          assign shared_a = select_imaginary_operand ? im_a : re_a;
+          assign shared_b = select_imaginary_operand ? im_b : re_b;
+          assign shared_negate = select_imaginary_operand ? IM_NEGATIVE[SLOT] : RE_NEGATIVE[SLOT];
 
           uleq_multiplier #(
             .A_WIDTH(A_WIDTH),
@@ -133,8 +141,9 @@ module uleq_complex_multiplier #(
           ) u_shared (
             .clock_partial(clock_partial),
             .clock_product(clock_product),
-            .a(select_imaginary_operand ? im_a : re_a),
-            .b(select_imaginary_operand ? im_b : re_b),
+            .a(shared_a),
+            .b(shared_b),
+            .negate(shared_negate),
             .product(product)
           );
 
@@ -149,38 +158,33 @@ module uleq_complex_multiplier #(
   end
 
   // ROUNDING AND SATURATION
+  // The sum is in range when every bit above the result's sign bit equals it.
+  localparam logic signed [EXACT_WIDTH-1:0] ROUND = SHIFT > 0 ? EXACT_WIDTH'(1) <<< (SHIFT - 1) : '0;
+
   function automatic logic signed [RESULT_WIDTH-1:0] round_saturate(logic signed [EXACT_WIDTH-1:0] value);
     logic signed [SHIFTED_WIDTH-1:0] shifted;
-    logic signed [SHIFTED_WIDTH-1:0] high;
-    logic signed [SHIFTED_WIDTH-1:0] low;
+    logic [SHIFTED_WIDTH-1:0] bits;
+    logic in_range;
     shifted = SHIFTED_WIDTH'(value >>> SHIFT);
     if (SHIFTED_WIDTH <= RESULT_WIDTH) begin
       return RESULT_WIDTH'(shifted);
     end
-    high = SHIFTED_WIDTH'({1'b0, {(RESULT_WIDTH - 1){1'b1}}});
-    low = -high - SHIFTED_WIDTH'(1);
-    if (shifted > high) begin
-      return RESULT_WIDTH'(high);
+    bits = shifted;
+    in_range = bits[SHIFTED_WIDTH-1:RESULT_WIDTH-1] == '0 || bits[SHIFTED_WIDTH-1:RESULT_WIDTH-1] == '1;
+    if (in_range) begin
+      return RESULT_WIDTH'(shifted);
     end
-    if (shifted < low) begin
-      return RESULT_WIDTH'(low);
-    end
-    return RESULT_WIDTH'(shifted);
+    return {bits[SHIFTED_WIDTH-1], {(RESULT_WIDTH - 1){~bits[SHIFTED_WIDTH-1]}}};
   endfunction
 
-  localparam logic signed [EXACT_WIDTH-1:0] ROUND = SHIFT > 0 ? EXACT_WIDTH'(1) <<< (SHIFT - 1) : '0;
-
-  // Sums one product of every used slot, with a product negated by inverting it and adding one.
+  // Adds one product of every used slot to a start value. The signs are already in the products.
   function automatic logic signed [EXACT_WIDTH-1:0] slot_sum(logic [SLOTS-1:0][PRODUCT_WIDTH-1:0] products,
-                                                           logic [SLOTS-1:0] negative);
+                                                           logic signed [EXACT_WIDTH-1:0] start);
     logic signed [EXACT_WIDTH-1:0] total;
-    logic signed [EXACT_WIDTH-1:0] extended;
-    total = '0;
+    total = start;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (USED[slot]) begin
-        extended = EXACT_WIDTH'(signed'(products[slot]));
-        total = total + (negative[slot] ? ~extended : extended);
-        total = total + EXACT_WIDTH'(negative[slot]);
+        total = total + EXACT_WIDTH'(signed'(products[slot]));
       end
     end
     return total;
@@ -188,42 +192,30 @@ module uleq_complex_multiplier #(
 
   // SUM RANK
   if (LANE_CYCLES == 1) begin : full_rate_sum_g
-    logic signed [EXACT_WIDTH-1:0] re_sum;
-    logic signed [EXACT_WIDTH-1:0] im_sum;
-
-    assign re_sum = slot_sum(re_products, RE_NEGATIVE);
-    assign im_sum = slot_sum(im_products, IM_NEGATIVE);
-
     if (NORM) begin : norm_g
       always_ff @(posedge clock_sum) begin
-        result_re <= round_saturate(re_sum + im_sum + ROUND);
+        result_re <= round_saturate(slot_sum(im_products, slot_sum(re_products, ROUND)));
       end
 
       assign result_im = '0;
     end else begin : complex_g
       always_ff @(posedge clock_sum) begin
-        result_re <= round_saturate(re_sum + ROUND);
-        result_im <= round_saturate(im_sum + ROUND);
+        result_re <= round_saturate(slot_sum(re_products, ROUND));
+        result_im <= round_saturate(slot_sum(im_products, ROUND));
       end
     end
   end else begin : half_rate_sum_g
     // The real part is formed one cycle ahead of the imaginary part and waits in the hold register, so
     // both leave together and stay for the two cycles of the element.
-    logic [SLOTS-1:0] negative;
-    logic signed [EXACT_WIDTH-1:0] part_sum;
-
-    assign negative = select_imaginary_sum ? IM_NEGATIVE : RE_NEGATIVE;
-    assign part_sum = slot_sum(re_products, negative);
-
     if (NORM) begin : norm_g
       logic signed [EXACT_WIDTH-1:0] hold_q;
 
       always_ff @(posedge clock_hold) begin
-        hold_q <= part_sum;
+        hold_q <= slot_sum(re_products, '0);
       end
 
       always_ff @(posedge clock_sum) begin
-        result_re <= round_saturate(hold_q + part_sum + ROUND);
+        result_re <= round_saturate(slot_sum(re_products, hold_q + ROUND));
       end
 
       assign result_im = '0;
@@ -231,12 +223,12 @@ module uleq_complex_multiplier #(
       logic signed [RESULT_WIDTH-1:0] hold_q;
 
       always_ff @(posedge clock_hold) begin
-        hold_q <= round_saturate(part_sum + ROUND);
+        hold_q <= round_saturate(slot_sum(re_products, ROUND));
       end
 
       always_ff @(posedge clock_sum) begin
         result_re <= hold_q;
-        result_im <= round_saturate(part_sum + ROUND);
+        result_im <= round_saturate(slot_sum(re_products, ROUND));
       end
     end
   end

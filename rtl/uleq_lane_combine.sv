@@ -34,7 +34,6 @@ module uleq_lane_combine
   logic clock_hold;
   logic clock_sum;
   logic select_imaginary_operand;
-  logic select_imaginary_sum;
   logic sum_enable;
 
   uleq_product_control #(
@@ -49,7 +48,6 @@ module uleq_lane_combine
     .clock_hold(clock_hold),
     .clock_sum(clock_sum),
     .select_imaginary_operand(select_imaginary_operand),
-    .select_imaginary_sum(select_imaginary_sum),
     .sum_enable(sum_enable),
     .result_valid(result_valid)
   );
@@ -66,7 +64,6 @@ module uleq_lane_combine
     .clock_hold(clock_hold),
     .clock_sum(clock_sum),
     .select_imaginary_operand(select_imaginary_operand),
-    .select_imaginary_sum(select_imaginary_sum),
     .a_re({whitened_sample.antenna1.re, whitened_sample.antenna0.re}),
     .a_im({whitened_sample.antenna1.im, whitened_sample.antenna0.im}),
     .b_re({interpolated.antenna1.re, interpolated.antenna0.re}),
@@ -89,7 +86,6 @@ module uleq_lane_combine
     .clock_hold(clock_hold),
     .clock_sum(clock_sum),
     .select_imaginary_operand(select_imaginary_operand),
-    .select_imaginary_sum(select_imaginary_sum),
     .a_re(interpolated.antenna0.re),
     .a_im(interpolated.antenna0.im),
     .b_re(interpolated.antenna1.re),

@@ -97,7 +97,6 @@ module uleq_lane_correct
   logic clock_hold;
   logic clock_sum;
   logic select_imaginary_operand;
-  logic select_imaginary_sum;
   logic corrected_enable;
   logic signed [15:0] corrected_re;
   logic signed [15:0] corrected_im;
@@ -114,7 +113,6 @@ module uleq_lane_correct
     .clock_hold(clock_hold),
     .clock_sum(clock_sum),
     .select_imaginary_operand(select_imaginary_operand),
-    .select_imaginary_sum(select_imaginary_sum),
     .sum_enable(corrected_enable),
     .result_valid(complete)
   );
@@ -130,7 +128,6 @@ module uleq_lane_correct
     .clock_hold(clock_hold),
     .clock_sum(clock_sum),
     .select_imaginary_operand(select_imaginary_operand),
-    .select_imaginary_sum(select_imaginary_sum),
     .a_re(equalized.re),
     .a_im(equalized.im),
     .b_re(correct_correction_q.re),
@@ -181,7 +178,7 @@ module uleq_lane_correct
   complex16_t correct_error_q;
   complex16_t correct_decided_equalized_q;
   complex16_t correct_decided_saved_q;
-  logic [2:0] correct_decided_mu_q;
+  logic [7:0] correct_decided_shift_q;
 
   uleq_slicer u_slicer_re (
     .modulation(correct_g[2].correct_modulation_q),
@@ -206,7 +203,7 @@ module uleq_lane_correct
     correct_error_q <= {error_im, error_re};
     correct_decided_equalized_q <= correct_g[2].correct_equalized_q;
     correct_decided_saved_q <= correct_g[2].correct_saved_q;
-    correct_decided_mu_q <= correct_g[2].correct_mu_q;
+    correct_decided_shift_q <= 8'b1 << correct_g[2].correct_mu_q;
   end
 
   // E CONJ(X)
@@ -215,7 +212,6 @@ module uleq_lane_correct
   logic step_hold;
   logic step_sum;
   logic step_select_operand;
-  logic step_select_sum;
   logic step_enable;
   logic step_valid;
   logic signed [33:0] step_re;
@@ -233,7 +229,6 @@ module uleq_lane_correct
     .clock_hold(step_hold),
     .clock_sum(step_sum),
     .select_imaginary_operand(step_select_operand),
-    .select_imaginary_sum(step_select_sum),
     .sum_enable(step_enable),
     .result_valid(step_valid)
   );
@@ -248,7 +243,6 @@ module uleq_lane_correct
     .clock_hold(step_hold),
     .clock_sum(step_sum),
     .select_imaginary_operand(step_select_operand),
-    .select_imaginary_sum(step_select_sum),
     .a_re(correct_error_q.re),
     .a_im(correct_error_q.im),
     .b_re(correct_decided_equalized_q.re),
@@ -264,38 +258,42 @@ module uleq_lane_correct
 
   for (genvar rank = 0; rank < 3; rank++) begin : step_g
     complex16_t correct_step_saved_q;
-    logic [2:0] correct_step_mu_q;
+    logic [7:0] correct_step_shift_q;   // mu, one-hot
 
     if (rank == 0) begin : first_g
       always_ff @(posedge step_clock[rank]) begin
         correct_step_saved_q <= correct_decided_saved_q;
-        correct_step_mu_q <= correct_decided_mu_q;
+        correct_step_shift_q <= correct_decided_shift_q;
       end
     end else begin : next_g
       always_ff @(posedge step_clock[rank]) begin
         correct_step_saved_q <= step_g[rank-1].correct_step_saved_q;
-        correct_step_mu_q <= step_g[rank-1].correct_step_mu_q;
+        correct_step_shift_q <= step_g[rank-1].correct_step_shift_q;
       end
     end
   end
 
   // UPDATE RANK
-  // c = sat(c + rnd(e conj(x), 14 + mu)), with rnd(v, s) taken as (v >>> s) plus bit s-1 of v.
+  // c = sat(c + rnd(e conj(x), 14 + mu)). rnd(v, s) is (v >>> s) plus bit s-1 of v, and that bit enters
+  // the adder as its carry. mu arrives one-hot, so the shift is one AND-OR level.
   function automatic logic signed [15:0] update(logic signed [15:0] saved, logic signed [33:0] step,
-                                                logic [2:0] shift);
-    logic signed [33:0] shifted;
+                                                logic [7:0] shift);
+    logic [19:0] shifted;
     logic round;
-    logic signed [20:0] sum;
-    shifted = step >>> (6'd14 + 6'(shift));
-    round = step[6'd13 + 6'(shift)];
-    sum = 21'(saved) + 21'(signed'(shifted[19:0])) + 21'(round);
-    if (sum > 21'sd32767) begin
-      return 16'sh7fff;
+    logic signed [21:0] sum;
+    logic [5:0] high;
+    shifted = '0;
+    round = 1'b0;
+    for (int mu = 0; mu < 8; mu++) begin
+      shifted = shifted | ({20{shift[mu]}} & 20'(step >>> (14 + mu)));
+      round = round | (shift[mu] & step[13 + mu]);
     end
-    if (sum < -21'sd32768) begin
-      return 16'sh8000;
+    sum = {21'(saved), 1'b1} + {21'(signed'(shifted)), round};
+    high = sum[21:16];
+    if (high == '0 || high == '1) begin
+      return sum[16:1];
     end
-    return 16'(sum);
+    return {sum[21], {15{~sum[21]}}};
   endfunction
 
   logic update_clock;
@@ -309,8 +307,8 @@ module uleq_lane_correct
   );
 
   always_ff @(posedge update_clock) begin
-    correct_update_q.re <= update(step_g[2].correct_step_saved_q.re, step_re, step_g[2].correct_step_mu_q);
-    correct_update_q.im <= update(step_g[2].correct_step_saved_q.im, step_im, step_g[2].correct_step_mu_q);
+    correct_update_q.re <= update(step_g[2].correct_step_saved_q.re, step_re, step_g[2].correct_step_shift_q);
+    correct_update_q.im <= update(step_g[2].correct_step_saved_q.im, step_im, step_g[2].correct_step_shift_q);
   end
 
   assign tracking_write_valid = correct_valid_q[LOOP];

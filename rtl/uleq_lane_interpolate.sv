@@ -67,7 +67,6 @@ module uleq_lane_interpolate
   logic clock_hold;
   logic clock_sum;
   logic select_imaginary_operand;
-  logic select_imaginary_sum;
   logic sum_enable;
 
   uleq_product_control #(
@@ -82,7 +81,6 @@ module uleq_lane_interpolate
     .clock_hold(clock_hold),
     .clock_sum(clock_sum),
     .select_imaginary_operand(select_imaginary_operand),
-    .select_imaginary_sum(select_imaginary_sum),
     .sum_enable(sum_enable),
     .result_valid(result_valid)
   );
@@ -112,7 +110,6 @@ module uleq_lane_interpolate
       .clock_hold(clock_hold),
       .clock_sum(clock_sum),
       .select_imaginary_operand(select_imaginary_operand),
-      .select_imaginary_sum(select_imaginary_sum),
       .a_re({second[antenna].re, first[antenna].re}),
       .a_im({second[antenna].im, first[antenna].im}),
       .b_re({interpolate_weight_q.w2.re, interpolate_weight_q.w1.re}),

@@ -171,6 +171,7 @@ module uleq_lane_normalize
     .clock_product(rank_clock[3]),
     .a(normalize_negated_q),
     .b({1'b0, normalize_reciprocal_q}),
+    .negate(1'b0),
     .product(delta)
   );
 
@@ -182,6 +183,7 @@ module uleq_lane_normalize
     .clock_product(rank_clock[5]),
     .a(delta),
     .b({1'b0, rank_g[3].copy_g.normalize_reciprocal_copy_q}),
+    .negate(1'b0),
     .product(correction)
   );
 
@@ -258,7 +260,6 @@ module uleq_lane_normalize
   logic clock_hold;
   logic clock_sum;
   logic select_imaginary_operand;
-  logic select_imaginary_sum;
   logic signed [15:0] equalized_re;
   logic signed [15:0] equalized_im;
 
@@ -274,7 +275,6 @@ module uleq_lane_normalize
     .clock_hold(clock_hold),
     .clock_sum(clock_sum),
     .select_imaginary_operand(select_imaginary_operand),
-    .select_imaginary_sum(select_imaginary_sum),
     .sum_enable(read_valid),
     .result_valid(result_valid)
   );
@@ -293,7 +293,6 @@ module uleq_lane_normalize
     .clock_hold(clock_hold),
     .clock_sum(clock_sum),
     .select_imaginary_operand(select_imaginary_operand),
-    .select_imaginary_sum(select_imaginary_sum),
     .a_re(rank_g[6].numerator_g.normalize_numerator_q[0]),
     .a_im(rank_g[6].numerator_g.normalize_numerator_q[1]),
     .b_re({1'b0, normalize_refined_q}),

@@ -42,7 +42,6 @@ module uleq_lane_whiten
   logic clock_hold;
   logic clock_sum;
   logic select_imaginary_operand;
-  logic select_imaginary_sum;
   logic sum_enable;
 
   uleq_product_control #(
@@ -57,7 +56,6 @@ module uleq_lane_whiten
     .clock_hold(clock_hold),
     .clock_sum(clock_sum),
     .select_imaginary_operand(select_imaginary_operand),
-    .select_imaginary_sum(select_imaginary_sum),
     .sum_enable(sum_enable),
     .result_valid(result_valid)
   );
@@ -89,7 +87,6 @@ module uleq_lane_whiten
       .clock_hold(clock_hold),
       .clock_sum(clock_sum),
       .select_imaginary_operand(select_imaginary_operand),
-      .select_imaginary_sum(select_imaginary_sum),
       .a_re(vectors[vector].antenna0.re),
       .a_im(vectors[vector].antenna0.im),
       .b_re(whitening.w11),
@@ -110,7 +107,6 @@ module uleq_lane_whiten
       .clock_hold(clock_hold),
       .clock_sum(clock_sum),
       .select_imaginary_operand(select_imaginary_operand),
-      .select_imaginary_sum(select_imaginary_sum),
       .a_re({vectors[vector].antenna1.re, vectors[vector].antenna0.re}),
       .a_im({vectors[vector].antenna1.im, vectors[vector].antenna0.im}),
       .b_re({whitening.w22, whitening.w21.re}),

@@ -8,6 +8,7 @@ module uleq_multiplier #(
   input logic clock_product,
   input logic signed [A_WIDTH-1:0] a,
   input logic signed [B_WIDTH-1:0] b,
+  input logic negate,
   output logic signed [PRODUCT_WIDTH-1:0] product
 );
 
@@ -56,6 +57,8 @@ module uleq_multiplier #(
   end
 
   // BOOTH ROWS
+  // Negating every digit negates the product, which costs one XOR on the digit signs and none on the
+  // selection path.
   logic signed [2*DIGITS-1:0] b_extended;
   logic [2*DIGITS:0] recoded;
   logic signed [A_WIDTH:0] single;
@@ -80,7 +83,7 @@ module uleq_multiplier #(
       bits = recoded[2*digit +: 3];
       one = bits[1] ^ bits[0];
       two = (bits[2] ^ bits[1]) & ~(bits[1] ^ bits[0]);
-      negative = bits[2];
+      negative = bits[2] ^ negate;
       selected = ({(A_WIDTH + 1){one}} & single) | ({(A_WIDTH + 1){two}} & double);
       partial = selected ^ {(A_WIDTH + 1){negative}};
       rows[digit] = WIDTH'({~partial[A_WIDTH], partial}) << (2 * digit);

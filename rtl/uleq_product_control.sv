@@ -11,7 +11,6 @@ module uleq_product_control #(
   output logic clock_hold,
   output logic clock_sum,
   output logic select_imaginary_operand,
-  output logic select_imaginary_sum,
   output logic sum_enable,               // cycle before the result
   output logic result_valid              // first cycle of the result
 );
@@ -33,7 +32,6 @@ module uleq_product_control #(
   assign sum_enable = valid_q[LATENCY-1];
   assign result_valid = valid_q[LATENCY];
   assign select_imaginary_operand = SHARED & valid_q[1];
-  assign select_imaginary_sum = SHARED & valid_q[LATENCY-1];
 
   // GATED CLOCKS
   // At half rate the multiplier ranks run in both cycles of an element, the sum rank in the second.

@@ -5,6 +5,19 @@ module uleq_slicer (
   output logic signed [15:0] error
 );
 
+  // LEVELS
+  // QPSK, 16-QAM and 64-QAM levels, and the magnitudes that separate the 16-QAM and 64-QAM levels.
+  localparam int LEVELS = 7;
+  localparam logic signed [15:0] LEVEL [LEVELS] = '{
+    16'sd11585,
+    16'sd5181,
+    16'sd15543,
+    16'sd2528,
+    16'sd7584,
+    16'sd12640,
+    16'sd17696
+  };
+
   // MAGNITUDE THRESHOLDS
   // Each threshold is compared on the signed value, so no absolute value is formed. Zero counts as
   // positive.
@@ -17,39 +30,35 @@ module uleq_slicer (
     return extended < threshold;
   endfunction
 
-  // LEVEL
-  logic signed [16:0] level;
+  logic negative;
+  logic [LEVELS-1:0] chosen;
+
+  assign negative = value < 0;
 
   always_comb begin
-    if (modulation == uleq_pkg::MODULATION_QPSK) begin
-      level = 17'sd11585;
-    end else if (modulation == uleq_pkg::MODULATION_16QAM) begin
-      level = below(value, 17'sd10362) ? 17'sd5181 : 17'sd15543;
-    end else if (below(value, 17'sd5056)) begin
-      level = 17'sd2528;
-    end else if (below(value, 17'sd10112)) begin
-      level = 17'sd7584;
-    end else if (below(value, 17'sd15168)) begin
-      level = 17'sd12640;
-    end else begin
-      level = 17'sd17696;
-    end
+    logic qam16;
+    logic qam64;
+    qam16 = modulation == uleq_pkg::MODULATION_16QAM;
+    qam64 = modulation != uleq_pkg::MODULATION_QPSK && !qam16;
+    chosen[0] = modulation == uleq_pkg::MODULATION_QPSK;
+    chosen[1] = qam16 && below(value, 17'sd10362);
+    chosen[2] = qam16 && !below(value, 17'sd10362);
+    chosen[3] = qam64 && below(value, 17'sd5056);
+    chosen[4] = qam64 && !below(value, 17'sd5056) && below(value, 17'sd10112);
+    chosen[5] = qam64 && !below(value, 17'sd10112) && below(value, 17'sd15168);
+    chosen[6] = qam64 && !below(value, 17'sd15168);
   end
 
   // ERROR
-  logic signed [16:0] decision;
-  logic signed [17:0] difference;
-
-  assign decision = value < 0 ? -level : level;
-  assign difference = 18'(decision) - 18'(value);
-
+  // e = sat(d - x') with d = +-level. The decision has the sign of the value and a magnitude below 2^15,
+  // so the difference never saturates. Every candidate difference is formed while the level is chosen,
+  // and one-hot selection follows.
   always_comb begin
-    if (difference > 18'sd32767) begin
-      error = 16'sh7fff;
-    end else if (difference < -18'sd32768) begin
-      error = 16'sh8000;
-    end else begin
-      error = 16'(difference);
+    error = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      logic signed [15:0] candidate;
+      candidate = (negative ? -LEVEL[level] : LEVEL[level]) - value;
+      error = error | ({16{chosen[level]}} & candidate);
     end
   end
 
