@@ -67,10 +67,10 @@ four adder levels before its register.
 
 ``uleq_complex_multiplier`` forms one or two complex products (product, product with the conjugate,
 product with a real ``b``, or the two norms ``|a|^2 + |b|^2``), adds them exactly with the rounding
-constant, and saturates once in its third rank. A product that enters a sum negatively is negated in its
-multiplier by negating every Booth digit, so the sum rank only adds. At full rate each real product has its own multiplier.
-At half rate one multiplier makes a real-part product in the first cycle of the element and the
-matching imaginary-part product in the second. The real part of the sum waits one cycle in a hold
+constant, and saturates once in its third rank. A product that enters a sum negatively is negated in
+its multiplier by negating every Booth digit, so the sum rank only adds. At full rate each real product
+has its own multiplier. At half rate one multiplier makes a real-part product in the first cycle of the
+element and the matching imaginary-part product in the second. The real part of the sum waits one cycle in a hold
 register, so both parts leave together and stay for the two cycles of the element.
 
 =====================  ===========================================  ==========  ==========
@@ -143,7 +143,7 @@ Clock gating
 ------------
 
 Every rank is in a gated group (``uleq_clock_gate``) enabled by the valid bit of the element entering
-it. Valid bits, counters and pointers are reset synchronously; datapath registers are not reset.
+it. Valid bits, counters and pointers are reset synchronously. Datapath registers are not reset.
 
 * Each head rank and the operand rank have their own gate.
 * Each product step has a gate for the multipliers' partial rank, one for their product rank and one for
@@ -206,22 +206,31 @@ whitening              2,357      1,395      24 or 12 multipliers, three 16-bit 
 interpolation          1,829      1,126      64-bit weight rank, ``W y`` carried three ranks
 combining              1,225      749        34-bit ``g`` parts and ``p``
 normalization          1,084      1,010      68-bit ``g``, 40-bit numerator over ranks C to G
-correction             1,390      1,070      ``x``, ``c`` and the gain carried to the decision rank
+correction             1,410      1,090      ``x``, ``c`` and the gain carried to the decision rank
 tracking file          768        768        24 entries of 32 bits
 weight registers       768        768        12 entries of 64 bits
 output FIFO            3,152      1,847      47 or 27 entries of 65 bits
-total                  14,475     9,835
+total                  14,495     9,855
 =====================  =========  =========  ==========================================================
 
 Of these, the multipliers' partial ranks hold 3,835 flops (1,978 at half rate) and their product ranks
 1,917 (976).
 
-Mapping the same netlist with ABC to the LVT cells at SS, without scan flops, buffering or repair, gives
-an estimate of 90,300 cells and 11,240 um2 at full rate (4,220 um2 of it flops), and 54,100 cells and
-6,870 um2 at half rate. A 16 by 16 multiplier alone maps to about 1,080 cells and 126 um2. Most of its
-logic is XOR cells, one per Booth row bit and two per full adder, so mapping the full adders to the
-kit's adder cells is the largest saving left to synthesis.
+Mapping the same netlist with ABC to the LVT cells at SS (delay target 941 ps, the flow's driver and
+load, no scan flops, no repair) gives an estimate of 96,800 cells and 11,640 um2 at full rate (4,230 um2
+of it flops), and 57,300 cells and 7,080 um2 at half rate. A 16 by 16 multiplier alone maps to about
+1,080 cells and 126 um2. Most of its logic is XOR cells, one per Booth row bit and two per full adder,
+so mapping the full adders to the kit's adder cells is the largest saving left to synthesis.
 
 The rank names follow ``<stage>_<signal>_q``. Ranks that repeat are in generate blocks named by rank
 (``rank_g``, ``side_g``, ``scaling_g``, ``correct_g``, ``step_g``), and a multiplier's ranks are
 ``partial_sum_q``, ``partial_carry_q`` and ``product`` inside its instance.
+
+Timing estimate
+---------------
+
+OpenSTA on that mapping at full rate, with a 700 ps ABC target, ideal clocks and no wires, gives a worst
+register-to-register arrival of 852 ps against 891 ps required (941 ps less 28 ps uncertainty and setup).
+The worst paths are the multipliers' final adders, which ABC rebuilds as ripple chains, and the update
+rank at 830 ps. With the flow's 941 ps target the update rank arrives at 943 ps. These figures carry no
+wire delay, sizing or SLVT, and the placed timing of the flow decides.
