@@ -70,8 +70,8 @@ product with a real ``b``, or the two norms ``|a|^2 + |b|^2``), adds them exactl
 constant, and saturates once in its third rank. A product that enters a sum negatively is negated in
 its multiplier by negating every Booth digit, so the sum rank only adds. At full rate each real product
 has its own multiplier. At half rate one multiplier makes a real-part product in the first cycle of the
-element and the matching imaginary-part product in the second. The real part of the sum waits one cycle in a hold
-register, so both parts leave together and stay for the two cycles of the element.
+element and the matching imaginary-part product in the second. The real part of the sum waits one cycle
+in a hold register, so both parts leave together and stay for the two cycles of the element.
 
 =====================  ===========================================  ==========  ==========
 step                   terms                                        multipliers multipliers
