@@ -137,16 +137,24 @@ module uleq_output_fifo
     end
   end
 
+  // The gate also opens during reset, so that tlast is known before the first output.
   uleq_clock_gate u_gate_output (
     .clk(clk),
-    .enable(pop),
+    .enable(pop | reset),
     .test_enable(test_enable),
     .gated_clock(output_clock)
   );
 
   always_ff @(posedge output_clock) begin
     output_data_q <= {head_reserved[15:0], head_result};
-    output_last_q <= head_reserved[16];
+  end
+
+  always_ff @(posedge output_clock) begin
+    if (reset) begin
+      output_last_q <= 1'b0;
+    end else begin
+      output_last_q <= head_reserved[16];
+    end
   end
 
   assign m_axis_tdata = output_data_q;

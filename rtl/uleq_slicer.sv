@@ -6,17 +6,20 @@ module uleq_slicer (
 );
 
   // LEVELS
-  // QPSK, 16-QAM and 64-QAM levels, and the magnitudes that separate the 16-QAM and 64-QAM levels.
+  // QPSK, 16-QAM and 64-QAM levels. A function holds them, since Icarus takes no array parameter.
   localparam int LEVELS = 7;
-  localparam logic signed [15:0] LEVEL [LEVELS] = '{
-    16'sd11585,
-    16'sd5181,
-    16'sd15543,
-    16'sd2528,
-    16'sd7584,
-    16'sd12640,
-    16'sd17696
-  };
+
+  function automatic logic signed [15:0] level_value(int index);
+    case (index)
+      0: return 16'sd11585;
+      1: return 16'sd5181;
+      2: return 16'sd15543;
+      3: return 16'sd2528;
+      4: return 16'sd7584;
+      5: return 16'sd12640;
+      default: return 16'sd17696;
+    endcase
+  endfunction
 
   // MAGNITUDE THRESHOLDS
   // Each threshold is compared on the signed value, so no absolute value is formed. Zero counts as
@@ -57,7 +60,7 @@ module uleq_slicer (
     error = '0;
     for (int level = 0; level < LEVELS; level++) begin
       logic signed [15:0] candidate;
-      candidate = (negative ? -LEVEL[level] : LEVEL[level]) - value;
+      candidate = (negative ? -level_value(level) : level_value(level)) - value;
       error = error | ({16{chosen[level]}} & candidate);
     end
   end
