@@ -2,9 +2,10 @@ Reference front end and whitening unit
 ======================================
 
 The reference front end (``uleq_reference_frontend``) turns the reference elements of a subband into
-channel estimates, residual covariances and lag sums, one element per cycle and without stalls. The
-whitening unit (``uleq_whitening``) turns each pair's updated covariance into its whitening factor, one
-pair ahead of the lane. Both follow ``specification.rst`` bit for bit.
+channel estimates, residual covariances and lag sums without stalls, at one element per cycle or, with
+``LANE_CYCLES = 2``, one every two cycles. The whitening unit (``uleq_whitening``) turns each pair's
+updated covariance into its whitening factor, one pair ahead of the lane. Both follow
+``specification.rst`` bit for bit.
 
 ==============================  ======================================================================
 module                          contents
@@ -14,7 +15,8 @@ module                          contents
 ``uleq_pilot_generator``        Gold generator state of every carrier and reference symbol
 ``uleq_whitening``              factor engine, next-pair read, factor registers, clock gate
 ``uleq_rsqrt_lookup``           normalization and table of the reciprocal square root
-``uleq_product_pair``           ``a0 * b0 +/- a1 * b1`` in carry-save form, radix-4 Booth on ``b``
+``uleq_product_pair``           ``a0 * b0 +/- a1 * b1`` in carry-save form, radix-4 Booth on ``b``, sign
+                                chosen by an input
 ``uleq_carry_save_tree``        rows of full adders that reduce a set of addends to two words
 ``uleq_estimate_buffer``        four SRAMs: RS1 and RS2 of buffers A and B
 ``uleq_covariance_store``       five SRAMs of the running covariance
@@ -55,9 +57,42 @@ sums, so that the carrier select stays out of the one-cycle loop. The first even
 from the carrier's registers, read a stage earlier; the previous event of that carrier is at least a
 reference symbol away.
 
-A slot start clears its carrier's lag sums at the end of its stage 9. That is after the previous
-subband's last accumulation, so the sums are still in place in the cycle of ``fit_request``. The Doppler
-unit takes them in that cycle.
+A slot start clears its carrier's lag sums at the end of its stage 9 (10 at half rate). That is after
+the previous subband's last accumulation, so the sums are still in place in the cycle of ``fit_request``.
+The Doppler unit takes them in that cycle.
+
+Half rate
+~~~~~~~~~
+
+At ``LANE_CYCLES = 2`` the input stage passes at most one element every two cycles, and the front end
+shares each product pair over the two cycles of an event. It has five pairs (10 Booth multipliers)
+instead of ten.
+
+Events must then be two cycles apart, so the second event of a symbol's last element moves one cycle
+later, into the slot two cycles after that element. The slot belongs to the next element, which is the
+first of a symbol and has no event, and the smoothing window only moves at its end. The residual, the
+event registers and the read-back ``h1`` therefore hold for both cycles of every event. An assertion
+checks that the moved event never meets an element with an event of its own.
+
+===================  =================  ===================  ===================
+pair                 ``b``              first cycle          second cycle
+===================  =================  ===================  ===================
+residual, antenna 0  ``e0``             ``|e0|^2``           ``Re(e1 conj(e0))``
+residual, antenna 1  ``e1`` (im, re)    ``|e1|^2``           ``Im(e1 conj(e0))``
+lag, antenna ``a``   ``h1`` of ``a``    ``Re(h2 conj(h1))``  ``Im(h2 conj(h1))``
+lag power            ``h1 + h2``        antenna 0            antenna 1
+===================  =================  ===================  ===================
+
+The terms are ordered so that every pair keeps its ``b`` operands and only ``a`` and the sign change,
+which keeps the Booth recoding away from any select. The residual pairs select ``a`` with a flop of its
+own, kept apart from the register enables and their fanout. The lag pairs need no select on their inputs.
+The last ``h2`` tap takes its parts swapped for the second cycle, when the pair subtracts its second
+product, and antenna 1's power sums move into antenna 0's register.
+
+The products of the first cycle are registered and held while those of the second are formed, and both
+go on together one cycle later than at full rate. Residual products are registered in stages 5 and 6,
+and the pair sums, ``C`` and the filter follow in stages 7, 8 and 9. The lag products take stages 6 and
+7, the rounding 8, the accumulation 9, and ``fit_request`` is high in stage 10.
 
 Covariance store use
 --------------------
@@ -69,37 +104,42 @@ to 101), which the running covariance never uses. This keeps 1,520 flops out of 
 =========================================  ===================  ===================================
 access                                     event                stage
 =========================================  ===================  ===================================
-partial sums write, three words            RS1 pair end         6, 7 and 8
+partial sums write, three words            RS1 pair end         6, 7 and 8 (7, 8 and 9 at half rate)
 partial sums read of pair 0, three words   RS1 last pair,       5
                                            subcarriers 4 to 6
 partial sums read of pair p + 1            RS2 pair p,          5
                                            subcarriers 4 to 6
 running covariance read                    RS2 pair end         5 (skipped in a first slot)
-running covariance write                   RS2 pair end         8
+running covariance write                   RS2 pair end         8 (9 at half rate)
 =========================================  ===================  ===================================
 
 The front end never makes two accesses in one cycle: pair ends are at least 12 events apart, and a pair's
-subcarriers 4 to 6 come at least five events after the previous pair end. The whitening unit reads one
-word in the cycle after a pair start, 17 cycles after the pair's first data element was on the bus. By
-then the front end's last access for the subband is at least 9 cycles old, and the first access for the
+subcarriers 4 to 6 come at least five events after the previous pair end. At half rate five events take
+ten cycles, more than the one stage that the writes move. The whitening unit reads one word in the cycle
+after a pair start, 17 cycles after the pair's first data element was on the bus. By then the front end's
+last access for the subband is at least 9 cycles old (8 at half rate), and the first access for the
 next subband is at least 14 cycles away, since it needs 25 of that subband's elements. The store gives the
 front end priority, and the wrapper assertion checks that the two never meet.
 
 Latency to the last memory access
 ---------------------------------
 
-================================  =========================  ==========================
-access                            cycles after the element   last element of a symbol
-================================  =========================  ==========================
-estimate write, RS1 read-back     3                          4
-covariance and partial reads      5                          6
-partial sums writes               6 to 8                     7 to 9
-covariance write                  8                          9
-================================  =========================  ==========================
+Cycles after the element was on the bus. The second event of a symbol's last element comes one cycle
+after its first at full rate and two at half rate.
 
-The last memory access for an element therefore comes at most 9 cycles after the element was on the bus,
-within ``FRONTEND_LATENCY`` (14). The unit bench measures the largest distance from a reference element
-on the bus to any front-end memory access as 9 cycles.
+================================  ===========  ===============  ===========  ===============
+access                            full rate    full rate,       half rate    half rate,
+                                               symbol's last                 symbol's last
+================================  ===========  ===============  ===========  ===============
+estimate write, RS1 read-back     3            4                3            5
+covariance and partial reads      5            6                5            7
+partial sums writes               6 to 8       7 to 9           7 to 9       9 to 11
+covariance write                  8            9                9            11
+================================  ===========  ===============  ===========  ===============
+
+The last memory access for an element therefore comes at most 9 cycles after the element was on the bus
+at full rate and 11 at half rate, within ``FRONTEND_LATENCY`` (14). The unit bench measures the largest
+distance from a reference element on the bus to any front-end memory access as 9 and 11 cycles.
 
 Pilot generators
 ----------------
@@ -150,19 +190,20 @@ pair start in cycle ``P``         ``P + 24``, read in ``P + 1``
 
 The write of ``factor[(p + 1) & 1]`` comes 23 cycles after the pair start, later than the 16 cycles in
 which the previous pair's last element leaves the lane's factor stages, and long before the next pair
-start, which is at least 288 element times away. Pair 0's factor is ready 30 cycles after the pair's
-last RS2 element, at least 132 element times and the lane delay before its first data element reaches
-the lane. Jobs are at least a reference symbol apart, and an assertion checks that none arrives while the
-engine is busy.
+start, which is at least 288 element times away. Pair 0's factor is ready 30 cycles after the pair's last
+RS2 element (31 at half rate), at least 132 element times and the lane delay before its first data element
+reaches the lane. Jobs are at least a reference symbol apart, and an assertion checks that none arrives
+while the engine is busy.
 
 Clock gates
 -----------
 
 The front end's datapath runs on a gated clock that is enabled during a reset, while a reference element
 is on the bus, and for 15 cycles after the last one. The last flop to change after an element does so 10
-cycles later (``fit_request`` falling after a symbol's last event), so the gate closes only with every
-valid flag low. The whitening engine's datapath and factor registers run only while a job starts or
-runs. The step counter, the read request and the activity counter stay on the free-running clock.
+cycles later at full rate and 12 at half rate (``fit_request`` falling after a symbol's last event), so
+the gate closes only with every valid flag low. The whitening engine's datapath and factor registers run
+only while a job starts or runs. The step counter, the read request and the activity counter stay on the
+free-running clock.
 
 Memories
 --------
@@ -184,12 +225,32 @@ request (``SRAM_READ_LATENCY``). The output register loads only after a read. Th
 the port, and a simulation assertion reports any cycle in which both ask. The macro's own model in
 ``rtl/models`` writes the word plainly and returns the old word on a read in the cycle of a write.
 
-Subbands use the two buffers in turn, so the lane's reads of one subband and the front end's writes of the
-next never share an SRAM. The subband after that writes the lane's buffer again, from the fourth cycle
-after its first element, while the lane reads a subband's estimates until 16 cycles after its last
-element. A processed subband of fewer than 12 elements between the two, which only a framing error can
-give, therefore lets the front end's RS1 writes meet the lane's last reads. The front end wins and the
-wrapper assertion fires. Nothing in the front end prevents it.
+Subbands with data use the two buffers in turn, so the lane's reads of one subband and the front end's
+writes of the next never share an SRAM. A subband cut short in its reference symbols keeps the buffer.
+The next subband to write the lane's buffer again therefore follows a whole subband with data (at least
+313 elements), while the lane reads a subband's estimates until 16 cycles after its last element.
+
+Size
+----
+
+Figures for ``uleq_reference_frontend`` alone, from a generic Yosys synthesis (``synth -flatten``,
+assertions ignored) and from ABC mapping of the same netlist to the kit's LVT and SLVT cells at SS,
+without placement, buffering or repair.
+
+===============  =============  =============  ======  ============  ===========
+``LANE_CYCLES``  Booth          generic cells  flops   mapped cells  mapped area
+                 multipliers
+===============  =============  =============  ======  ============  ===========
+1                20             43,850         4,263   45,152        5,705 um2
+2                10             30,954         4,272   35,930        4,581 um2
+===============  =============  =============  ======  ============  ===========
+
+The five product pairs that sharing removes account for about 12,900 generic cells. Of what remains at
+half rate, the pilot generators take about 3,300 cells and 1,000 flops, and the per-carrier lag and
+power sums 768 flops. After global placement and repair with the same cells, on parasitics estimated
+from the placement, every path of the half-rate front end meets 941 ps with 28 ps of uncertainty and a
+5% derate. Before repair its worst paths are the lag accumulation and the pair sums, which are the same
+at both rates.
 
 Verification
 ------------
@@ -198,13 +259,13 @@ Unit benches drive these modules against ``model/uleq_model.py``: the pilot gene
 elements with random carriers, symbols and slot starts, the lookup over 64,106 arguments including every
 power of two and its neighbours, the engine over 60,015 covariances (random, near-singular, zero loading,
 full scale), half of them read back through the covariance store, and the front end with the input stage,
-shadows, estimate buffer, covariance store and whitening unit over four runs of 35,617 to 275,185
-elements. The front-end runs compare every estimate write, covariance write, pair 0 hand-off, fit request
-and final lag sum, and every factor at its pair start, with realistic and full-scale samples, truncated
-subbands, bad pair fields, an inactive carrier, an apply between slots and random gaps. A lane stand-in
-reads the estimates 16 cycles behind the bus, so the SRAM wrappers' assertions see the real access
-pattern. A processed subband cut to 5 elements between two full ones makes the assertion of ``u_rs1_a``
-fire, and one cut to 12 elements does not.
+shadows, estimate buffer, covariance store and whitening unit over six runs of 6,726 to 275,185 elements,
+each at ``LANE_CYCLES = 1`` and 2. The front-end runs compare every estimate write, covariance write,
+pair 0 hand-off, fit request and final lag sum, and every factor at its pair start, with realistic and
+full-scale samples, truncated subbands, bad pair fields, an inactive carrier, an apply between slots and
+random gaps. A lane stand-in reads the estimates 16 cycles behind the bus, so the SRAM wrappers'
+assertions see the real access pattern. Two of the runs put a processed subband cut to 5 or to 12 elements
+between two full ones, and no wrapper assertion fires.
 
-The benches are not part of the repository's testbench. They do not cover a core reset in mid-traffic or
-``LANE_CYCLES = 2``; the top-level bench does.
+The benches are not part of the repository's testbench. They do not cover a core reset in mid-traffic,
+which the top-level bench does.

@@ -242,7 +242,9 @@ module uleq #(
   assign output_transfer = m_axis_tvalid & m_axis_tready;
 
   // REFERENCE FRONT END
-  uleq_reference_frontend u_frontend (
+  uleq_reference_frontend #(
+    .LANE_CYCLES(LANE_CYCLES)
+  ) u_frontend (
     .clk(clk_core),
     .reset(core_reset),
     .test_enable(scan_en),

@@ -2,13 +2,13 @@
 module uleq_product_pair #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16,
-  parameter int WIDTH = 33,
-  parameter bit SUBTRACT = 1'b0
+  parameter int WIDTH = 33
 ) (
   input logic signed [A_WIDTH-1:0] a0,
   input logic signed [B_WIDTH-1:0] b0,
   input logic signed [A_WIDTH-1:0] a1,
   input logic signed [B_WIDTH-1:0] b1,
+  input logic subtract,             // a0 * b0 - a1 * b1
   output logic [WIDTH-1:0] sum,
   output logic [WIDTH-1:0] carry
 );
@@ -63,9 +63,9 @@ module uleq_product_pair #(
 
     for (int digit = 0; digit < DIGITS; digit++) begin
       rows[digit] = booth_row(a0, extended0[2 * digit +: 3], 1'b0, 2 * digit);
-      rows[DIGITS + digit] = booth_row(a1, extended1[2 * digit +: 3], SUBTRACT, 2 * digit);
+      rows[DIGITS + digit] = booth_row(a1, extended1[2 * digit +: 3], subtract, 2 * digit);
       rows[2 * DIGITS][2 * digit] = extended0[2 * digit + 2];
-      rows[2 * DIGITS + 1][2 * digit] = extended1[2 * digit + 2] ^ SUBTRACT;
+      rows[2 * DIGITS + 1][2 * digit] = extended1[2 * digit + 2] ^ subtract;
     end
   end
 

@@ -1,7 +1,9 @@
 // Reference front end: descrambling, comb smoothing, pair covariance update and lag correlation.
 module uleq_reference_frontend
   import uleq_pkg::*;
-(
+#(
+  parameter int LANE_CYCLES = 1
+) (
   input logic clk,
   input logic reset,
   input logic test_enable,
@@ -49,7 +51,11 @@ module uleq_reference_frontend
   localparam int SUM_WIDTH = 38;   // 48 products of up to 2^31
   localparam int LAG_WIDTH = 36;   // four squares of up to 2^32 each
   localparam int ACTIVITY_CYCLES = 15;
-  localparam int CLEAR_DELAY = 9;
+  localparam bit SHARED = LANE_CYCLES == 2;
+
+  // The previous subband's fit request comes at most 9 cycles after a slot start at full rate and 10 at
+  // half rate, and the carrier's sums must stay in place through it.
+  localparam int CLEAR_DELAY = SHARED ? 10 : 9;
 
   // Position of a reference element, carried with its sample.
   typedef struct packed {
@@ -211,22 +217,29 @@ module uleq_reference_frontend
 
   // STAGE 2: SMOOTHING WINDOW
   // An element completes the estimate of the subcarrier before it. The last element of a symbol also
-  // completes its own, in the following cycle, which the next symbol's first element leaves free.
+  // completes its own, in the slot of the next symbol's first element, which has no event. At half rate
+  // that slot comes two cycles after the last element, so that events stay two cycles apart.
   logic smooth_valid;
   sample_t smooth_z;
   position_t smooth_position;
   sample_t window_left;
   sample_t window_center;
   position_t window_position;
+  logic symbol_end;
+  logic symbol_end_q;
   logic flush;
+
+  assign symbol_end = smooth_valid & smooth_position.symbol_last;
 
   always_ff @(posedge frontend_clock) begin
     if (reset) begin
       smooth_valid <= 1'b0;
+      symbol_end_q <= 1'b0;
       flush <= 1'b0;
     end else begin
       smooth_valid <= descramble_valid;
-      flush <= smooth_valid & smooth_position.symbol_last;
+      symbol_end_q <= symbol_end;
+      flush <= SHARED ? symbol_end_q : symbol_end;
     end
   end
 
@@ -259,6 +272,10 @@ module uleq_reference_frontend
   assign event_next = flush | (smooth_valid & ~smooth_position.symbol_first);
   assign left = (window_position.subcarrier == 8'd0) ? window_center : window_left;
   assign right = flush ? window_center : smooth_z;
+
+  flush_slot_free : assert property (@(posedge frontend_clock) disable iff (reset)
+                                     !(flush && smooth_valid && !smooth_position.symbol_first))
+    else $error("uleq_reference_frontend: symbol end meets the event of another element");
 
   always_ff @(posedge frontend_clock) begin
     if (reset) begin
@@ -321,6 +338,8 @@ module uleq_reference_frontend
   logic [3:0][SUM_WIDTH-1:0] product_carry;
   logic [3:0][SUM_WIDTH-1:0] product_sum_q;
   logic [3:0][SUM_WIDTH-1:0] product_carry_q;
+  logic residual_second;
+  logic product_last;
   logic accumulate_valid;
   // The whole position is staged here for readability; synthesis drops the fields that are not read.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -328,63 +347,119 @@ module uleq_reference_frontend
   /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0] accumulate_index;
 
-  uleq_product_pair #(
-    .WIDTH(SUM_WIDTH)
-  ) u_power0 (
-    .a0(residual_e.antenna0.re),
-    .b0(residual_e.antenna0.re),
-    .a1(residual_e.antenna0.im),
-    .b1(residual_e.antenna0.im),
-    .sum(product_sum[0]),
-    .carry(product_carry[0])
-  );
+  if (SHARED) begin : shared_products_g
+    // Each pair forms a power in the first cycle of the event and a cross product in the second. The terms
+    // are ordered so that b stays and only a and the sign change.
+    logic [1:0][SUM_WIDTH-1:0] pair_sum;
+    logic [1:0][SUM_WIDTH-1:0] pair_carry;
+    logic residual_swap;
 
-  uleq_product_pair #(
-    .WIDTH(SUM_WIDTH)
-  ) u_power1 (
-    .a0(residual_e.antenna1.re),
-    .b0(residual_e.antenna1.re),
-    .a1(residual_e.antenna1.im),
-    .b1(residual_e.antenna1.im),
-    .sum(product_sum[1]),
-    .carry(product_carry[1])
-  );
+    // The operand select has a flop of its own, which keeps the fanout of the register enables off the
+    // multipliers' path.
+    always_ff @(posedge frontend_clock) begin
+      residual_swap <= residual_valid;
+    end
 
-  uleq_product_pair #(
-    .WIDTH(SUM_WIDTH)
-  ) u_cross_re (
-    .a0(residual_e.antenna1.re),
-    .b0(residual_e.antenna0.re),
-    .a1(residual_e.antenna1.im),
-    .b1(residual_e.antenna0.im),
-    .sum(product_sum[2]),
-    .carry(product_carry[2])
-  );
+    uleq_product_pair #(
+      .WIDTH(SUM_WIDTH)
+    ) u_antenna0 (
+      .a0(residual_swap ? residual_e.antenna1.re : residual_e.antenna0.re),
+      .b0(residual_e.antenna0.re),
+      .a1(residual_swap ? residual_e.antenna1.im : residual_e.antenna0.im),
+      .b1(residual_e.antenna0.im),
+      .subtract(1'b0),
+      .sum(pair_sum[0]),
+      .carry(pair_carry[0])
+    );
 
-  uleq_product_pair #(
-    .WIDTH(SUM_WIDTH),
-    .SUBTRACT(1'b1)
-  ) u_cross_im (
-    .a0(residual_e.antenna1.im),
-    .b0(residual_e.antenna0.re),
-    .a1(residual_e.antenna1.re),
-    .b1(residual_e.antenna0.im),
-    .sum(product_sum[3]),
-    .carry(product_carry[3])
-  );
+    uleq_product_pair #(
+      .WIDTH(SUM_WIDTH)
+    ) u_antenna1 (
+      .a0(residual_swap ? residual_e.antenna0.re : residual_e.antenna1.im),
+      .b0(residual_e.antenna1.im),
+      .a1(residual_swap ? residual_e.antenna0.im : residual_e.antenna1.re),
+      .b1(residual_e.antenna1.re),
+      .subtract(residual_swap),
+      .sum(pair_sum[1]),
+      .carry(pair_carry[1])
+    );
+
+    assign product_sum = {pair_sum, pair_sum};
+    assign product_carry = {pair_carry, pair_carry};
+  end else begin : full_products_g
+    uleq_product_pair #(
+      .WIDTH(SUM_WIDTH)
+    ) u_power0 (
+      .a0(residual_e.antenna0.re),
+      .b0(residual_e.antenna0.re),
+      .a1(residual_e.antenna0.im),
+      .b1(residual_e.antenna0.im),
+      .subtract(1'b0),
+      .sum(product_sum[0]),
+      .carry(product_carry[0])
+    );
+
+    uleq_product_pair #(
+      .WIDTH(SUM_WIDTH)
+    ) u_power1 (
+      .a0(residual_e.antenna1.re),
+      .b0(residual_e.antenna1.re),
+      .a1(residual_e.antenna1.im),
+      .b1(residual_e.antenna1.im),
+      .subtract(1'b0),
+      .sum(product_sum[1]),
+      .carry(product_carry[1])
+    );
+
+    uleq_product_pair #(
+      .WIDTH(SUM_WIDTH)
+    ) u_cross_re (
+      .a0(residual_e.antenna1.re),
+      .b0(residual_e.antenna0.re),
+      .a1(residual_e.antenna1.im),
+      .b1(residual_e.antenna0.im),
+      .subtract(1'b0),
+      .sum(product_sum[2]),
+      .carry(product_carry[2])
+    );
+
+    uleq_product_pair #(
+      .WIDTH(SUM_WIDTH)
+    ) u_cross_im (
+      .a0(residual_e.antenna1.im),
+      .b0(residual_e.antenna0.re),
+      .a1(residual_e.antenna1.re),
+      .b1(residual_e.antenna0.im),
+      .subtract(1'b1),
+      .sum(product_sum[3]),
+      .carry(product_carry[3])
+    );
+  end
+
+  // The residual holds for both cycles of an event at half rate, since events are two cycles apart.
+  assign product_last = SHARED ? residual_second : residual_valid;
 
   always_ff @(posedge frontend_clock) begin
     if (reset) begin
+      residual_second <= 1'b0;
       accumulate_valid <= 1'b0;
     end else begin
-      accumulate_valid <= residual_valid;
+      residual_second <= SHARED & residual_valid;
+      accumulate_valid <= product_last;
     end
   end
 
   always_ff @(posedge frontend_clock) begin
     if (residual_valid) begin
-      product_sum_q <= product_sum;
-      product_carry_q <= product_carry;
+      product_sum_q[1:0] <= product_sum[1:0];
+      product_carry_q[1:0] <= product_carry[1:0];
+    end
+  end
+
+  always_ff @(posedge frontend_clock) begin
+    if (product_last) begin
+      product_sum_q[3:2] <= product_sum[3:2];
+      product_carry_q[3:2] <= product_carry[3:2];
       accumulate_position <= residual_position;
       accumulate_index <= residual_index;
     end
@@ -653,11 +728,19 @@ module uleq_reference_frontend
     end
   end
 
+  // At half rate the last tap takes h2 with its parts swapped for the second cycle of the products, which
+  // keeps the operand select off the multipliers' path.
+  sample_t h2_swapped;
+
+  assign h2_swapped = {lag_h2_last.antenna1.re, lag_h2_last.antenna1.im, lag_h2_last.antenna0.re,
+                       lag_h2_last.antenna0.im};
+
   always_ff @(posedge frontend_clock) begin
     lag_fit <= {lag_fit[1:0], event_position.symbol_last & (event_position.subband == 4'd13)};
     lag_first <= {lag_first[1:0], event_position.subcarrier == 8'd0};
     lag_carrier <= {lag_carrier[1:0], event_position.carrier};
-    lag_h2 <= {lag_h2[1:0], event_h};
+    lag_h2[1:0] <= {lag_h2[0], event_h};
+    lag_h2[2] <= (SHARED && lag_valid[2]) ? h2_swapped : lag_h2[1];
   end
 
   // STAGE 6 OF THE LAG: PRODUCTS
@@ -665,6 +748,8 @@ module uleq_reference_frontend
   // eight. The sums h1 + h2 are 17 bits wide and are formed as the read data arrives.
   logic [1:0][1:0][16:0] lag_u;
   logic [1:0][1:0][16:0] lag_u_q;
+  logic lag_second;
+  logic lag_product_last;
 
   assign lag_h2_aligned = lag_h2[1];
   assign lag_h2_last = lag_h2[2];
@@ -676,10 +761,14 @@ module uleq_reference_frontend
     lag_u[1][1] = 17'(est_read_data.antenna1.im) + 17'(lag_h2_aligned.antenna1.im);
   end
 
+  // At half rate the shared power pair squares antenna 0's sums in the first cycle, which are then
+  // replaced by antenna 1's.
   always_ff @(posedge frontend_clock) begin
     if (lag_valid[1]) begin
       lag_h1 <= est_read_data;
       lag_u_q <= lag_u;
+    end else if (SHARED && lag_valid[2]) begin
+      lag_u_q[0] <= lag_u_q[1];
     end
   end
 
@@ -688,49 +777,107 @@ module uleq_reference_frontend
   logic [5:0][LAG_WIDTH-1:0] lag_product_sum_q;
   logic [5:0][LAG_WIDTH-1:0] lag_product_carry_q;
 
-  for (genvar antenna = 0; antenna < 2; antenna++) begin : u_lag_antenna
-    complex16_t h1;
-    complex16_t h2;
+  if (SHARED) begin : shared_lag_g
+    // Each antenna's pair forms the real part of h2 conj(h1) in the first cycle. With h2's parts swapped
+    // and the second product subtracted, it forms the imaginary part in the second. Slots 0, 1 and 4 are
+    // loaded in the first cycle.
+    logic [2:0][LAG_WIDTH-1:0] pair_sum;
+    logic [2:0][LAG_WIDTH-1:0] pair_carry;
+    logic lag_subtract;
 
-    assign h1 = antenna == 0 ? lag_h1.antenna0 : lag_h1.antenna1;
-    assign h2 = antenna == 0 ? lag_h2_last.antenna0 : lag_h2_last.antenna1;
+    // The sign of the second products has a flop of its own, which keeps the fanout of the register
+    // enables off the multipliers' path.
+    always_ff @(posedge frontend_clock) begin
+      lag_subtract <= lag_valid[2];
+    end
 
-    uleq_product_pair #(
-      .WIDTH(LAG_WIDTH)
-    ) u_lag_re (
-      .a0(h2.re),
-      .b0(h1.re),
-      .a1(h2.im),
-      .b1(h1.im),
-      .sum(lag_product_sum[antenna]),
-      .carry(lag_product_carry[antenna])
-    );
+    for (genvar antenna = 0; antenna < 2; antenna++) begin : u_lag_antenna
+      complex16_t h1;
+      complex16_t h2;
 
-    uleq_product_pair #(
-      .WIDTH(LAG_WIDTH),
-      .SUBTRACT(1'b1)
-    ) u_lag_im (
-      .a0(h2.im),
-      .b0(h1.re),
-      .a1(h2.re),
-      .b1(h1.im),
-      .sum(lag_product_sum[2 + antenna]),
-      .carry(lag_product_carry[2 + antenna])
-    );
+      assign h1 = antenna == 0 ? lag_h1.antenna0 : lag_h1.antenna1;
+      assign h2 = antenna == 0 ? lag_h2_last.antenna0 : lag_h2_last.antenna1;
+
+      uleq_product_pair #(
+        .WIDTH(LAG_WIDTH)
+      ) u_lag (
+        .a0(h2.re),
+        .b0(h1.re),
+        .a1(h2.im),
+        .b1(h1.im),
+        .subtract(lag_subtract),
+        .sum(pair_sum[antenna]),
+        .carry(pair_carry[antenna])
+      );
+    end
 
     uleq_product_pair #(
       .A_WIDTH(17),
       .B_WIDTH(18),
       .WIDTH(LAG_WIDTH)
     ) u_lag_power (
-      .a0(lag_u_q[antenna][0]),
-      .b0(18'($signed(lag_u_q[antenna][0]))),
-      .a1(lag_u_q[antenna][1]),
-      .b1(18'($signed(lag_u_q[antenna][1]))),
-      .sum(lag_product_sum[4 + antenna]),
-      .carry(lag_product_carry[4 + antenna])
+      .a0(lag_u_q[0][0]),
+      .b0(18'($signed(lag_u_q[0][0]))),
+      .a1(lag_u_q[0][1]),
+      .b1(18'($signed(lag_u_q[0][1]))),
+      .subtract(1'b0),
+      .sum(pair_sum[2]),
+      .carry(pair_carry[2])
     );
+
+    assign lag_product_sum = {pair_sum[2], pair_sum[2], pair_sum[1:0], pair_sum[1:0]};
+    assign lag_product_carry = {pair_carry[2], pair_carry[2], pair_carry[1:0], pair_carry[1:0]};
+  end else begin : full_lag_g
+    for (genvar antenna = 0; antenna < 2; antenna++) begin : u_lag_antenna
+      complex16_t h1;
+      complex16_t h2;
+
+      assign h1 = antenna == 0 ? lag_h1.antenna0 : lag_h1.antenna1;
+      assign h2 = antenna == 0 ? lag_h2_last.antenna0 : lag_h2_last.antenna1;
+
+      uleq_product_pair #(
+        .WIDTH(LAG_WIDTH)
+      ) u_lag_re (
+        .a0(h2.re),
+        .b0(h1.re),
+        .a1(h2.im),
+        .b1(h1.im),
+        .subtract(1'b0),
+        .sum(lag_product_sum[antenna]),
+        .carry(lag_product_carry[antenna])
+      );
+
+      uleq_product_pair #(
+        .WIDTH(LAG_WIDTH)
+      ) u_lag_im (
+        .a0(h2.im),
+        .b0(h1.re),
+        .a1(h2.re),
+        .b1(h1.im),
+        .subtract(1'b1),
+        .sum(lag_product_sum[2 + antenna]),
+        .carry(lag_product_carry[2 + antenna])
+      );
+
+      uleq_product_pair #(
+        .A_WIDTH(17),
+        .B_WIDTH(18),
+        .WIDTH(LAG_WIDTH)
+      ) u_lag_power (
+        .a0(lag_u_q[antenna][0]),
+        .b0(18'($signed(lag_u_q[antenna][0]))),
+        .a1(lag_u_q[antenna][1]),
+        .b1(18'($signed(lag_u_q[antenna][1]))),
+        .subtract(1'b0),
+        .sum(lag_product_sum[4 + antenna]),
+        .carry(lag_product_carry[4 + antenna])
+      );
+    end
   end
+
+  // The position taps and lag_h1 hold for both cycles of an event at half rate, since events are two
+  // cycles apart.
+  assign lag_product_last = SHARED ? lag_second : lag_valid[2];
 
   logic lag_term_valid;
   logic lag_term_fit;
@@ -739,16 +886,29 @@ module uleq_reference_frontend
 
   always_ff @(posedge frontend_clock) begin
     if (reset) begin
+      lag_second <= 1'b0;
       lag_term_valid <= 1'b0;
     end else begin
-      lag_term_valid <= lag_valid[2];
+      lag_second <= SHARED & lag_valid[2];
+      lag_term_valid <= lag_product_last;
     end
   end
 
   always_ff @(posedge frontend_clock) begin
     if (lag_valid[2]) begin
-      lag_product_sum_q <= lag_product_sum;
-      lag_product_carry_q <= lag_product_carry;
+      lag_product_sum_q[1:0] <= lag_product_sum[1:0];
+      lag_product_carry_q[1:0] <= lag_product_carry[1:0];
+      lag_product_sum_q[4] <= lag_product_sum[4];
+      lag_product_carry_q[4] <= lag_product_carry[4];
+    end
+  end
+
+  always_ff @(posedge frontend_clock) begin
+    if (lag_product_last) begin
+      lag_product_sum_q[3:2] <= lag_product_sum[3:2];
+      lag_product_carry_q[3:2] <= lag_product_carry[3:2];
+      lag_product_sum_q[5] <= lag_product_sum[5];
+      lag_product_carry_q[5] <= lag_product_carry[5];
       lag_term_fit <= lag_fit[2];
       lag_term_first <= lag_first[2];
       lag_term_carrier <= lag_carrier[2];

@@ -211,6 +211,7 @@ module uleq_whitening
     .b0(multiplier),
     .a1('0),
     .b1('0),
+    .subtract(1'b0),
     .sum(product_sum),
     .carry(product_carry)
   );
