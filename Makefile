@@ -86,3 +86,5 @@ $(BUILD)/check.ok: $(BUILD)/check.hash
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/checks.mk

@@ -22,3 +22,30 @@ four-state-fault:
 	@grep -q "m_axis_tvalid is" $(FOUR_STATE_FAULT)/run.log || \
 	  { echo "four-state-fault: the check failed without naming m_axis_tvalid"; exit 1; }
 	@echo "four-state-fault: the check failed on the fault, as it must"
+
+# BENCH WITH ASSERTIONS
+# The sign-off bench is built without the RTL's assertions; this build enables them for every run.
+BENCH_ASSERTIONS := build/bench_assertions
+BENCH_ASSERTIONS_FAULT := $(BENCH_ASSERTIONS)/fault
+
+.PHONY: bench-assertions bench-assertions-fault
+
+bench-assertions:
+	scripts/bench_assertions.sh
+
+# The patch cuts the lane's head delay, so the SRAM wrappers' single-access assertions must fire.
+bench-assertions-fault:
+	rm -rf $(BENCH_ASSERTIONS_FAULT)
+	mkdir -p $(BENCH_ASSERTIONS_FAULT)
+	cp -r rtl $(BENCH_ASSERTIONS_FAULT)/rtl
+	patch -s -p1 -d $(BENCH_ASSERTIONS_FAULT) < tests/faults/short_head_delay.patch
+	@if BENCH_ASSERTIONS_OUT=$(BENCH_ASSERTIONS_FAULT)/out BENCH_ASSERTIONS_RTL=$(BENCH_ASSERTIONS_FAULT)/rtl \
+	  scripts/bench_assertions.sh > $(BENCH_ASSERTIONS_FAULT)/check.log 2>&1; then \
+	  cat $(BENCH_ASSERTIONS_FAULT)/check.log; \
+	  echo "bench-assertions-fault: the check passed with the fault in place"; \
+	  exit 1; \
+	fi
+	@tail -3 $(BENCH_ASSERTIONS_FAULT)/check.log
+	@grep -q "Assertion failed" $(BENCH_ASSERTIONS_FAULT)/out/run.*.log || \
+	  { echo "bench-assertions-fault: the check failed without an assertion"; exit 1; }
+	@echo "bench-assertions-fault: the check failed on the fault, as it must"

@@ -46,6 +46,7 @@ step lock signoff lock
 step vectors vectors
 step function function_checks
 step four_state make four-state four-state-fault
+step bench_assertions make bench-assertions bench-assertions-fault
 step flow make place
 step early early_checks
 step floorplan make check-floorplan
