@@ -17,4 +17,13 @@ if {$sdc_mode eq "func"} {
   set_input_delay {*}$core_edge -min 0 $scan_inputs
   set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
   set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+  if {$sdc_mode eq "flow"} {
+    # At the functional periods of the flow, scan_en is given five clk_core cycles: it changes only while
+    # the clocks run at the shift rate, 5,000 ps apart, and a one-cycle bound would ask for a tree to
+    # every flop at 941 ps.
+    set_multicycle_path 5 -setup -from [get_ports scan_en]
+    set_multicycle_path 4 -hold -from [get_ports scan_en]
+    # scan_mode is static during any test.
+    set_false_path -from [get_ports scan_mode]
+  }
 }

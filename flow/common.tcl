@@ -5,7 +5,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 proc fail {message} {
-  utl::error ULQ 1 $message
+  utl::error FLW 1 $message
 }
 
 proc read_physical_views {} {
@@ -34,6 +34,9 @@ proc read_constraints {sdc} {
   if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line]} {
     fail "$sdc: $line"
   }
+}
+
+proc check_constraints {} {
   tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks}
   set findings {}
   foreach line [split $messages "\n"] {
@@ -43,7 +46,7 @@ proc read_constraints {sdc} {
   }
   if {[llength $findings] > 0} {
     puts $messages
-    fail "$sdc leaves parts of the design unconstrained: [lrange $findings 0 5]"
+    fail "the constraints leave parts of the design unconstrained: [lrange $findings 0 5]"
   }
 }
 

@@ -6,6 +6,7 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 set_dont_use $synth_dont_use
 read_constraints constraints/uleq_flow.sdc
+check_constraints
 count_cells 1_synth
 
 # OUTLINE

@@ -9,17 +9,23 @@ set_wire_parasitics
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-# The lane's slice registers are fixed already and the placer builds the logic around them.
+# The lane's slice registers are fixed already and the placer builds the logic around them. The
+# synthesis buffers go first, as they were sized without wires.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+remove_buffers
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
+check_constraints
 
 # REPAIR
+# The placer's own repair strings long nets into chains of buffers, which cost up to 1.5 ns on the
+# scan enable and the synchronous resets. They are removed, and repair builds gain-based trees.
+remove_buffers
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -buffer_gain 4.0
 report_setup 5_design_repaired
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

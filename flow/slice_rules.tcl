@@ -11,22 +11,22 @@ set multiplier_second {\.product\[}
 set slice_columns [list \
   [list head_delay         86 packed {^u_lane\.u_head\.rank_g\[}] \
   [list head_operands     100 packed {^u_lane\.u_head\.}] \
-  [list whiten_partial    118 spread "^u_lane\\.u_whiten\\..*$multiplier_first"] \
-  [list whiten_product    126 spread "^u_lane\\.u_whiten\\..*$multiplier_second"] \
-  [list whiten_result     134 packed {^u_lane\.u_whiten\.}] \
-  [list weights           144 packed {^u_lane\.u_weights\.}] \
-  [list interpolate_partial 154 spread "^u_lane\\.u_interpolate\\..*$multiplier_first"] \
-  [list interpolate_product 162 spread "^u_lane\\.u_interpolate\\..*$multiplier_second"] \
-  [list interpolate_result  170 packed {^u_lane\.u_interpolate\.}] \
-  [list combine_partial   182 spread "^u_lane\\.u_combine\\..*$multiplier_first"] \
-  [list combine_product   190 spread "^u_lane\\.u_combine\\..*$multiplier_second"] \
-  [list combine_result    198 spread {^u_lane\.u_combine\.}] \
-  [list normalize_early   210 spread {^u_lane\.u_normalize\.(rank_g|normalize_(combined|negated|negative|range|mantissa|reciprocal|refined|shift|valid)_q|u_step|u_residual)}] \
-  [list normalize_scale   220 spread {^u_lane\.u_normalize\.}] \
-  [list correct_multiply  232 spread "^u_lane\\.u_correct\\..*($multiplier_first|$multiplier_second)"] \
-  [list correct_update    242 packed {^u_lane\.u_correct\.}] \
-  [list tracking_file     250 packed {^u_lane\.u_tracking\.}] \
-  [list fifo_early        262 packed {^u_lane\.u_output_fifo\.entry_g\[([0-9]|1[0-9]|2[0-3])\]\.}] \
-  [list fifo_late         274 packed {^u_lane\.u_output_fifo\.entry_g\[}] \
-  [list fifo_output       284 packed {^u_lane\.u_output_fifo\.}] \
+  [list whiten_partial    116 spread "^u_lane\\.u_whiten\\..*$multiplier_first"] \
+  [list whiten_product    123 spread "^u_lane\\.u_whiten\\..*$multiplier_second"] \
+  [list whiten_result     129 packed {^u_lane\.u_whiten\.}] \
+  [list weights           137 packed {^u_lane\.u_weights\.}] \
+  [list interpolate_partial 145 spread "^u_lane\\.u_interpolate\\..*$multiplier_first"] \
+  [list interpolate_product 152 spread "^u_lane\\.u_interpolate\\..*$multiplier_second"] \
+  [list interpolate_result  158 packed {^u_lane\.u_interpolate\.}] \
+  [list combine_partial   168 spread "^u_lane\\.u_combine\\..*$multiplier_first"] \
+  [list combine_product   174 spread "^u_lane\\.u_combine\\..*$multiplier_second"] \
+  [list combine_result    180 spread {^u_lane\.u_combine\.}] \
+  [list normalize_early   190 spread {^u_lane\.u_normalize\.(rank_g|normalize_(combined|negated|negative|range|mantissa|reciprocal|refined|shift|valid)_q|u_step|u_residual)}] \
+  [list normalize_scale   198 spread {^u_lane\.u_normalize\.}] \
+  [list correct_multiply  207 spread "^u_lane\\.u_correct\\..*($multiplier_first|$multiplier_second)"] \
+  [list correct_update    215 packed {^u_lane\.u_correct\.}] \
+  [list tracking_file     222 packed {^u_lane\.u_tracking\.}] \
+  [list fifo_early        230 packed {^u_lane\.u_output_fifo\.entry_g\[([0-9]|1[0-3])\]\.}] \
+  [list fifo_late         239 packed {^u_lane\.u_output_fifo\.entry_g\[}] \
+  [list fifo_output       245 packed {^u_lane\.u_output_fifo\.}] \
 ]

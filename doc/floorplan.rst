@@ -1,0 +1,197 @@
+Annobon-ULEQ floorplan
+======================
+
+``uleq`` is one flat ASAP7 macro. Nine ``fakeram_256x64`` SRAMs stand in two rows along the north and
+south core edges of its west part, and the lane runs west to east through the band between them and on
+through the full height east of them. Elements enter on the west edge and leave on the east edge, the
+register interface and the clocks enter on the north edge over the east half, and scan on the south
+edge. The numbers below come from ``flow/settings.tcl``, where the core size is set once, and from the
+run recorded in ``runs/``.
+
+Outline
+-------
+
+We sized the core from the first synthesis of the full RTL, with the half-rate lane
+(``LANE_CYCLES = 2``), which is the top's default.
+
+=================================================  ============
+item                                               area (um2)
+=================================================  ============
+standard cells after synthesis                     16,130
+scan flops in place of plain flops (+0.073 each)   17,437
+growth by repair, clock tree and hold buffers      +15%
+cells expected at sign-off                         20,053
+nine SRAMs (16.72 x 42.0 um each)                  6,320
+core at 54% utilization                            48,840
+=================================================  ============
+
+The height follows from the SRAM rows: two rows of 42 um and a band between them. For an aspect ratio of
+1.3 the core is about 199 um high, and we took 736 rows (198.72 um). The row count must be a multiple of
+8, because 8 rows (2.16 um) are also 45 M4 pitches, so SRAMs flush with both core edges have their pins
+on M4 tracks. The width must keep the die a whole number of M7 bundle periods (12.288 um, see below):
+21 periods give a die of 258.048 um, and the core is 4,704 sites (254.016 um) wide in it, 1.944 um from
+the west die edge. The core is 50,478 um2 and its aspect ratio is 1.28. With the expected sign-off
+cells it would be at 52% utilization.
+
+======================  ==========================  ==========================
+item                    x (um)                      y (um)
+======================  ==========================  ==========================
+die                     0 to 258.048                0 to 203.04
+core                    1.944 to 255.960            2.16 to 200.88
+======================  ==========================  ==========================
+
+A full-rate lane (``LANE_CYCLES = 1``) synthesized to 22,760 um2 of cells; it needs a core of about
+291 x 225 um at the same utilization, which is set by ``core_sites`` and ``core_rows`` alone.
+
+SRAMs
+-----
+
+The SRAMs are unrotated, flush with the north or the south core edge, and found by their master name and
+instance path. Their pins are all on the west edge in M4, so an SRAM in R0 has its pins on the west and
+one in MY on the east. They stand in mirrored pairs whose pin edges face a shared 10 um channel. The fifth
+covariance bank has its own 5 um channel. The south row keeps the north row's columns, so each RS2 buffer
+stands straight below its RS1 buffer and both words of a subcarrier travel the same distance to the lane
+head. The column under COV2 is left to the front end's logic.
+
+=====  ============================  =====  ==============  ===========
+slot   instance                      row    x from core     orientation
+=====  ============================  =====  ==============  ===========
+COV0   u_covariance.u_bank_0.u_macro north  0.00            MY
+COV1   u_covariance.u_bank_1.u_macro north  26.72           R0
+COV2   u_covariance.u_bank_2.u_macro north  48.44           R0
+ERS1A  u_estimates.u_rs1_a.u_macro   north  66.16           MY
+ERS1B  u_estimates.u_rs1_b.u_macro   north  92.88           R0
+COV3   u_covariance.u_bank_3.u_macro south  0.00            MY
+COV4   u_covariance.u_bank_4.u_macro south  26.72           R0
+ERS2A  u_estimates.u_rs2_a.u_macro   south  66.16           MY
+ERS2B  u_estimates.u_rs2_b.u_macro   south  92.88           R0
+=====  ============================  =====  ==============  ===========
+
+The north row is 109.6 um long, and the rows leave a band of 114.72 um (424 rows) between them. Rows stop 1 um from
+an SRAM's west and east sides and run up to its pinless north and south edges (the row next to an SRAM
+starts 0.12 um above or below it), so the band keeps all its rows. Each pin channel is a soft placement
+blockage: global placement leaves it to the pins' escape routes, while repair and hold buffers may
+still use it. The SRAM pins need about 50 ps of hold at every corner, which takes a few buffers on each
+input, and the channels are where they go.
+
+Pins
+----
+
+=========================================  ========  =====  ============================================
+ports                                      edge      layer  order
+=========================================  ========  =====  ============================================
+``s_axis_*``                               west      M4     bit b of each 16-bit field in slice b of the
+                                                            band, handshake in the middle slices
+``m_axis_*``                               east      M4     bit b of each field in slice b of the full
+                                                            height, handshake in the middle slices
+``s_axil_*``, ``clk_*``, ``rst_*``         north     M5     east half, clocks and resets in its middle
+``scan_*``                                 south     M5     east half, ``scan_in[k]`` beside
+                                                            ``scan_out[k]``
+=========================================  ========  =====  ============================================
+
+Every pin sits on a track of its layer and touches the die edge. No pin is above M5.
+
+M7 reservation
+--------------
+
+One third of the M7 tracks is kept free for the chip's fronthaul buses. M7 runs north to south at a
+pitch of 0.064 um. From the die's west edge, every period of 192 tracks (12.288 um) holds one bundle of
+64 tracks (4.096 um) in its middle, so the 21 periods give 21 bundles, 1,344 of the die's 4,032 tracks.
+Each bundle is a routing obstruction on M7 over the die's full height, from half a pitch outside its
+first track to half a pitch outside its last. The track next to each bundle is lost too, since a wire
+there would come closer to the obstruction than the M7 spacing. The block's LEF leaves the bundles free.
+
+Power grid
+----------
+
+=====  ===========  =========  =========  =========  ==================================================
+layer  direction    width      spacing    pitch      notes
+=====  ===========  =========  =========  =========  ==================================================
+M1     horizontal   0.018                 0.27       rails on the rows
+M2     horizontal   0.018                 0.27       rails on the rows
+M5     vertical     0.120      0.072      5.4        also over the SRAMs, joined to their M4 supply bars
+M6     horizontal   0.288      0.096      5.4
+M7     vertical     0.544      1.000      12.288     one VDD and VSS pair centred on each period boundary
+M8     horizontal   1.600      1.600      21.6
+M9     vertical     1.600      1.600      24.576     the block's supply pins
+=====  ===========  =========  =========  =========  ==================================================
+
+M7 carries power only midway between two bundles, so every via from M6 to M8 lands outside the reserved
+tracks. Above M6 the via arrays use the DRC deck's cut pitches, 0.078 um from M6 to M7 and from M7 to
+M8, and 0.114 um from M8 to M9, not pdngen's default arrays. Taps (``TAPCELL_ASAP7_75t_L``) stand every
+25 um in every row, with one at each end of a row, so the short rows in the SRAM channels are tapped at
+both ends. The flow checks with ``check_power_grid`` that every shape of VDD and VSS is connected, at the
+floorplan and again after placement. Static IR drop has not been analysed yet.
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` flop is rebuilt as the ``SDFH`` of the same drive and Vt, with its
+name and nets, because odb swaps a master only for one with the same pins. ``SE`` joins ``scan_en``.
+The four flops of each ``uleq_reset_sync`` stay plain and outside the chains. After global placement the
+16 chains are stitched by location. Each stays inside one clock domain, and the domains share the chains
+in proportion to their flops, at least one each. A domain's flops are cut into strips of equal count from
+west to east, and a chain climbs the west half of its strip and comes down the east half, so it begins
+and ends near its pins. ``SDFH`` has only ``QN``, so the data inverts at every stage of a chain.
+
+Slice placement
+---------------
+
+The lane's pipeline registers (every flop under ``u_lane``) and the tracking file are placed by
+``flow/slices.tcl`` in bit-sliced columns and fixed before global placement. Bit 0 is at the south and the
+pipeline runs west to east. A column west of x = 110.6 um (the SRAM rows' east end) uses the band
+between the SRAM rows, rows 160 to 575, in 16 slices of 26 rows. A column further east uses the full
+height, rows 0 to 735, in 16 slices of 46 rows.
+
+``flow/slice_rules.tcl`` maps register names to columns. A register of 16, 32 or 64 bits in a
+``packed`` column holds 16-bit parts, so its bit b goes to slice b mod 16. Any other register of 16 bits
+or more is one number, and its bits spread evenly over the slices (bit b of w bits to slice 16 b / w).
+Registers narrower than 16 bits are control fields and sit in the middle slices. Within a column, the
+flops of one slice fill its rows evenly from the bottom, as many to a row as the fullest slice needs.
+Each flop's site is written to ``build/flow/slice_sites.txt``.
+
+The run recorded in ``runs/`` placed 9,846 flops in 20 columns:
+
+======================  ========  =======  ===============  ==============  ===========
+column                  x (um)    flops    rows per slice   flops per row   width (um)
+======================  ========  =======  ===============  ==============  ===========
+head_delay              86        800      26               5               6.75
+head_operands           100       302      26               2               2.70
+whiten_partial          116       714      46               2               2.70
+whiten_product          123       345      46               1               1.35
+whiten_result           129       336      46               1               1.35
+weights                 137       768      46               2               2.70
+interpolate_partial     145       480      46               1               1.35
+interpolate_product     152       256      46               1               1.35
+interpolate_result      158       390      46               1               1.35
+combine_partial         168       360      46               1               1.35
+combine_product         174       192      46               1               1.35
+combine_result          180       205      46               1               1.35
+normalize_early         190       754      46               2               2.70
+normalize_scale         198       256      46               1               1.35
+correct_multiply        207       368      46               1               1.35
+correct_update          215       705      46               2               2.70
+tracking_file           222       768      46               2               2.70
+fifo_early              230       910      46               2               2.70
+fifo_late               239       845      46               2               2.70
+fifo_output             245       92       46               1               1.35
+======================  ========  =======  ===============  ==============  ===========
+
+Flow and checks
+---------------
+
+``make flow`` runs synthesis, the floorplan (outline, SRAMs, M7 bundles, pins, taps and power grid), scan
+replacement, slice placement, and global placement with repair, and saves a database after each stage
+in ``build/flow``. A stage is redone when the content of its inputs changes. The flow stops with an error
+on an SDC warning (a name that matches nothing), on an unconstrained endpoint or input (``check_setup``),
+on an SRAM out of the core, off the M4 tracks or overlapping another, on a port without a pin, on a
+supply shape that is not connected (``check_power_grid``) and on an illegal placement
+(``check_placement``).
+
+``make check-floorplan`` holds the placed database and ``flow/settings.tcl`` to the specification's
+targets with ``scripts/check_floorplan.tcl``: the utilization, the outline's aspect ratio, each SRAM's
+slot and orientation, the pin channels and their blockages, the rows kept off the SRAMs' sides, the
+edge and layer of every pin, the routing layers and the M7 reservation (one third of the tracks in
+bundles at one pitch across the whole width, with no supply shape inside a bundle). The same target runs
+``tests/cases/floorplan_faults.tcl``, which plants a rotated SRAM in a copy of the database and narrows
+the bundles in a copy of the settings, and requires the check to fail on each.
