@@ -1,29 +1,25 @@
 # SCAN PORTS
-if {$sdc_mode eq "func"} {
-  # scan_in reaches only the scan data pins of the chains' first flops, which scan_en deselects in
-  # functional mode.
-  set_false_path -from [get_ports {scan_in[*]}]
-  # scan_out follows the last flop of each chain and is read by the tester only while shifting.
-  set_false_path -to [get_ports {scan_out[*]}]
-} else {
-  # The tester and the chip's scan routing take 40% of the period on each side, so a chain's first and
-  # last stage keep 60% of it (3,000 ps at 200 MHz).
-  set scan_budget [expr {0.4 * $core_period}]
-  set scan_inputs [get_ports {scan_in[*] scan_en}]
-  if {$sdc_mode eq "flow"} {
-    lappend scan_inputs [get_ports scan_mode]
-  }
-  set_input_delay {*}$core_edge -max $scan_budget $scan_inputs
-  set_input_delay {*}$core_edge -min 0 $scan_inputs
-  set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
-  set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
-  if {$sdc_mode eq "flow"} {
-    # At the functional periods of the flow, scan_en is given five clk_core cycles: it changes only while
-    # the clocks run at the shift rate, 5,000 ps apart, and a one-cycle bound would ask for a tree to
-    # every flop at 941 ps.
-    set_multicycle_path 5 -setup -from [get_ports scan_en]
-    set_multicycle_path 4 -hold -from [get_ports scan_en]
-    # scan_mode is static during any test.
-    set_false_path -from [get_ports scan_mode]
-  }
+# The tester and the chip's scan routing take 40% of the period on each side, so a chain's first and
+# last stage keep 60% of it (3,000 ps at 200 MHz). In functional mode the same share of clk_core holds:
+# scan_in then reaches only deselected scan data pins, and scan_out follows the last flop of a chain.
+set scan_budget [expr {0.4 * $core_period}]
+set scan_inputs [get_ports {scan_in[*]}]
+if {$sdc_mode ne "func"} {
+  lappend scan_inputs [get_ports scan_en]
+}
+if {$sdc_mode eq "flow"} {
+  lappend scan_inputs [get_ports scan_mode]
+}
+set_input_delay {*}$core_edge -max $scan_budget $scan_inputs
+set_input_delay {*}$core_edge -min 0 $scan_inputs
+set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+if {$sdc_mode eq "flow"} {
+  # At the functional periods of the flow, scan_en is given five clk_core cycles: it changes only while
+  # the clocks run at the shift rate, 5,000 ps apart, and a one-cycle bound would ask for a tree to
+  # every flop at 941 ps.
+  set_multicycle_path 5 -setup -from [get_ports scan_en]
+  set_multicycle_path 4 -hold -from [get_ports scan_en]
+  # scan_mode is static during any test.
+  set_false_path -from [get_ports scan_mode]
 }
