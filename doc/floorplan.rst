@@ -2,8 +2,8 @@ Annobon-ULEQ floorplan
 ======================
 
 ``uleq`` is one flat ASAP7 macro. Nine ``fakeram_256x64`` SRAMs stand in two rows along the north and
-south core edges of its west part, and the lane runs west to east through the band between them and on
-through the full height east of them. Elements enter on the west edge and leave on the east edge, the
+south core edges of its west part, and the lane runs west to east through the band between them and
+on east of them at the same height. Elements enter on the west edge and leave on the east edge, the
 register interface and the clocks enter on the north edge over the east half, and scan on the south
 edge. The numbers below come from ``flow/settings.tcl``, where the core size is set once, and from the
 run recorded in ``runs/``.
@@ -139,9 +139,13 @@ Slice placement
 
 The lane's pipeline registers (every flop under ``u_lane``) and the tracking file are placed by
 ``flow/slices.tcl`` in bit-sliced columns and fixed before global placement. Bit 0 is at the south and the
-pipeline runs west to east. A column west of x = 110.6 um (the SRAM rows' east end) uses the band
-between the SRAM rows, rows 160 to 575, in 16 slices of 26 rows. A column further east uses the full
-height, rows 0 to 735, in 16 slices of 46 rows.
+pipeline runs west to east. Every column uses the band between the SRAM rows, rows 160 to 575, in 16
+slices of 26 rows (7.02 um), also east of x = 110.6 um where the SRAM rows end. The first placement
+spread the eastern columns over the full height (rows 0 to 735, 16 slices of 46 rows), and there a 34-bit
+carry of the half-rate interpolation sum and its saturation crossed 199 um and back within one cycle:
+the path missed by 537 ps after ``repair_design``, where a timing of the same netlist without wires met
+with 116 ps to spare. The band halves that distance and leaves the rows north and south of it east of
+the SRAMs to the lane's logic.
 
 ``flow/slice_rules.tcl`` maps register names to columns. A register of 16, 32 or 64 bits in a
 ``packed`` column holds 16-bit parts, so its bit b goes to slice b mod 16. Any other register of 16 bits

@@ -71,15 +71,18 @@ set m9_strap {1.600 1.600 24.576 11.000}
 set via_cut_pitch {M6_M7 0.078 M7_M8 0.078 M8_M9 0.114}
 
 # SLICES
-# The band between the SRAM rows is cut into 16 bit slices of whole rows, as is the full core height
-# east of the SRAMs. Rows left over are split between the two ends.
+# The band between the SRAM rows is cut into 16 bit slices of whole rows. East of the SRAMs the slices
+# keep the band's rows: spread over the full core height, a 34-bit carry and its saturation crossed
+# 199 um and back in one cycle, and the half-rate interpolation sum missed by 537 ps after repair_design
+# where a wire-less timing of the same netlist met with 116 ps to spare. Rows left over are split
+# between the two ends.
 set slice_count 16
 set band_first_row [expr {int(ceil($sram_height / $row_height))}]
 set band_rows [expr {int(floor(($core_height - $sram_height) / $row_height)) - $band_first_row}]
 set band_slice_rows [expr {$band_rows / $slice_count}]
 set band_first_row [expr {$band_first_row + ($band_rows - $slice_count * $band_slice_rows) / 2}]
-set full_slice_rows [expr {$core_rows / $slice_count}]
-set full_first_row [expr {($core_rows - $slice_count * $full_slice_rows) / 2}]
+set full_slice_rows $band_slice_rows
+set full_first_row $band_first_row
 set band_east 0.0
 foreach {slot pattern row offset orientation} $sram_slots {
   set band_east [expr {max($band_east, $offset + $sram_width + [lindex $macro_row_halo 0])}]
