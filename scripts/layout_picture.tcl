@@ -17,11 +17,16 @@ gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
 
 # Placement only, unless ROUTED is set
 if {![info exists ::env(ROUTED)]} {
   gui::set_display_controls "Shape Types/Routing/*" visible false
 }
 
+set pixels 900
+if {[info exists ::env(PIXELS)]} {
+  set pixels $::env(PIXELS)
+}
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 900.0}] $::env(PICTURE)
+save_image -resolution [expr {$height / double($pixels)}] $::env(PICTURE)

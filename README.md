@@ -1,0 +1,85 @@
+# Annobon-ULEQ
+
+Annobon-ULEQ is the uplink equalizer for high-speed-train cells in our base-station baseband chip. It
+takes resource elements from the slot buffer, estimates each 20-PRB subband's channel from its two
+reference symbols, interpolates the estimate over the slot with weights from a two-path Doppler model,
+whitens and combines the two receive antennas, tracks the residual phase per subcarrier, and passes
+equalized symbols with a gain to the demapper. It is built as one flat ASAP7 macro, `uleq`, for
+1.0625 GHz, with nine 256x64 SRAMs. The chip carries four instances.
+
+The block is **not signed off**. It is placed, not yet routed, and misses the clock after placement
+(see the table and `signoff/pending`).
+
+![Placement of uleq](runs/uleq_placement.png)
+
+Placement of the run recorded in `runs/2026-12-20-first-placement.rst`: SRAMs along the north and south
+edges of the west part, the lane's bit-sliced register columns running west to east, element inputs on
+the west edge, outputs on the east edge, register access and clocks on the north edge, scan on the south.
+
+## Targets and results
+
+| target | specification | measured | from |
+|---|---|---|---|
+| clock `clk_core` at SS, after placement | 941 ps, WNS no worse than -47 ps | WNS -205.9 ps, TNS -197.1 ns | placement run, flow 5afb223 |
+| element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload`, 86364bd |
+| size | about 52,000 placed cells | 117,421 cells synthesized (22,314 um2 with SRAMs); 136,089 placed | synthesis febb75e; placement run |
+| utilization | 54% | 53.6% (cells and SRAMs over the core) | placement run |
+| outline | about 1.3:1, west to east | core 254.0 x 198.7 um (1.28:1) | `flow/settings.tcl` |
+| SLVT share | at most 25% of cells | 1.5% | placement run |
+| correction loop | within 24 cycles (12 by design) | 11 cycles at half rate | `doc/lane.rst`, bench assertion |
+| bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
+| coverage | 90% of lines and branches | 99.1% lines, 97.9% branches | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` |
+| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check | `make check-floorplan` |
+| slice placement | within 1 um of the scripted site | registers fixed at their sites before placement | `flow/slices.tcl` |
+| hold at FF, IR drop, DRC, LVS | clean, 2% per rail | not run yet | |
+
+All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views. Figures that rest
+on the SRAM's abstract or typical-only timing are estimates.
+
+## Status
+
+Closed: the specification and the bit-exact model, the full-size RTL at both lane rates, the testbench
+with its twelve runs, coverage and mutants, the four-state check, the constraints for `func` and
+`shift`, and the flow through global placement and repair on the designed floorplan, with the early
+sign-off run passing.
+
+Open: placed timing (-205.9 ps against -47 ps), the cell count against the estimate, clock trees,
+routing, GDS and the full sign-off run. `signoff/pending` lists each open item with its figure.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM's behavioural model |
+| `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `tb/` | the self-checking top-level testbench |
+| `tests/` | vectors (`cases/`), the four-state harness and planted faults for the project's own checks |
+| `constraints/` | SDC by mode (`uleq_func.sdc`, `uleq_shift.sdc`, `uleq_flow.sdc`), by clock and interface |
+| `flow/` | the Tcl flow, run by make, one database per stage under `build/flow/` |
+| `scripts/` | table generator, CI script and the project's own checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, floorplan, integration notes, design review, unit notes |
+| `runs/` | run table and records, layout picture |
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off; only `SIGNOFF PASS` signs the
+block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `xvfb-run` (Debian's `xvfb`) draws the
+layout picture.
+
+## Use
+
+The test command is
+
+    make ci
+
+which checks the lock and the generated vectors, runs `signoff run signoff/uleq.toml --only
+lock,design,bench,coverage,mutants`, the four-state check, the bench with assertions on, the flow
+through placement (`make place`), `signoff run --early` on the placed database and the floorplan check,
+each with its planted fault where it is the project's own. It ends with a line `N passed, N failed`.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make four-state`,
+`make bench-assertions`. `python3 model/gen_cases.py` rewrites the vectors and `python3
+scripts/gen_tables.py` the tables.
