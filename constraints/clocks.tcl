@@ -22,7 +22,8 @@ set_load 5 [all_inputs]
 
 # RESETS
 # Both resets assert asynchronously and are released through their synchronizers, so only the
-# assertion is bounded, by one clk_core period from the pin to every clear pin and to the port readies
-# that fall with it. Release has no hold relation to the pin.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# assertion is bounded: by one period of the domain's clock from the pin to every clear pin and to the
+# port readies that fall with it. Release has no hold relation to the pin.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
