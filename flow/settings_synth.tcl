@@ -11,10 +11,6 @@ set vt_fast SL
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-# ABC maps for area once its own estimate, which has no wires, meets the target. At the clock period it
-# rebuilt the look-ahead adders as ripple chains, 574 ps short after placement, so it aims at the stage
-# budget less a margin for wires.
-set abc_delay_target 650
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.898
 

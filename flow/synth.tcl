@@ -49,7 +49,7 @@ set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load"
 close $constraints
-abc -D $abc_delay_target {*}$liberty_args {*}$dont_use_args -constr $build_dir/abc.constr
+abc -D $clock_period {*}$liberty_args {*}$dont_use_args -constr $build_dir/abc.constr
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
