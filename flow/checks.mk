@@ -49,3 +49,8 @@ bench-assertions-fault:
 	@grep -q "Assertion failed" $(BENCH_ASSERTIONS_FAULT)/out/run.*.log || \
 	  { echo "bench-assertions-fault: the check failed without an assertion"; exit 1; }
 	@echo "bench-assertions-fault: the check failed on the fault, as it must"
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh
