@@ -123,6 +123,27 @@ element. The copy happens at that slot start if the APPLY write's response was g
 ``clk_core`` cycles before that element was accepted, and never earlier than the write. Otherwise it
 happens at the next slot start. Reading ``APPLY`` tells which.
 
+Shared resources
+----------------
+
+Requests that can meet on one register or resource have these outcomes:
+
+==============================================  ==========================================================
+requests                                        outcome
+==============================================  ==========================================================
+AXI4-Lite read and write of one register in     the read returns the value from before the write
+the same cycle
+two writes to ``APPLY``                         the pending bits are ORed
+APPLY write and the carrier's slot start        copied at that slot start if the write response came at
+                                                least two ``clk_core`` cycles before the slot's first
+                                                element was accepted, otherwise at the next one
+configuration write while the apply is pending  SLVERR, nothing changes
+two requests to one SRAM port                   never happen: the front end, the lane and the factor
+                                                engine reach each SRAM in cycles fixed by the stream
+                                                order (``specification.rst``, Memories), and each SRAM
+                                                wrapper asserts this in simulation
+==============================================  ==========================================================
+
 Resets
 ------
 
