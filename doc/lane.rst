@@ -18,21 +18,21 @@ Cycle 0 is the cycle in which the element is on the element bus. A register rank
 cycle in which its value is first visible. ``L`` is the latency of one complex product step, 3 at full
 rate and 4 at half rate.
 
-=================  ========================  =========  =========  ====================================================
-stage              module                    cycles     cycles     work
-                                             (rate 1)   (rate 2)
-=================  ========================  =========  =========  ====================================================
-head               ``uleq_lane_head``        1 to 19    1 to 19    delay line, estimate read and ``pair_start`` in cycle
-                                                                   16, estimates back in cycle 18, operand rank with
-                                                                   h1, h2, y and the factor ``factor[pair & 1]``
-whitening          ``uleq_lane_whiten``      19 to 22   19 to 23   ``W h1``, ``W h2``, ``W y``, weights read one cycle
-                                                                   before the result
-interpolation      ``uleq_lane_interpolate`` 22 to 25   23 to 27   ``ht = sat(rnd(w1 u1 + w2 u2, 14))`` per antenna
-combining          ``uleq_lane_combine``     25 to 28   27 to 31   ``g`` and ``p``, exact
-normalization      ``uleq_lane_normalize``   28 to 38   31 to 42   leading zeros, table, Newton step, ``x``
-correction         ``uleq_lane_correct``     37 to 46   41 to 52   ``x'``, decision, error, update of ``c[j]``
-output             ``uleq_output_fifo``      41         46         ``{gain, x'}`` completes the element's entry
-=================  ========================  =========  =========  ====================================================
+=================  ==========================  =========  =========  ====================================================
+stage              module                      cycles     cycles     work
+                                               (rate 1)   (rate 2)
+=================  ==========================  =========  =========  ====================================================
+head               ``uleq_lane_head``          1 to 19    1 to 19    delay line, estimate read and ``pair_start`` in cycle
+                                                                     16, estimates back in cycle 18, operand rank with
+                                                                     h1, h2, y and the factor ``factor[pair & 1]``
+whitening          ``uleq_lane_whiten``        19 to 22   19 to 23   ``W h1``, ``W h2``, ``W y``, weights read one cycle
+                                                                     before the result
+interpolation      ``uleq_lane_interpolate``   22 to 25   23 to 27   ``ht = sat(rnd(w1 u1 + w2 u2, 14))`` per antenna
+combining          ``uleq_lane_combine``       25 to 28   27 to 31   ``g`` and ``p``, exact
+normalization      ``uleq_lane_normalize``     28 to 38   31 to 42   leading zeros, table, Newton step, ``x``
+correction         ``uleq_lane_correct``       37 to 46   41 to 52   ``x'``, decision, error, update of ``c[j]``
+output             ``uleq_output_fifo``        41         46         ``{gain, x'}`` completes the element's entry
+=================  ==========================  =========  =========  ====================================================
 
 The lane depth, from the element bus to the completed FIFO entry, is 41 cycles at full rate and 46 at
 half rate (``19 + 5 L + 7``). An output can leave on ``m_axis`` two cycles after its entry completes.
@@ -73,21 +73,21 @@ has its own multiplier. At half rate one multiplier makes a real-part product in
 element and the matching imaginary-part product in the second. The real part of the sum waits one cycle
 in a hold register, so both parts leave together and stay for the two cycles of the element.
 
-=====================  ===========================================  ==========  ==========
-step                   terms                                        multipliers multipliers
-                                                                    (rate 1)    (rate 2)
-=====================  ===========================================  ==========  ==========
-``W v``, antenna 0     ``w11 v0``                                   2 per v     1 per v
-``W v``, antenna 1     ``w21 v0 + w22 v1``                          6 per v     3 per v
-interpolation          ``w1 u1 + w2 u2`` per antenna                16          8
-combining              ``conj(ht0) v0 + conj(ht1) v1``              8           4
-gain                   ``|ht0|^2 + |ht1|^2``                        4           2
-Newton step            ``m r0`` (low 24 bits), ``r0 delta``         2           2
-scaling                ``gn r1``                                    2           1
-correction             ``x c``                                      4           2
-update                 ``e conj(x)``                                4           2
-total                                                               64          33
-=====================  ===========================================  ==========  ==========
+=====================  ===========================================  ===========  ===========
+step                   terms                                        multipliers  multipliers
+                                                                    (rate 1)     (rate 2)
+=====================  ===========================================  ===========  ===========
+``W v``, antenna 0     ``w11 v0``                                   2 per v      1 per v
+``W v``, antenna 1     ``w21 v0 + w22 v1``                          6 per v      3 per v
+interpolation          ``w1 u1 + w2 u2`` per antenna                16           8
+combining              ``conj(ht0) v0 + conj(ht1) v1``              8            4
+gain                   ``|ht0|^2 + |ht1|^2``                        4            2
+Newton step            ``m r0`` (low 24 bits), ``r0 delta``         2            2
+scaling                ``gn r1``                                    2            1
+correction             ``x c``                                      4            2
+update                 ``e conj(x)``                                4            2
+total                                                               64           33
+=====================  ===========================================  ===========  ===========
 
 The two Newton products depend on each other, so they have no partner to share with and are not halved.
 
