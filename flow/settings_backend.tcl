@@ -1,0 +1,37 @@
+# TIMING CORNERS
+# name  library corner
+set timing_corners {
+  ss SS
+  ff FF
+}
+set balance_corner ss
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_layers {M4 M7}
+# clk_cfg's tree is brought to clk_core's mean insertion delay by buffers at its root, to within
+# half a buffer.
+set cfg_delay_buffer BUFx4_ASAP7_75t_L
+set cfg_delay_limit 24
+
+# REPAIR
+# The hold margin covers the few picoseconds between the flow's parasitics and extraction, and the
+# block's hold being read flat at the top, which came out 4 to 6 ps worse.
+set setup_margin 0
+set hold_margin 10
+set repair_tns_percent 100
+set hold_buffer_percent 20
+
+# ROUTING
+set layer_adjustment 0.25
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# EXTRACTION
+# M8 and M9 have no resistance in the platform's layer data, which stops every power report. Their
+# values are the extraction rules'.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# SLICE PLACEMENT
+set slice_tolerance 1.0
