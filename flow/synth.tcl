@@ -49,7 +49,11 @@ set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load"
 close $constraints
-abc -D $clock_period {*}$liberty_args {*}$dont_use_args -constr $build_dir/abc.constr
+# ABC only maps here: its default script restructures first (dc2, dch), which turned the look-ahead
+# adders into ripple chains. On the same RTL, mapping alone took the worst counter from 22 cells to 12
+# and the half-rate interpolation sum from 28 to 23, for 10% more area.
+set abc_script "+strash;&get,-n;&nf,{D};&put;buffer;upsize,{D};dnsize,{D}"
+abc -D $clock_period -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $build_dir/abc.constr
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
