@@ -54,3 +54,111 @@ bench-assertions-fault:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# PHYSICAL TARGETS
+# Each check works on copies in its own folder under build/checks, so a flow run that rewrites the
+# database, the site list or the netlist meanwhile cannot change them under it. The site list must come
+# from the same run as the database.
+CHECKS := build/checks
+CHECK_DB ?= build/flow/5_place.odb
+CHECK_SITES ?= build/flow/slice_sites.txt
+CHECK_NETLIST ?= build/flow/5_place.v
+CHECK_TIMEOUT := 900
+CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -threads 1 -no_init -exit
+
+.PHONY: scan-flush scan-flush-fault check-slices check-slices-fault check-vt check-vt-fault check-scan check-scan-fault
+
+# Runs one OpenROAD check with its log kept, prints its findings and fails with it.
+define openroad_check
+	@$(2) $(CHECK_OPENROAD) $(1) > $(3) 2>&1; status=$$?; \
+	grep -vE "^(OpenROAD |Features included|This program is licensed|Components of this program|\[INFO )" $(3); \
+	exit $$status
+endef
+
+# Runs a check that must fail on a planted fault, and requires its log to name the fault.
+define expect_failure
+	@if $(1) > $(2) 2>&1; then \
+	  cat $(2); \
+	  echo "$(3): the check passed with the fault in place"; \
+	  exit 1; \
+	fi
+	@grep -vE "^(OpenROAD |Features included|This program is licensed|Components of this program|\[INFO )" $(2) | tail -12
+	@grep -qE -- $(4) $(2) || { echo "$(3): the check failed without the expected finding, see $(2)"; exit 1; }
+	@echo "$(3): the check failed on the fault, as it must"
+endef
+
+# SCAN SHIFT
+scan-flush:
+	scripts/scan_flush.sh $(CHECK_NETLIST) $(CHECKS)/scan_flush
+
+# The first clock gate's test enable is tied low, which the chain trace cannot see: the flush must
+# fail on the chains through that gate's flops.
+scan-flush-fault:
+	rm -rf $(CHECKS)/scan_flush_fault
+	mkdir -p $(CHECKS)/scan_flush_fault
+	tclsh tests/faults/scan_gate_held.tcl $(CHECK_NETLIST) $(CHECKS)/scan_flush_fault/netlist.v
+	$(call expect_failure,scripts/scan_flush.sh $(CHECKS)/scan_flush_fault/netlist.v $(CHECKS)/scan_flush_fault/run,\
+	  $(CHECKS)/scan_flush_fault/check.log,scan-flush-fault,"^scan_flush: chain +[0-9]+ .* FAIL$$")
+
+# SLICE PLACEMENT
+check-slices:
+	rm -rf $(CHECKS)/slices
+	mkdir -p $(CHECKS)/slices
+	cp $(CHECK_DB) $(CHECKS)/slices/design.odb
+	cp $(CHECK_SITES) $(CHECKS)/slices/slice_sites.txt
+	$(call openroad_check,scripts/check_slices.tcl,CHECK_DB=$(CHECKS)/slices/design.odb \
+	  CHECK_SITES=$(CHECKS)/slices/slice_sites.txt,$(CHECKS)/slices/check.log)
+
+# One lane register moved 1.188 um from its site, then a site list with a line that cannot be read.
+check-slices-fault:
+	rm -rf $(CHECKS)/slices_fault
+	mkdir -p $(CHECKS)/slices_fault
+	cp $(CHECK_DB) $(CHECKS)/slices_fault/design.odb
+	cp $(CHECK_SITES) $(CHECKS)/slices_fault/slice_sites.txt
+	FAULT_SOURCE=$(CHECKS)/slices_fault/design.odb FAULT_TARGET=$(CHECKS)/slices_fault/moved.odb \
+	  FAULT_SITES=$(CHECKS)/slices_fault/slice_sites.txt $(CHECK_OPENROAD) tests/faults/slice_moved_register.tcl \
+	  > $(CHECKS)/slices_fault/plant.log 2>&1 || { cat $(CHECKS)/slices_fault/plant.log; exit 1; }
+	@grep "^slice fault" $(CHECKS)/slices_fault/plant.log
+	$(call expect_failure,CHECK_DB=$(CHECKS)/slices_fault/moved.odb CHECK_SITES=$(CHECKS)/slices_fault/slice_sites.txt \
+	  $(CHECK_OPENROAD) scripts/check_slices.tcl,$(CHECKS)/slices_fault/moved.log,check-slices-fault,"is 1.188 um from its site")
+	{ head -1 $(CHECKS)/slices_fault/slice_sites.txt; echo "u_lane.unreadable 12.0"; } > $(CHECKS)/slices_fault/broken_sites.txt
+	$(call expect_failure,CHECK_DB=$(CHECKS)/slices_fault/design.odb CHECK_SITES=$(CHECKS)/slices_fault/broken_sites.txt \
+	  $(CHECK_OPENROAD) scripts/check_slices.tcl,$(CHECKS)/slices_fault/broken.log,check-slices-fault,"line 2 cannot be read")
+
+# THRESHOLD VOLTAGE MIX
+check-vt:
+	rm -rf $(CHECKS)/vt
+	mkdir -p $(CHECKS)/vt
+	cp $(CHECK_DB) $(CHECKS)/vt/design.odb
+	$(call openroad_check,scripts/check_vt_share.tcl,CHECK_DB=$(CHECKS)/vt/design.odb,$(CHECKS)/vt/check.log)
+
+# LVT cells swapped to SLVT until SLVT is 26% of the cells.
+check-vt-fault:
+	rm -rf $(CHECKS)/vt_fault
+	mkdir -p $(CHECKS)/vt_fault
+	cp $(CHECK_DB) $(CHECKS)/vt_fault/design.odb
+	FAULT_SOURCE=$(CHECKS)/vt_fault/design.odb FAULT_TARGET=$(CHECKS)/vt_fault/swapped.odb \
+	  $(CHECK_OPENROAD) tests/faults/vt_slvt_swap.tcl > $(CHECKS)/vt_fault/plant.log 2>&1 \
+	  || { cat $(CHECKS)/vt_fault/plant.log; exit 1; }
+	@grep "^Vt fault" $(CHECKS)/vt_fault/plant.log
+	$(call expect_failure,CHECK_DB=$(CHECKS)/vt_fault/swapped.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl,\
+	  $(CHECKS)/vt_fault/check.log,check-vt-fault,"FAIL SLVT is 2[6-9]")
+
+# SCAN CHAINS
+check-scan:
+	rm -rf $(CHECKS)/scan
+	mkdir -p $(CHECKS)/scan
+	cp $(CHECK_DB) $(CHECKS)/scan/design.odb
+	$(call openroad_check,scripts/check_scan.tcl,CHECK_DB=$(CHECKS)/scan/design.odb,$(CHECKS)/scan/check.log)
+
+# A clk_core flop and a clk_cfg flop trade places between chains 0 and 15.
+check-scan-fault:
+	rm -rf $(CHECKS)/scan_fault
+	mkdir -p $(CHECKS)/scan_fault
+	cp $(CHECK_DB) $(CHECKS)/scan_fault/design.odb
+	FAULT_SOURCE=$(CHECKS)/scan_fault/design.odb FAULT_TARGET=$(CHECKS)/scan_fault/mixed.odb \
+	  $(CHECK_OPENROAD) tests/faults/scan_mixed_domain.tcl > $(CHECKS)/scan_fault/plant.log 2>&1 \
+	  || { cat $(CHECKS)/scan_fault/plant.log; exit 1; }
+	@grep "^scan fault" $(CHECKS)/scan_fault/plant.log
+	$(call expect_failure,CHECK_DB=$(CHECKS)/scan_fault/mixed.odb $(CHECK_OPENROAD) scripts/check_scan.tcl,\
+	  $(CHECKS)/scan_fault/check.log,check-scan-fault,"chain (0|15) mixes or lacks clock domains")
