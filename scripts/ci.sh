@@ -50,6 +50,8 @@ step bench_assertions make bench-assertions bench-assertions-fault
 step flow make place
 step early early_checks
 step floorplan make check-floorplan
+step physical make check-scan check-scan-fault check-slices check-slices-fault check-vt check-vt-fault
+step scan_flush make scan-flush scan-flush-fault
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
