@@ -40,6 +40,12 @@ die                     0 to 258.048                0 to 203.04
 core                    1.944 to 255.960            2.16 to 200.88
 ======================  ==========================  ==========================
 
+Placement and repair alone took the cells from 17,431 um2 after scan replacement to 20,694 um2 (+19%),
+so the core already stood at 53.9% utilization before the clock tree and hold buffers (run d). The
+outline is therefore short. With another 8% for the tree and hold, the cells would need a core of about
+266 x 203 um (22 bundle periods, 752 rows) to end at 54%. We leave the outline as it is until the RTL is
+frozen and the tree's growth is measured.
+
 A full-rate lane (``LANE_CYCLES = 1``) synthesized to 22,760 um2 of cells; it needs a core of about
 291 x 225 um at the same utilization, which is set by ``core_sites`` and ``core_rows`` alone.
 
@@ -82,8 +88,8 @@ ports                                      edge      layer  order
 =========================================  ========  =====  ============================================
 ``s_axis_*``                               west      M4     bit b of each 16-bit field in slice b of the
                                                             band, handshake in the middle slices
-``m_axis_*``                               east      M4     bit b of each field in slice b of the full
-                                                            height, handshake in the middle slices
+``m_axis_*``                               east      M4     bit b of each field in slice b of the
+                                                            band, handshake in the middle slices
 ``s_axil_*``, ``clk_*``, ``rst_*``         north     M5     east half, clocks and resets in its middle
 ``scan_*``                                 south     M5     east half, ``scan_in[k]`` beside
                                                             ``scan_out[k]``
@@ -154,31 +160,32 @@ Registers narrower than 16 bits are control fields and sit in the middle slices.
 flops of one slice fill its rows evenly from the bottom, as many to a row as the fullest slice needs.
 Each flop's site is written to ``build/flow/slice_sites.txt``.
 
-The run recorded in ``runs/`` placed 9,846 flops in 20 columns:
+Run d of ``runs/2026-12-20-first-placement.rst`` placed 9,863 flops in 20 columns. Flops per row is
+that of the fullest slice.
 
 ======================  ========  =======  ===============  ==============  ===========
 column                  x (um)    flops    rows per slice   flops per row   width (um)
 ======================  ========  =======  ===============  ==============  ===========
 head_delay              86        800      26               5               6.75
 head_operands           100       302      26               2               2.70
-whiten_partial          116       714      46               2               2.70
-whiten_product          123       345      46               1               1.35
-whiten_result           129       336      46               1               1.35
-weights                 137       768      46               2               2.70
-interpolate_partial     145       480      46               1               1.35
-interpolate_product     152       256      46               1               1.35
-interpolate_result      158       390      46               1               1.35
-combine_partial         168       360      46               1               1.35
-combine_product         174       192      46               1               1.35
-combine_result          180       205      46               1               1.35
-normalize_early         190       754      46               2               2.70
-normalize_scale         198       256      46               1               1.35
-correct_multiply        207       368      46               1               1.35
-correct_update          215       705      46               2               2.70
-tracking_file           222       768      46               2               2.70
-fifo_early              230       910      46               2               2.70
-fifo_late               239       845      46               2               2.70
-fifo_output             245       92       46               1               1.35
+whiten_partial          116       714      26               2               2.70
+whiten_product          123       345      26               1               1.35
+whiten_result           129       336      26               2               2.70
+weights                 137       768      26               2               2.70
+interpolate_partial     145       480      26               2               2.70
+interpolate_product     152       256      26               1               1.35
+interpolate_result      158       390      26               2               2.70
+combine_partial         168       360      26               1               1.35
+combine_product         174       192      26               1               1.35
+combine_result          180       205      26               1               1.35
+normalize_early         190       754      26               4               5.40
+normalize_scale         198       256      26               1               1.35
+correct_multiply        207       368      26               1               1.35
+correct_update          215       722      26               3               4.05
+tracking_file           222       768      26               2               2.70
+fifo_early              230       910      26               3               4.05
+fifo_late               239       845      26               3               4.05
+fifo_output             245       92       26               1               1.35
 ======================  ========  =======  ===============  ==============  ===========
 
 Flow and checks
@@ -188,9 +195,9 @@ Flow and checks
 replacement, slice placement, and global placement with repair, and saves a database after each stage
 in ``build/flow``. A stage is redone when the content of its inputs changes. The flow stops with an error
 on an SDC warning (a name that matches nothing), on an unconstrained endpoint or input (``check_setup``),
-on an SRAM out of the core, off the M4 tracks or overlapping another, on a port without a pin, on a
-supply shape that is not connected (``check_power_grid``) and on an illegal placement
-(``check_placement``).
+on an SRAM out of the core, off the M4 tracks or overlapping another, on a port without a pin, on an
+instance supply pin off its supply net, on a supply shape that is not connected (``check_power_grid``)
+and on an illegal placement (``check_placement``).
 
 ``make check-floorplan`` holds the placed database and ``flow/settings.tcl`` to the specification's
 targets with ``scripts/check_floorplan.tcl``: the utilization, the outline's aspect ratio, each SRAM's

@@ -50,6 +50,23 @@ proc check_constraints {} {
   }
 }
 
+# Every supply pin of every instance must sit on a supply net.
+proc check_supplies {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose] > 0} {
+    fail "[llength $loose] supply pins are not connected, such as [lrange $loose 0 4]"
+  }
+}
+
 proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
   # The clock nets are estimated on M5, where the tree will be built, not at the platform's average.

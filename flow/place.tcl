@@ -26,12 +26,33 @@ buffer_ports -inputs -outputs
 repair_design -buffer_gain 4.0
 report_setup 5_design_repaired
 repair_timing -setup -repair_tns 20
+
+# REBUFFER CHAINS
+# repair_timing strings rebuffer cells in series on some nets, up to 19 in a row on a failing path.
+# Those touching another rebuffer are removed and repair runs once more. Note that remove_buffers with
+# no names would strip every buffer.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
+    if {[$iterm getInst] ne $inst && [string match rebuffer* [[$iterm getInst] getName]]} {
+      lappend chained [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 # CHECKS
 global_connect
+check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

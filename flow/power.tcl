@@ -35,6 +35,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # SUPPLY CHECKS
+check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
