@@ -29,23 +29,26 @@ reading the plan and the requirements, and each was settled in the specification
      - high
      - The lane head delays every element by ``LANE_HEAD_DELAY`` cycles, at least the front end's latency
        to its last SRAM access. The output FIFO is deepened by the same amount.
-     - Assertion in ``uleq_sram_256x64`` against two accesses in a cycle, active in every bench run;
-       back-to-back subbands of different carriers in ``workload``.
+     - Assertion in ``uleq_sram_256x64`` against two accesses in a cycle, active in every run of
+       ``make bench-assertions`` (a patch that cuts the head delay makes it fire); back-to-back
+       subbands of different carriers in ``workload``; a one-element subband between two full ones in
+       ``framing``.
    * - 3
      - Pair 136 is a single PRB, so a subcarrier is read again 12 elements later. A correction loop of 13
        to 24 cycles passes a 24-cycle check but uses a stale correction.
      - high
      - The loop closes in at most 12 cycles, with write-to-read forwarding. An assertion checks each
        update against the actual distance to the next read of its entry.
-     - Loop assertion in ``uleq_tracking_file``; bench run ``short_subband`` with the short subband back
-       to back on one carrier.
+     - Loop assertions in the lane, active in every run of ``make bench-assertions``; bench run
+       ``short_subband`` with the short subband back to back on one carrier.
    * - 4
      - The running covariance is read before it was ever written, and the kit's SRAM model ORs each write
        into the old word.
      - high
      - A per-carrier first-slot flag makes the filter ignore the word read. The project's own SRAM model
        has a plain write and is named as the macro's model.
-     - Bench run ``first_slot``; the four-state Icarus run from reset; sign-off gate simulation.
+     - Bench run ``first_slot``; the four-state Icarus run from reset (``make four-state``); sign-off
+       gate simulation, not run yet.
    * - 5
      - A core reset or a configuration change at a subband boundary breaks slot-wide state.
      - medium
@@ -58,7 +61,8 @@ reading the plan and the requirements, and each was settled in the specification
      - high
      - Area counted bottom-up at about 11,000 um2; the outline is fixed at RTL freeze from the measured
        area.
-     - Synthesis and placement records in ``runs/``.
+     - Synthesis and placement records in ``runs/``. The measured area needed a larger core than the
+       plan's (``doc/floorplan.rst``).
    * - 7
      - The SRAMs did not fit as drawn, and a 56 um band left no exact sites for wide register ranks.
      - high
@@ -69,21 +73,21 @@ reading the plan and the requirements, and each was settled in the specification
      - An 800 ps stage does not fit after clock-to-output, setup, uncertainty and derate.
      - medium
      - Stage budget of 740 ps including wire, SLVT at most 20% at synthesis.
-     - Placed timing at the slow corner in ``runs/``; the Vt-share figure of the synthesis record.
+     - Placed timing at the slow corner in ``runs/`` (not yet within the budget); ``make check-vt``.
    * - 9
      - With ``scan_en`` held at 1, OpenSTA passes no clock through the clock gates, so shift hold behind
        them would go unrepaired in the flow.
      - medium
      - The flow's SDC leaves ``scan_en`` free.
-     - Sign-off in mode ``shift``, hold at the fast corner.
+     - Sign-off in mode ``shift``, hold at the fast corner, not run yet.
    * - 10
      - Sign-off in ``shift`` with ``scan_en`` held at 1 by case analysis also leaves every scan flop behind
        a clock gate without a clock, so a hold miss between two of them after routing or an ECO would
        pass.
      - high
      - The sign-off SDC of ``shift`` leaves ``scan_en`` free as well, and only ``scan_mode`` is held.
-     - Sign-off in mode ``shift`` at both corners; ``check_setup`` in the flow fails on an unclocked
-       register.
+     - ``constrained`` of the early sign-off run in both modes (no unclocked register); sign-off in
+       mode ``shift`` at both corners, not run yet.
    * - 11
      - An apply copied at a slot start would change the modulation of the previous slot's elements still
        in the lane, when one carrier's slots arrive back to back.
