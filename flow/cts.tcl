@@ -148,6 +148,7 @@ check_placement -verbose
 
 # CHECKS
 global_connect
+check_supplies
 estimate_parasitics -placement
 report_clocks 6_cts
 report_corners 6_cts

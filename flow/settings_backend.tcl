@@ -20,7 +20,9 @@ set cfg_delay_limit 24
 # block's hold being read flat at the top, which came out 4 to 6 ps worse.
 set setup_margin 0
 set hold_margin 10
-set repair_tns_percent 100
+# Setup repair takes the worst fifth of the failing endpoints, as placement does. With all 4,400 of
+# them, one pass had not ended after 40 minutes.
+set repair_tns_percent 20
 set hold_buffer_percent 20
 
 # ROUTING
@@ -32,6 +34,3 @@ set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # values are the extraction rules'.
 set extraction_rules $platform_dir/rcx_patterns.rules
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
-
-# SLICE PLACEMENT
-set slice_tolerance 1.0

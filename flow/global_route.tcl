@@ -1,0 +1,66 @@
+source flow/backend.tcl
+
+read_physical_views
+read_corner_views
+read_db $backend_dir/6_cts.odb
+set_dont_use $synth_dont_use
+read_constraints_after_tree $flow_sdc
+set_wire_parasitics
+set block [ord::get_db_block]
+
+# M7 BUNDLES
+# The floorplan's obstructions keep the reserved M7 tracks free; routing must find them in place.
+set m7 [[ord::get_db_tech] findLayer M7]
+set bundles 0
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+    incr bundles
+  }
+}
+if {$bundles != $bundle_count} {
+  fail "$bundles M7 obstructions in the database, not the floorplan's $bundle_count bundles"
+}
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 and the clocks M4 to M7; M8 and M9 carry power alone. The router stops on
+# any overflow.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set congestion_report $report_dir/7_grt_congestion.rpt
+pin_access
+global_route -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+report_corners 7_grt_routed
+
+# REPAIR
+# Repair works on the routed parasitics; moved and new cells are routed again incrementally.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_timing.rpt
+check_placement -verbose
+
+# ANTENNAS
+# The ASAP7 technology has no antenna rules and its library no diode. The check must find nothing,
+# since no repair is possible.
+if {[check_antennas -report_file $report_dir/7_grt_antennas.txt] > 0} {
+  fail "antenna violations after global route"
+}
+
+# CHECKS
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+report_corners 7_grt
+report_clocks 7_grt
+report_limits 7_grt
+count_cells 7_grt
+
+write_guides $backend_dir/7_grt.guide
+write_db $backend_dir/7_grt.odb
