@@ -126,14 +126,13 @@ module uleq_output_fifo
   logic [63:0] output_data_q;
   logic output_last_q;
 
+  // An indexed read, so that synthesis builds a tree of multiplexers rather than a chain.
   always_comb begin
     head_reserved = '0;
     head_result = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (read_pointer_q == POINTER_WIDTH'(entry)) begin
-        head_reserved = reserved[entry];
-        head_result = results[entry];
-      end
+    if (int'(read_pointer_q) < DEPTH) begin
+      head_reserved = reserved[read_pointer_q];
+      head_result = results[read_pointer_q];
     end
   end
 

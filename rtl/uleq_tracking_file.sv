@@ -37,12 +37,12 @@ module uleq_tracking_file
   // READ PORT
   complex16_t stored;
 
+  // An indexed read becomes a tree of multiplexers. A loop over the entries stayed a chain of 24 cells
+  // in the mapped netlist, the worst path after placement.
   always_comb begin
     stored = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (read_index == 5'(entry)) begin
-        stored = entries[entry];
-      end
+    if (int'(read_index) < ENTRIES) begin
+      stored = entries[read_index];
     end
   end
 
