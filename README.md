@@ -12,40 +12,47 @@ The block is **not signed off**. It is placed, not yet routed, and misses the cl
 
 ![Placement of uleq](runs/uleq_placement.png)
 
-Placement of the run recorded in `runs/2026-12-20-first-placement.rst`: SRAMs along the north and south
-edges of the west part, the lane's bit-sliced register columns running west to east, element inputs on
-the west edge, outputs on the east edge, register access and clocks on the north edge, scan on the south.
+Placement of run f (`runs/runs.csv`): SRAMs along the north and south edges of the west part, the lane's
+bit-sliced register columns running west to east through the band between the SRAM rows, element inputs
+on the west edge, outputs on the east edge, register access and clocks on the north edge, scan on the
+south edge.
 
 ## Targets and results
 
+Runs d, e and f are recorded in `runs/`. Run f used the flow of 5c368db on the RTL of ca45d29; the
+index reads of 5fc6032 have not been placed yet.
+
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk_core` at SS, after placement | 941 ps, WNS no worse than -47 ps | WNS -205.9 ps, TNS -197.1 ns | placement run, flow 5afb223 |
-| element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload`, 86364bd |
-| size | about 52,000 placed cells | 117,421 cells synthesized (22,314 um2 with SRAMs); 136,089 placed | synthesis febb75e; placement run |
-| utilization | 54% | 53.6% (cells and SRAMs over the core) | placement run |
-| outline | about 1.3:1, west to east | core 254.0 x 198.7 um (1.28:1) | `flow/settings.tcl` |
-| SLVT share | at most 25% of cells | 1.5% | placement run |
-| correction loop | within 24 cycles (12 by design) | 11 cycles at half rate | `doc/lane.rst`, bench assertion |
+| clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS -135.5 ps, TNS -26.1 ns (run d: -104.4 ps, TNS -86.8 ns) | run f |
+| element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
+| size | about 52,000 placed cells | 142,492 synthesized, 160,190 placed (136,046 in run d) | run f |
+| utilization | 54% | 55.0% of cells and SRAMs over the 261.4 x 205.2 um core | run f |
+| outline | about 1.3:1, west to east | 1.27:1 | `flow/settings.tcl` |
+| SLVT share | at most 25% of cells | 3.6% | run f |
+| correction loop | within 24 cycles (12 by design) | 11 cycles at half rate | `doc/lane.rst`, bench assertions |
 | bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.1% lines, 97.9% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` |
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check | `make check-floorplan` |
-| slice placement | within 1 um of the scripted site | registers fixed at their sites before placement | `flow/slices.tcl` |
+| slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on the 19:50 placement |
+| scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,160 flops flush the pattern | `make scan-flush`, `make check-scan` |
 | hold at FF, IR drop, DRC, LVS | clean, 2% per rail | not run yet | |
 
-All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views. Figures that rest
-on the SRAM's abstract or typical-only timing are estimates.
+All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
+figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
 
 ## Status
 
 Closed: the specification and the bit-exact model, the full-size RTL at both lane rates, the testbench
-with its twelve runs, coverage and mutants, the four-state check, the constraints for `func` and
-`shift`, and the flow through global placement and repair on the designed floorplan, with the early
-sign-off run passing.
+with its twelve runs, coverage and mutants, the four-state check, the bench with assertions on, the
+constraints for `func` and `shift`, and the flow through global placement and repair on the designed
+floorplan, with its own checks of the floorplan, scan chains, slices and Vt share.
 
-Open: placed timing (-205.9 ps against -47 ps), the cell count against the estimate, clock trees,
-routing, GDS and the full sign-off run. `signoff/pending` lists each open item with its figure.
+Open: placed timing (-135.5 ps against -47 ps), the cell count against the estimate, clock trees,
+routing, GDS and the full sign-off run. The clock-tree and global-route stages exist as scripts
+(`flow/backend.mk`) and have run on an earlier placement only. `signoff/pending` lists each open item
+with its figure.
 
 ## Layout of the repository
 
