@@ -59,3 +59,19 @@ Next
 
 ABC's AIG balancing (``balance``) can shorten chains without the area-oriented rewriting that made the
 ripple adders. It is the next synthesis change to judge, together with 5c368db's rebuffering.
+
+Run f: rebuffer chains removed
+------------------------------
+
+Run f is the flow of 5c368db, which removes the rebuffer chains before a second timing repair, on the
+RTL of run e::
+
+    1_synth: 142385 cells, 18435.7 um2, 17960 flops, SLVT 7.9%
+    5_place: WNS -135.5 ps, TNS -26061.8 ps
+    5_place: 160190 cells, 23191.8 um2, 17960 flops, SLVT 3.6%
+
+TNS fell from -77.9 ns to -26.1 ns. The two worst groups left are reads written as loops over their
+entries, which ABC now keeps as chains: the tracking file's read into ``correct_correction_q`` (35 cells,
+-135.5 ps) and the output FIFO's head read into ``output_data_q`` (37 cells, -92.0 ps). Commit 5fc6032
+reads both by index, which took the tracking file's path from 33 cells to 16 in a timing without wires.
+No placement has been run with it yet.

@@ -8,3 +8,5 @@ place,2026-12-20-first-placement-c,25fbd67,-201.3,-141350.0,,0.0999,,20723.5,136
 place,2026-12-20-first-placement-d,68e829d,-104.4,-86837.5,,0.0999,,20694.2,136046
 synth,2026-12-20-abc-mapping-e,ca45d29,,,,,,18413.4,142492
 place,2026-12-20-abc-mapping-e,ca45d29,-184.1,-77942.6,,,,23200.1,160261
+synth,2026-12-20-rebuffer-f,5c368db,,,,,,18435.7,142385
+place,2026-12-20-rebuffer-f,5c368db,-135.5,-26061.8,,,,23191.8,160190

@@ -26,7 +26,7 @@ index reads of 5fc6032 have not been placed yet.
 |---|---|---|---|
 | clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS -135.5 ps, TNS -26.1 ns (run d: -104.4 ps, TNS -86.8 ns) | run f |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
-| size | about 52,000 placed cells | 142,492 synthesized, 160,190 placed (136,046 in run d) | run f |
+| size | about 52,000 placed cells | 142,385 synthesized, 160,190 placed (136,046 in run d) | run f |
 | utilization | 54% | 55.0% of cells and SRAMs over the 261.4 x 205.2 um core | run f |
 | outline | about 1.3:1, west to east | 1.27:1 | `flow/settings.tcl` |
 | SLVT share | at most 25% of cells | 3.6% | run f |
