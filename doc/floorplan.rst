@@ -11,43 +11,40 @@ run recorded in ``runs/``.
 Outline
 -------
 
-We sized the core from the first synthesis of the full RTL, with the half-rate lane
-(``LANE_CYCLES = 2``), which is the top's default.
+The core is sized from the synthesis of the full RTL with the half-rate lane (``LANE_CYCLES = 2``),
+the top's default, as ABC maps it without restructuring.
 
 =================================================  ============
 item                                               area (um2)
 =================================================  ============
-standard cells after synthesis                     16,130
-scan flops in place of plain flops (+0.073 each)   17,437
+standard cells after synthesis                     18,413
+scan flops in place of plain flops (+0.073 each)   19,722
 growth by repair, clock tree and hold buffers      +15%
-cells expected at sign-off                         20,053
+cells expected at sign-off                         22,680
 nine SRAMs (16.72 x 42.0 um each)                  6,320
-core at 54% utilization                            48,840
+core at 54% utilization                            53,700
 =================================================  ============
 
-The height follows from the SRAM rows: two rows of 42 um and a band between them. For an aspect ratio of
-1.3 the core is about 199 um high, and we took 736 rows (198.72 um). The row count must be a multiple of
-8, because 8 rows (2.16 um) are also 45 M4 pitches, so SRAMs flush with both core edges have their pins
-on M4 tracks. The width must keep the die a whole number of M7 bundle periods (12.288 um, see below):
-21 periods give a die of 258.048 um, and the core is 4,704 sites (254.016 um) wide in it, 1.944 um from
-the west die edge. The core is 50,478 um2 and its aspect ratio is 1.28. With the expected sign-off
-cells it would be at 52% utilization.
+The height follows from the SRAM rows: two rows of 42 um and a band between them. The row count must be
+a multiple of 8, because 8 rows (2.16 um) are also 45 M4 pitches, so SRAMs flush with both core edges
+have their pins on M4 tracks. The width must keep the die a whole number of M7 bundle periods
+(12.288 um, see below). The core is 4,840 sites by 760 rows (261.36 x 205.2 um, 53,631 um2, aspect ratio
+1.27), in a die of 22 periods.
 
 ======================  ==========================  ==========================
 item                    x (um)                      y (um)
 ======================  ==========================  ==========================
-die                     0 to 258.048                0 to 203.04
-core                    1.944 to 255.960            2.16 to 200.88
+die                     0 to 270.336                0 to 209.52
+core                    4.428 to 265.788            2.16 to 207.36
 ======================  ==========================  ==========================
 
-Placement and repair alone took the cells from 17,431 um2 after scan replacement to 20,694 um2 (+19%),
-so the core already stood at 53.9% utilization before the clock tree and hold buffers (run d). The
-outline is therefore short. With another 8% for the tree and hold, the cells would need a core of about
-266 x 203 um (22 bundle periods, 752 rows) to end at 54%. We leave the outline as it is until the RTL is
-frozen and the tree's growth is measured.
+Run f (``runs/runs.csv``) placed 23,192 um2 of cells in this core, 55.0% with the SRAMs, before the
+clock tree and hold buffers. The outline is left as it is until the RTL is frozen and the tree's growth
+is measured.
 
-A full-rate lane (``LANE_CYCLES = 1``) synthesized to 22,760 um2 of cells; it needs a core of about
-291 x 225 um at the same utilization, which is set by ``core_sites`` and ``core_rows`` alone.
+A full-rate lane (``LANE_CYCLES = 1``) synthesized to 22,760 um2 of cells with ABC's default script; it
+needs a core of about 291 x 225 um at the same utilization, which is set by ``core_sites`` and
+``core_rows`` alone.
 
 SRAMs
 -----
@@ -73,7 +70,7 @@ ERS2A  u_estimates.u_rs2_a.u_macro   south  66.16           MY
 ERS2B  u_estimates.u_rs2_b.u_macro   south  92.88           R0
 =====  ============================  =====  ==============  ===========
 
-The north row is 109.6 um long, and the rows leave a band of 114.72 um (424 rows) between them. Rows stop 1 um from
+The north row is 109.6 um long, and the rows leave a band of 121.2 um (448 rows) between them. Rows stop 1 um from
 an SRAM's west and east sides and run up to its pinless north and south edges (the row next to an SRAM
 starts 0.12 um above or below it), so the band keeps all its rows. Each pin channel is a soft placement
 blockage: global placement leaves it to the pins' escape routes, while repair and hold buffers may
@@ -102,7 +99,7 @@ M7 reservation
 
 One third of the M7 tracks is kept free for the chip's fronthaul buses. M7 runs north to south at a
 pitch of 0.064 um. From the die's west edge, every period of 192 tracks (12.288 um) holds one bundle of
-64 tracks (4.096 um) in its middle, so the 21 periods give 21 bundles, 1,344 of the die's 4,032 tracks.
+64 tracks (4.096 um) in its middle, so the 22 periods give 22 bundles, 1,408 of the die's 4,224 tracks.
 Each bundle is a routing obstruction on M7 over the die's full height, from half a pitch outside its
 first track to half a pitch outside its last. The track next to each bundle is lost too, since a wire
 there would come closer to the obstruction than the M7 spacing. The block's LEF leaves the bundles free.
@@ -145,9 +142,9 @@ Slice placement
 
 The lane's pipeline registers (every flop under ``u_lane``) and the tracking file are placed by
 ``flow/slices.tcl`` in bit-sliced columns and fixed before global placement. Bit 0 is at the south and the
-pipeline runs west to east. Every column uses the band between the SRAM rows, rows 160 to 575, in 16
-slices of 26 rows (7.02 um), also east of x = 110.6 um where the SRAM rows end. The first placement
-spread the eastern columns over the full height (rows 0 to 735, 16 slices of 46 rows), and there a 34-bit
+pipeline runs west to east. Every column uses the band between the SRAM rows, rows 156 to 603, in 16
+slices of 28 rows (7.56 um), also east of x = 110.6 um where the SRAM rows end. The first placement
+spread the eastern columns over the full height (16 slices of 46 rows of a 736-row core), and there a 34-bit
 carry of the half-rate interpolation sum and its saturation crossed 199 um and back within one cycle:
 the path missed by 537 ps after ``repair_design``, where a timing of the same netlist without wires met
 with 116 ps to spare. The band halves that distance and leaves the rows north and south of it east of
