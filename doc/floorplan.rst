@@ -56,19 +56,19 @@ covariance bank has its own 5 um channel. The south row keeps the north row's co
 stands straight below its RS1 buffer and both words of a subcarrier travel the same distance to the lane
 head. The column under COV2 is left to the front end's logic.
 
-=====  ============================  =====  ==============  ===========
-slot   instance                      row    x from core     orientation
-=====  ============================  =====  ==============  ===========
-COV0   u_covariance.u_bank_0.u_macro north  0.00            MY
-COV1   u_covariance.u_bank_1.u_macro north  26.72           R0
-COV2   u_covariance.u_bank_2.u_macro north  48.44           R0
-ERS1A  u_estimates.u_rs1_a.u_macro   north  66.16           MY
-ERS1B  u_estimates.u_rs1_b.u_macro   north  92.88           R0
-COV3   u_covariance.u_bank_3.u_macro south  0.00            MY
-COV4   u_covariance.u_bank_4.u_macro south  26.72           R0
-ERS2A  u_estimates.u_rs2_a.u_macro   south  66.16           MY
-ERS2B  u_estimates.u_rs2_b.u_macro   south  92.88           R0
-=====  ============================  =====  ==============  ===========
+=====  ==============================  =====  ==============  ===========
+slot   instance                        row    x from core     orientation
+=====  ==============================  =====  ==============  ===========
+COV0   u_covariance.u_bank_0.u_macro   north  0.00            MY
+COV1   u_covariance.u_bank_1.u_macro   north  26.72           R0
+COV2   u_covariance.u_bank_2.u_macro   north  48.44           R0
+ERS1A  u_estimates.u_rs1_a.u_macro     north  66.16           MY
+ERS1B  u_estimates.u_rs1_b.u_macro     north  92.88           R0
+COV3   u_covariance.u_bank_3.u_macro   south  0.00            MY
+COV4   u_covariance.u_bank_4.u_macro   south  26.72           R0
+ERS2A  u_estimates.u_rs2_a.u_macro     south  66.16           MY
+ERS2B  u_estimates.u_rs2_b.u_macro     south  92.88           R0
+=====  ==============================  =====  ==============  ===========
 
 The north row is 109.6 um long, and the rows leave a band of 121.2 um (448 rows) between them. Rows stop 1 um from
 an SRAM's west and east sides and run up to its pinless north and south edges (the row next to an SRAM
