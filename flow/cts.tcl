@@ -58,9 +58,9 @@ proc register_leaves {net} {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own, of the leaf buffer's size, fed from the net above the register
-# leaf nearest to it. Hung on the leaf itself, its 25 fF of pin and the wire to it slowed the leaf's
-# flops and clocked the SRAM up to 150 ps after them.
+# Each SRAM gets a buffer of its own, fed from the net above the register leaf nearest to it, so it
+# stands level with the leaf buffers. Hung on the leaf itself, its 25 fF of pin and the wire to it slowed
+# the leaf's flops and clocked the SRAM up to 150 ps after them.
 set leaves {}
 set feeds {}
 dict for {sram root} $srams {
@@ -92,15 +92,15 @@ dict for {sram root} $srams {
   }
   set parent [[$driver findITerm A] getNet]
   [$sram findITerm clk] connect $parent
-  dict set feeds $sram [list [[$driver getMaster] getName] [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMin] / 1000.0}]]
+  dict set feeds $sram [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMin] / 1000.0}]]
   puts [format "%s clock from %s, beside the leaf %s of a flop %.1f um away" [$sram getName] [$parent getName] \
     [$best getName] [expr {$best_distance / 1000.0}]]
 }
 estimate_parasitics -placement
 set index 0
 dict for {sram feed} $feeds {
-  lassign $feed master x y
-  insert_buffer -buffer_cell $master -load_pins [get_pins [$sram getName]/clk] -location [list $x $y] \
+  lassign $feed x y
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$sram getName]/clk] -location [list $x $y] \
     -buffer_name sram_clock_$index
   incr index
 }

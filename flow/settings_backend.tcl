@@ -9,6 +9,8 @@ set balance_corner ss
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# An SRAM's clock pin is 25 fF, five times a leaf buffer's usual load, so its own buffer is the largest.
+set sram_clock_buffer BUFx24_ASAP7_75t_L
 set clock_layers {M4 M7}
 # clk_cfg's tree is brought to clk_core's mean insertion delay by buffers at its root, to within
 # half a buffer.
