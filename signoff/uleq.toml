@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
 
 [[mode]]
 name = "func"
