@@ -10,3 +10,9 @@ synth,2026-12-20-abc-mapping-e,ca45d29,,,,,,18413.4,142492
 place,2026-12-20-abc-mapping-e,ca45d29,-184.1,-77942.6,,,,23200.1,160261
 synth,2026-12-20-rebuffer-f,5c368db,,,,,,18435.7,142385
 place,2026-12-20-rebuffer-f,5c368db,-135.5,-26061.8,,,,23191.8,160190
+cts,2026-12-20-clock-tree-a,,-237.1,-349751.7,-3533.9,,,,
+cts,2026-12-20-clock-tree-b,969faa6,-237.1,-349430.8,-58.4,,,,
+cts,2026-12-20-clock-tree-c,3068ce3,-133.9,-123380.7,2.1,,,22424.0,151171
+cts,2026-12-20-clock-tree-f,3068ce3,-106.5,-9046.4,2.4,,,24774.3,172955
+grt,2026-12-20-global-route-a,3068ce3,,,,0,,,
+grt,2026-12-20-global-route-f,3068ce3,-1174.5,-849758.4,-162.4,0,,,
