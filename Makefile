@@ -88,3 +88,4 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/checks.mk
+include flow/backend.mk

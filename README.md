@@ -37,7 +37,8 @@ index reads of 5fc6032 have not been placed yet.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check | `make check-floorplan` |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on the 19:50 placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,160 flops flush the pattern | `make scan-flush`, `make check-scan` |
-| hold at FF, IR drop, DRC, LVS | clean, 2% per rail | not run yet | |
+| hold at FF | not negative | +2.4 ps after the clock tree; -162.4 ps on global-route parasitics | clock tree and global route of run f |
+| IR drop, DRC, LVS | 2% per rail, clean | not run yet | |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
 figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
@@ -49,9 +50,11 @@ with its twelve runs, coverage and mutants, the four-state check, the bench with
 constraints for `func` and `shift`, and the flow through global placement and repair on the designed
 floorplan, with its own checks of the floorplan, scan chains, slices and Vt share.
 
-Open: placed timing (-135.5 ps against -47 ps), the cell count against the estimate, clock trees,
-routing, GDS and the full sign-off run. The clock-tree and global-route stages exist as scripts
-(`flow/backend.mk`) and have run on an earlier placement only. `signoff/pending` lists each open item
+Open: placed timing (-135.5 ps against -47 ps), the cell count against the estimate, routing, GDS and
+the full sign-off run. The stages after placement are scripts in `flow/backend.mk`. On run f's placement
+the clock tree gave -106.5 ps at SS with hold met at SS and FF, and global route ended with no overflow
+but timed at -1,174.5 ps on its parasitics (`runs/2026-12-20-global-route.rst`). Detailed route, final,
+GDS and views have not run. `signoff/pending` lists each open item
 with its figure.
 
 ## Layout of the repository
