@@ -144,10 +144,13 @@ distance from a reference element on the bus to any front-end memory access as 9
 Pilot generators
 ----------------
 
-The 16 generator states (carrier and reference symbol, 31 + 31 bits) are flops. A slot start loads the
-RS1 generator with ``PILOT_X1_START`` and ``pilot_x2_start(c_init)``. The RS2 generator is idle until the
-slot's first RS2 element, so a per-carrier flag set at the slot start loads it there, and one jump matrix
-serves both. The shadows change only at a slot start, so both loads see the same configuration.
+The 16 generator states (carrier and reference symbol, 31 + 31 bits) are flops. The ``x2`` states are
+kept before the 1,600-step advance, and a slot start loads the RS1 generator with ``PILOT_X1_START`` and
+``c_init`` as it is. The jump matrix is a power of the step matrix, so the two commute, and only the two
+pilot bits pass through it (rows 0 and 1 of ``pilot_x2_start``, after the state select). This keeps the
+wide jump network off the path from the element bus into the generator states. The RS2 generator is idle
+until the slot's first RS2 element, so a per-carrier flag set at the slot start loads it there. The
+shadows change only at a slot start, so both loads see the same configuration.
 
 Whitening engine
 ----------------
@@ -235,18 +238,20 @@ Size
 
 Figures for ``uleq_reference_frontend`` alone, from a generic Yosys synthesis (``synth -flatten``,
 assertions ignored) and from ABC mapping of the same netlist to the kit's LVT and SLVT cells at SS,
-without placement, buffering or repair.
+without placement, buffering or repair. The mapped figures were not taken again after the pilot
+generators moved their jump matrix to the output bits, which takes about 240 cells out of the generators'
+own mapping with the flow's script.
 
 ===============  =============  =============  ======  ============  ===========
 ``LANE_CYCLES``  Booth          generic cells  flops   mapped cells  mapped area
                  multipliers
 ===============  =============  =============  ======  ============  ===========
-1                20             43,850         4,263   45,152        5,705 um2
-2                10             30,954         4,272   35,930        4,581 um2
+1                20             43,720         4,263   45,152        5,705 um2
+2                10             30,801         4,272   35,930        4,581 um2
 ===============  =============  =============  ======  ============  ===========
 
 The five product pairs that sharing removes account for about 12,900 generic cells. Of what remains at
-half rate, the pilot generators take about 3,300 cells and 1,000 flops, and the per-carrier lag and
+half rate, the pilot generators take about 3,100 cells and 1,000 flops, and the per-carrier lag and
 power sums 768 flops. After global placement and repair with the same cells, on parasitics estimated
 from the placement, every path of the half-rate front end meets 941 ps with 28 ps of uncertainty and a
 5% derate. Before repair its worst paths are the lag accumulation and the pair sums, which are the same

@@ -148,8 +148,8 @@ Pilot sequence
 Each carrier has a pilot generator for each reference symbol. It is a length-31 Gold generator with
 ``x1(n+31) = x1(n+3) xor x1(n)`` and ``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)``, and its
 bit is ``c(n) = x1(n + 1600) xor x2(n + 1600)``. At the carrier's slot start both generators are set to
-``x1 = 1`` (only ``x1(0)`` set) and ``x2 = c_init``, advanced by 1,600 steps. We store the advanced
-states as a constant (``x1``) and a jump matrix (``x2``), so the start costs one cycle.
+``x1 = 1`` (only ``x1(0)`` set) and ``x2 = c_init``, advanced by 1,600 steps. The advanced ``x1`` is a
+constant and the advanced ``x2`` is a jump matrix applied to ``c_init``, so the start costs no extra cycle.
 
 Each generator state is 31 bits wide, with bit ``i`` holding ``x(n+i)``, so ``c_init`` bit ``i`` is
 ``x2(i)``. A step shifts the state right by one and puts ``x(n+31)`` into bit 30. ``c(n)`` is the XOR of
