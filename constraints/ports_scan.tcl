@@ -18,8 +18,12 @@ if {$sdc_mode eq "flow"} {
   # At the functional periods of the flow, scan_en is given five clk_core cycles: it changes only while
   # the clocks run at the shift rate, 5,000 ps apart, and a one-cycle bound would ask for a tree to
   # every flop at 941 ps.
-  set_multicycle_path 5 -setup -from [get_ports scan_en]
-  set_multicycle_path 4 -hold -from [get_ports scan_en]
+  # On clk_cfg flops the bound is two clk_cfg cycles (3,764 ps, inside the same 5,000 ps), and the hold
+  # multiplier counts clk_cfg cycles back to the launch edge, so both checks stay at edge 0.
+  set_multicycle_path 5 -setup -end -from [get_ports scan_en] -to [get_clocks clk_core]
+  set_multicycle_path 4 -hold -end -from [get_ports scan_en] -to [get_clocks clk_core]
+  set_multicycle_path 2 -setup -end -from [get_ports scan_en] -to [get_clocks clk_cfg]
+  set_multicycle_path 1 -hold -end -from [get_ports scan_en] -to [get_clocks clk_cfg]
   # scan_mode is static during any test.
   set_false_path -from [get_ports scan_mode]
 }
