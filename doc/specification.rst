@@ -6,8 +6,8 @@ from the slot buffer at up to one element per ``clk_core`` cycle, estimates the 
 subband from its two reference symbols, interpolates the estimate across the slot with weights from a
 two-path Doppler model, whitens and combines the two receive antennas, tracks the residual phase per
 subcarrier and passes equalized symbols with a gain to the demapper. It is hardened as one flat ASAP7
-macro, ``uleq``, at 1.0625 GHz. The floorplan, clocking, power grid and scan are in ``floorplan.rst``,
-and the ports and registers as seen from outside in ``interface.rst``.
+macro, ``uleq``, at 1.0625 GHz. Its clock budgets are given below, the floorplan, power grid and scan in
+``floorplan.rst``, and the ports and registers as seen from outside in ``interface.rst``.
 
 This document is the reference for the RTL, the bit-exact model (``model/uleq_model.py``) and the
 testbench. Where the RTL and the model differ, the text below decides.
@@ -425,6 +425,38 @@ The fit runs during the data phase of the carrier's subband 13 (at least 1,872 e
 of a subband are written into the lane's weight registers only after the previous subband's last data
 element has passed the interpolation stage, and must be complete before the subband's first data element
 reaches it (at least 312 element times in the short subband).
+
+Clocking
+--------
+
+``clk_core`` has a period of 941 ps. ``clk_cfg`` has 1,882 ps and is divided from ``clk_core`` outside the
+block with rising edges aligned at the pins, so paths between the two domains are timed at 941 ps. Every
+timing adds 28 ps of setup and 8 ps of hold uncertainty to the propagated trees. The uncertainty covers
+jitter and margin, and none of it is left for skew.
+
+Each clock has its own tree from its pin, and the SRAMs' clock pins are on the ``clk_core`` tree. The
+trees are held to the budgets below at SS and at FF, over every register clock pin, SRAMs included. A
+register's insertion delay is taken midway between its early and late arrival.
+
+=============================  ==================  ==================================================
+budget                         limit               derivation
+=============================  ==================  ==================================================
+skew of each tree, latest      94 ps               Sign-off holds registers on port paths within 5%
+register less earliest                             of the period (47 ps, above the 30 ps floor) of
+                                                   their tree's mean, a window 94 ps wide. A wider
+                                                   tree has registers that cannot serve a port.
+                                                   ``clk_cfg`` takes the same figure, because its
+                                                   registers exchange data with ``clk_core``'s every
+                                                   941 ps.
+``clk_cfg``'s mean insertion   half a root delay   The clock tree stage brings ``clk_cfg`` to
+delay against ``clk_core``'s   buffer              ``clk_core``'s mean with ``BUFx4`` buffers at its
+                                                   root, in steps of one buffer. The buffer's delay
+                                                   is measured on the chain at each corner (run f:
+                                                   25.3 ps at SS, 14.6 ps at FF).
+=============================  ==================  ==================================================
+
+The insertion delay itself has no budget in the block. Port budgets count from the mean arrival, and the
+top balances its clock pins to the figure in the run record.
 
 Resets
 ------

@@ -63,10 +63,13 @@ CHECKS := build/checks
 CHECK_DB ?= build/flow/5_place.odb
 CHECK_SITES ?= build/flow/slice_sites.txt
 CHECK_NETLIST ?= build/flow/5_place.v
+CHECK_TREE_DB ?= build/flow/6_cts.odb
+CHECK_SPEF ?=
 CHECK_TIMEOUT := 900
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -threads 1 -no_init -exit
 
 .PHONY: scan-flush scan-flush-fault check-slices check-slices-fault check-vt check-vt-fault check-scan check-scan-fault
+.PHONY: check-clocks check-clocks-fault check-m7-routes check-m7-routes-fault
 
 # Runs one OpenROAD check with its log kept, prints its findings and fails with it.
 define openroad_check
@@ -162,3 +165,54 @@ check-scan-fault:
 	@grep "^scan fault" $(CHECKS)/scan_fault/plant.log
 	$(call expect_failure,CHECK_DB=$(CHECKS)/scan_fault/mixed.odb $(CHECK_OPENROAD) scripts/check_scan.tcl,\
 	  $(CHECKS)/scan_fault/check.log,check-scan-fault,"chain (0|15) mixes or lacks clock domains")
+
+# CLOCK TREES
+# Any database from the clock tree stage on, timed on the flow's parasitic estimate, or on CHECK_SPEF
+# where it names the final database's parasitics.
+check-clocks:
+	rm -rf $(CHECKS)/clocks
+	mkdir -p $(CHECKS)/clocks
+	cp $(CHECK_TREE_DB) $(CHECKS)/clocks/design.odb
+	$(if $(CHECK_SPEF),cp $(CHECK_SPEF) $(CHECKS)/clocks/design.spef)
+	$(call openroad_check,scripts/check_clocks.tcl,CHECK_DB=$(CHECKS)/clocks/design.odb BACKEND_DIR=$(CHECKS)/clocks \
+	  $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECKS)/clocks/design.spef),$(CHECKS)/clocks/check.log)
+
+# One buffer of clk_cfg's root chain taken out, which moves its mean insertion delay by a whole buffer,
+# then the placed database, which has no tree. Both are timed on the estimate.
+check-clocks-fault:
+	rm -rf $(CHECKS)/clocks_fault
+	mkdir -p $(CHECKS)/clocks_fault
+	cp $(CHECK_TREE_DB) $(CHECKS)/clocks_fault/design.odb
+	FAULT_SOURCE=$(CHECKS)/clocks_fault/design.odb FAULT_TARGET=$(CHECKS)/clocks_fault/short_chain.odb \
+	  $(CHECK_OPENROAD) tests/faults/clock_cfg_root_buffer.tcl > $(CHECKS)/clocks_fault/plant.log 2>&1 \
+	  || { cat $(CHECKS)/clocks_fault/plant.log; exit 1; }
+	@grep "^clock fault" $(CHECKS)/clocks_fault/plant.log
+	$(call expect_failure,CHECK_DB=$(CHECKS)/clocks_fault/short_chain.odb BACKEND_DIR=$(CHECKS)/clocks_fault \
+	  $(CHECK_OPENROAD) scripts/check_clocks.tcl,$(CHECKS)/clocks_fault/check.log,check-clocks-fault,\
+	  "clk_cfg mean insertion at ss is -[0-9.]+ ps from clk_core's")
+	cp $(PLACED_DB) $(CHECKS)/clocks_fault/placed.odb
+	$(call expect_failure,CHECK_DB=$(CHECKS)/clocks_fault/placed.odb BACKEND_DIR=$(CHECKS)/clocks_fault \
+	  $(CHECK_OPENROAD) scripts/check_clocks.tcl,$(CHECKS)/clocks_fault/placed.log,check-clocks-fault,\
+	  "clk_core has no built tree")
+
+# M7 RESERVATION IN THE ROUTING
+check-m7-routes:
+	rm -rf $(CHECKS)/m7_routes
+	mkdir -p $(CHECKS)/m7_routes
+	cp $(CHECK_DB) $(CHECKS)/m7_routes/design.odb
+	$(call openroad_check,scripts/check_m7_routes.tcl,CHECK_DB=$(CHECKS)/m7_routes/design.odb,$(CHECKS)/m7_routes/check.log)
+
+# A signal wire on the middle track of bundle 11 and a signal net's special wire on the first track of
+# bundle 3: the check must name both.
+check-m7-routes-fault:
+	rm -rf $(CHECKS)/m7_routes_fault
+	mkdir -p $(CHECKS)/m7_routes_fault
+	cp $(CHECK_DB) $(CHECKS)/m7_routes_fault/design.odb
+	FAULT_SOURCE=$(CHECKS)/m7_routes_fault/design.odb FAULT_TARGET=$(CHECKS)/m7_routes_fault/wired.odb \
+	  $(CHECK_OPENROAD) tests/faults/m7_wire_in_bundle.tcl > $(CHECKS)/m7_routes_fault/plant.log 2>&1 \
+	  || { cat $(CHECKS)/m7_routes_fault/plant.log; exit 1; }
+	@grep "^M7 fault" $(CHECKS)/m7_routes_fault/plant.log
+	$(call expect_failure,CHECK_DB=$(CHECKS)/m7_routes_fault/wired.odb $(CHECK_OPENROAD) scripts/check_m7_routes.tcl,\
+	  $(CHECKS)/m7_routes_fault/check.log,check-m7-routes-fault,"signal net s_axis_tvalid has a wire on M7 in bundle 11")
+	@grep -q "signal net m_axis_tvalid has a special wire on M7 in bundle 3" $(CHECKS)/m7_routes_fault/check.log || \
+	  { echo "check-m7-routes-fault: the check did not name the special wire"; exit 1; }

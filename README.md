@@ -34,9 +34,10 @@ index reads of 5fc6032 have not been placed yet.
 | bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.1% lines, 97.9% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` |
-| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check | `make check-floorplan` |
+| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check (the route check waits for a routed database) | `make check-floorplan`, `make check-m7-routes` |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on the 19:50 placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,160 flops flush the pattern | `make scan-flush`, `make check-scan` |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | `clk_core` skew 83.4 ps at SS and 60.4 ps at FF, `clk_cfg` 7.9 and 5.9 ps. `clk_cfg`'s mean is +5.3 ps from `clk_core`'s at SS (bound 12.6 ps) and -11.9 ps at FF (bound 7.3 ps), which fails | `make check-clocks` on run f's clock tree |
 | hold at FF | not negative | +2.4 ps after the clock tree; -162.4 ps on global-route parasitics | clock tree and global route of run f |
 | IR drop, DRC, LVS | 2% per rail, clean | not run yet | |
 
@@ -91,5 +92,6 @@ through placement (`make place`), `signoff run --early` on the placed database a
 each with its planted fault where it is the project's own. It ends with a line `N passed, N failed`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make four-state`,
-`make bench-assertions`. `python3 model/gen_cases.py` rewrites the vectors and `python3
-scripts/gen_tables.py` the tables.
+`make bench-assertions`, `make check-clocks` (on a database with a clock tree) and `make check-m7-routes`
+(on a routed one), each own check with a `-fault` target that must fail. `python3 model/gen_cases.py`
+rewrites the vectors and `python3 scripts/gen_tables.py` the tables.
