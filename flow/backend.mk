@@ -101,12 +101,13 @@ $(VIEWS)/views.done: $(BACKEND)/views.hash
 # Every check runs even after one fails, and the target fails if any did. The physical checks hold
 # the final database and netlist.
 SIGNOFF_CHECKS := check-floorplan four-state four-state-fault bench-assertions bench-assertions-fault
-FINAL_CHECKS := scan-flush check-slices check-vt check-scan
+FINAL_CHECKS := scan-flush check-slices check-vt check-scan check-clocks check-m7-routes
 
 signoff: views
 	@rm -f $(BACKEND)/signoff.failed
 	signoff run signoff/uleq.toml || touch $(BACKEND)/signoff.failed
 	$(MAKE) -k $(SIGNOFF_CHECKS) || touch $(BACKEND)/signoff.failed
 	$(MAKE) -k $(FINAL_CHECKS) CHECK_DB=$(BACKEND)/9_final.odb CHECK_NETLIST=$(BACKEND)/9_final.v \
+	  CHECK_TREE_DB=$(BACKEND)/9_final.odb CHECK_SPEF=$(BACKEND)/9_final.spef \
 	  CHECK_SITES=$(SLICE_SITES) || touch $(BACKEND)/signoff.failed
 	@test ! -e $(BACKEND)/signoff.failed

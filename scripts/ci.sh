@@ -50,7 +50,7 @@ step bench_assertions make bench-assertions bench-assertions-fault
 step flow make place
 step early early_checks
 step floorplan make check-floorplan
-step physical make check-scan check-scan-fault check-slices check-slices-fault check-vt check-vt-fault
+step physical make check-scan check-scan-fault check-slices check-slices-fault check-vt check-vt-fault check-m7-routes check-m7-routes-fault
 step scan_flush make scan-flush scan-flush-fault
 
 echo "ci: failed steps: ${failures[*]:-none}"
