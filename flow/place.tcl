@@ -47,6 +47,12 @@ if {[llength $chained] > 0} {
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 20
 detailed_placement
+
+# LAST REPAIR
+# By now a few dozen endpoints fail at most, so repair takes all of them, on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

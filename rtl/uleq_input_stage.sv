@@ -306,13 +306,19 @@ module uleq_input_stage
   end
 
   // COUNTERS
-  logic dropped_q;
+  // A dropped element is one accepted last cycle that did not become valid on the element bus. It is
+  // taken from those two flops: registered from the keep decision itself, it was reached only through
+  // 100 ps of wire buffers after placement.
+  logic accepted_q;
+  logic dropped;
   logic framing_q;
   logic transfer_q;
 
+  assign dropped = accepted_q & ~element_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      dropped_q <= 1'b0;
+      accepted_q <= 1'b0;
       framing_q <= 1'b0;
       transfer_q <= 1'b0;
       elements_in <= '0;
@@ -320,7 +326,7 @@ module uleq_input_stage
       elements_dropped <= '0;
       framing_errors <= '0;
     end else begin
-      dropped_q <= in_valid_q & ~keep;
+      accepted_q <= in_valid_q;
       framing_q <= framing_error;
       transfer_q <= output_transfer;
       if (in_valid_q) begin
@@ -329,7 +335,7 @@ module uleq_input_stage
       if (transfer_q) begin
         elements_out <= elements_out + 32'd1;
       end
-      if (dropped_q) begin
+      if (dropped) begin
         elements_dropped <= elements_dropped + 32'd1;
       end
       if (framing_q) begin

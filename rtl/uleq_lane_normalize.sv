@@ -60,24 +60,54 @@ module uleq_lane_normalize
 
   // LEADING ZEROS AND GAIN
   // The leading one is found as a one-hot position, which selects the mantissa and the shift in one
-  // AND-OR level instead of a priority chain.
+  // AND-OR level instead of a priority chain. Synthesis maps without restructuring, so the OR of the
+  // bits above each position is built as a prefix tree and each output bit as a reduction; written as
+  // running ORs over the positions, both stayed chains 14 cells deep.
   logic [47:0] power_extended;
+  logic [32:0] above_prefix [7];
+  logic [32:0] leading;
+  logic [32:0] mantissa_column [16];
+  logic [32:0] shift_column [6];
   logic [5:0] shift;
   logic [15:0] mantissa;
   logic [19:0] gain_rounded;
   logic [15:0] gain_saturated;
 
   assign power_extended = {power, 15'd0};
+  assign above_prefix[0] = power;
 
-  always_comb begin
-    shift = '0;
-    mantissa = '0;
-    for (int position = 0; position < 33; position++) begin
-      logic leading;
-      leading = power[position] && (power >> (position + 1)) == '0;
-      shift = shift | ({6{leading}} & 6'(32 - position));
-      mantissa = mantissa | ({16{leading}} & power_extended[position +: 16]);
+  for (genvar level = 0; level < 6; level++) begin : prefix_g
+    for (genvar position = 0; position < 33; position++) begin : position_g
+      if (position + (1 << level) < 33) begin : pair_g
+        assign above_prefix[level + 1][position] = above_prefix[level][position] | above_prefix[level][position + (1 << level)];
+      end else begin : single_g
+        assign above_prefix[level + 1][position] = above_prefix[level][position];
+      end
     end
+  end
+
+  for (genvar position = 0; position < 33; position++) begin : leading_g
+    if (position < 32) begin : inner_g
+      assign leading[position] = power[position] & ~above_prefix[6][position + 1];
+    end else begin : top_g
+      assign leading[position] = power[position];
+    end
+
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : mantissa_g
+      assign mantissa_column[bit_index][position] = power_extended[position + bit_index];
+    end
+
+    for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : shift_g
+      assign shift_column[bit_index][position] = ((32 - position) >> bit_index) & 1;
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : mantissa_select_g
+    assign mantissa[bit_index] = |(leading & mantissa_column[bit_index]);
+  end
+
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : shift_select_g
+    assign shift[bit_index] = |(leading & shift_column[bit_index]);
   end
 
   assign gain_rounded = 20'(power[32:14]) + 20'(power[13]);
