@@ -25,10 +25,18 @@ if {$bundles != $bundle_count} {
 # Signals use M2 to M7 and the clocks M4 to M7; M8 and M9 carry power alone. The router stops on
 # any overflow.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion_report $report_dir/7_grt_congestion.rpt
 pin_access
-global_route -congestion_report_file $congestion_report -verbose
+
+# Critical nets are routed resistance-aware, with their slack taken from placement parasitics. Without
+# it, clearing the overflow in the lane's columns sent control, gain and gated clock nets on detours of
+# up to nine times their pin box, and setup fell from -106.5 ps to -1,174.5 ps.
+set timing_driven [list -resistance_aware -critical_nets_percentage $critical_nets_percentage]
+estimate_parasitics -placement
+global_route -congestion_report_file $congestion_report -verbose {*}$timing_driven
 estimate_parasitics -global_routing
 report_corners 7_grt_routed
 
@@ -37,13 +45,14 @@ report_corners 7_grt_routed
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_design.rpt {*}$timing_driven
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_timing.rpt \
+  {*}$timing_driven
 check_placement -verbose
 
 # ANTENNAS

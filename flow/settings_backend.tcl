@@ -28,7 +28,12 @@ set repair_tns_percent 20
 set hold_buffer_percent 20
 
 # ROUTING
-set layer_adjustment 0.25
+# Every layer keeps a quarter of its tracks for detailed routing, except M5 and M7, which keep a tenth.
+# The lane's bit-sliced columns need more vertical tracks than a quarter's margin leaves on M3, M5 and
+# M7, where the bundles and straps have already taken two fifths of M7.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.25 M7 0.10}
+# The tenth of the nets with the worst slack is routed resistance-aware.
+set critical_nets_percentage 10
 set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # EXTRACTION
