@@ -16,3 +16,10 @@ cts,2026-12-20-clock-tree-c,3068ce3,-133.9,-123380.7,2.1,,,22424.0,151171
 cts,2026-12-20-clock-tree-f,3068ce3,-106.5,-9046.4,2.4,,,24774.3,172955
 grt,2026-12-20-global-route-a,3068ce3,,,,0,,,
 grt,2026-12-20-global-route-f,3068ce3,-1174.5,-849758.4,-162.4,0,,,
+synth,2026-12-21-placement-g,558af4b+7138b71,,,,,,18435.7,142385
+place,2026-12-21-placement-g,558af4b+7138b71,-10.5,-237.9,,,,23180.2,159915
+synth,2026-12-21-placement-h,7138b71,,,,,,18426.2,142452
+place,2026-12-21-placement-h,7138b71,-84.1,-300.1,,,,23176.8,160057
+synth,2026-12-21-placement-i,3f80e49,,,,,,18422.7,142339
+place,2026-12-21-placement-i,3f80e49,-3.8,-64.1,,,,23144.5,159738
+cts,2026-12-21-placement-g,558af4b+7138b71,-6.4,-82.0,2.5,,,24719.5,172503

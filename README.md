@@ -7,8 +7,8 @@ whitens and combines the two receive antennas, tracks the residual phase per sub
 equalized symbols with a gain to the demapper. It is built as one flat ASAP7 macro, `uleq`, for
 1.0625 GHz, with nine 256x64 SRAMs. The chip carries four instances.
 
-The block is **not signed off**. It is placed, not yet routed, and misses the clock after placement
-(see the table and `signoff/pending`).
+The block is **not signed off**. It is placed within the clock's margin and has a clock tree, but is
+not yet routed (see the table and `signoff/pending`).
 
 ![Placement of uleq](runs/uleq_placement.png)
 
@@ -19,17 +19,17 @@ south edge.
 
 ## Targets and results
 
-Runs d, e and f are recorded in `runs/`. Run f used the flow of 5c368db on the RTL of ca45d29; the
-index reads of 5fc6032 have not been placed yet.
+Runs d to i are recorded in `runs/`. Run i is `make place` on 3f80e49; run g, on the RTL of 558af4b,
+is the placement taken on to the clock tree.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS -135.5 ps, TNS -26.1 ns (run d: -104.4 ps, TNS -86.8 ns) | run f |
+| clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS -3.8 ps, TNS -64.1 ps (run g: -10.5 ps, TNS -237.9 ps) | run i |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
-| size | about 52,000 placed cells | 142,385 synthesized, 160,190 placed (136,046 in run d) | run f |
-| utilization | 54% | 55.0% of cells and SRAMs over the 261.4 x 205.2 um core | run f |
+| size | about 52,000 placed cells | 142,339 synthesized, 159,738 placed | run i |
+| utilization | 54% | 55.3% of cells and SRAMs over the 261.4 x 205.2 um core | run i |
 | outline | about 1.3:1, west to east | 1.27:1 | `flow/settings.tcl` |
-| SLVT share | at most 25% of cells | 3.6% | run f |
+| SLVT share | at most 25% of cells | 1.9% | run i |
 | correction loop | within 24 cycles (12 by design) | 11 cycles at half rate | `doc/lane.rst`, bench assertions |
 | bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.1% lines, 97.9% branches | `signoff --only coverage` |
@@ -49,14 +49,14 @@ figures are estimates. The early sign-off run (`signoff run --early`) passes on 
 Closed: the specification and the bit-exact model, the full-size RTL at both lane rates, the testbench
 with its twelve runs, coverage and mutants, the four-state check, the bench with assertions on, the
 constraints for `func` and `shift`, and the flow through global placement and repair on the designed
-floorplan, with its own checks of the floorplan, scan chains, slices and Vt share.
+floorplan within the clock's margin (run i, -3.8 ps), with its own checks of the floorplan, scan chains,
+slices and Vt share.
 
-Open: placed timing (-135.5 ps against -47 ps), the cell count against the estimate, routing, GDS and
-the full sign-off run. The stages after placement are scripts in `flow/backend.mk`. On run f's placement
-the clock tree gave -106.5 ps at SS with hold met at SS and FF, and global route ended with no overflow
-but timed at -1,174.5 ps on its parasitics (`runs/2026-12-20-global-route.rst`). Detailed route, final,
-GDS and views have not run. `signoff/pending` lists each open item
-with its figure.
+Open: the cell count against the estimate, routing, GDS and the full sign-off run. The stages after
+placement are scripts in `flow/backend.mk`. On run g's placement the clock tree gave -6.4 ps at SS with
+hold met at SS (+16.4 ps) and FF (+2.5 ps) (`runs/2026-12-21-placement.rst`). Global route on run f's
+tree timed at -1,174.5 ps until critical nets were routed resistance-aware
+(`runs/2026-12-20-global-route.rst`). `signoff/pending` lists each open item with its figure.
 
 ## Layout of the repository
 
