@@ -1,10 +1,14 @@
 include = "signoff/uleq.limits.toml"
 design = "design.json"
 
+# A trial on a copy of the flow's databases sets -D stages=FOLDER.
+[vars]
+stages = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/9_final.odb"
-gds = "build/flow/9_final.gds"
+synth = "$stages/1_synth.v"
+odb = "$stages/9_final.odb"
+gds = "$stages/9_final.gds"
 
 [[mode]]
 name = "func"
