@@ -23,3 +23,7 @@ place,2026-12-21-placement-h,7138b71,-84.1,-300.1,,,,23176.8,160057
 synth,2026-12-21-placement-i,3f80e49,,,,,,18422.7,142339
 place,2026-12-21-placement-i,3f80e49,-3.8,-64.1,,,,23144.5,159738
 cts,2026-12-21-placement-g,558af4b+7138b71,-6.4,-82.0,2.5,,,24719.5,172503
+grt,2026-12-20-global-route-g-adjustment,,-638.0,-208665.2,-186.3,0,,,
+grt,2026-12-20-global-route-g-resistance,,-145.4,-22517.9,-5.9,0,,,
+grt,2026-12-20-global-route-g-no-pin-access,,-132.6,-22207.9,-5.2,0,,,
+grt,2026-12-20-global-route-g,5483be7,-126.5,-19833.1,-2.6,0,,,
