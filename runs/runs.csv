@@ -27,3 +27,5 @@ grt,2026-12-20-global-route-g-adjustment,,-638.0,-208665.2,-186.3,0,,,
 grt,2026-12-20-global-route-g-resistance,,-145.4,-22517.9,-5.9,0,,,
 grt,2026-12-20-global-route-g-no-pin-access,,-132.6,-22207.9,-5.2,0,,,
 grt,2026-12-20-global-route-g,5483be7,-126.5,-19833.1,-2.6,0,,,
+cts,2026-12-21-backend-trial-i,3f80e49+5483be7,-39.6,-106.6,3.3,,,24654.9,172022
+grt,2026-12-21-backend-trial-i,3f80e49+5483be7,-22.4,-2090.0,-3.0,0,,,
