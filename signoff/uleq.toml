@@ -1,5 +1,7 @@
 include = "signoff/uleq.limits.toml"
 design = "design.json"
+# About 172,000 cells after the clock tree: every tool's time-out is tripled.
+patience = 3
 
 # A trial on a copy of the flow's databases sets -D stages=FOLDER.
 [vars]
