@@ -9,8 +9,7 @@ if {![grt::have_routes]} {
   fail "$backend_dir/7_grt.odb holds no global routes"
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $report_dir/8_route_drc.rpt -output_maze $report_dir/8_route_maze.log \
+detailed_route -output_drc $report_dir/8_route_drc.rpt -output_maze $report_dir/8_route_maze.log \
   -drc_report_iter_step 10 -verbose 1
 
 # ANTENNAS
