@@ -108,28 +108,93 @@ estimate_parasitics -placement
 
 # CONFIGURATION CLOCK LATENCY
 # clk_cfg has a quarter of clk_core's flops and a shorter tree. Buffers between its pin and its tree
-# bring its mean insertion delay to clk_core's, so paths between the two domains need little hold repair.
+# bring its mean insertion delay to clk_core's at both corners, so paths between the two domains need
+# little hold repair. Part of clk_core's extra delay is wire, which is no faster at FF, and an LVT
+# chain balanced at SS alone left clk_cfg 10.5 ps early at FF. The chain therefore mixes LVT buffers
+# with SLVT ones, which lose less of their delay from SS to FF, and the two counts are solved from
+# each buffer's measured delay at both corners.
 set cfg_port [$block findBTerm clk_cfg]
 set port_box [$cfg_port getBBox]
 set delay_location [list [expr {[$port_box xMin] / 1000.0}] [expr {$core_y + $core_height - 2.0}]]
-set gap [expr {[mean_clock_arrival clk_core $balance_corner] - [mean_clock_arrival clk_cfg $balance_corner]}]
-set step 0.0
-set added 0
-while {$gap > 0 && ($step == 0.0 || $gap > $step / 2) && $added < $cfg_delay_limit} {
-  set count [expr {$step > 0 ? max(1, min($cfg_delay_limit - $added, int(round($gap / $step)))) : 1}]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -net [[$cfg_port getNet] getName] -buffer_cell $cfg_delay_buffer \
-      -location $delay_location -buffer_name clk_cfg_delay_$added
-    incr added
+set delay_serial 0
+
+# Rebuilds the chain, SLVT buffers next to the tree and LVT ones next to the pin, and returns clk_core's
+# mean insertion delay less clk_cfg's at each corner. Each kind then has the same neighbours as in its
+# probe, so the counts predicted from the probes hold to a picosecond. With the SLVT buffers next to the
+# pin the same counts came out 5 ps later at SS.
+proc build_cfg_chain {base_count trim_count} {
+  set block [ord::get_db_block]
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_cfg_(delay|trim)_} [$inst getName]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+  }
+  set port [$block findBTerm clk_cfg]
+  foreach {cell count prefix} [list $::cfg_trim_buffer $trim_count clk_cfg_trim_ $::cfg_delay_buffer $base_count clk_cfg_delay_] {
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net [[$port getNet] getName] -buffer_cell $cell -location $::delay_location \
+        -buffer_name $prefix$::delay_serial
+      incr ::delay_serial
+    }
   }
   estimate_parasitics -placement
-  set remaining [expr {[mean_clock_arrival clk_core $balance_corner] - [mean_clock_arrival clk_cfg $balance_corner]}]
-  set step [expr {max(1.0, ($gap - $remaining) / $count)}]
-  set gap $remaining
+  set gaps {}
+  foreach corner [dict keys $::timing_corners] {
+    dict set gaps $corner [expr {[mean_clock_arrival clk_core $corner] - [mean_clock_arrival clk_cfg $corner]}]
+  }
+  return $gaps
 }
-puts [format "clk_cfg: %d delay buffers, %.1f ps from clk_core's mean insertion delay at %s" $added $gap $balance_corner]
-if {$added >= $cfg_delay_limit} {
-  fail "clk_cfg needs more than $cfg_delay_limit delay buffers"
+
+# DELAY OF EACH BUFFER
+set bare [build_cfg_chain 0 0]
+set base_probe [build_cfg_chain $cfg_delay_probe 0]
+set trim_probe [build_cfg_chain 0 $cfg_delay_probe]
+set base_step {}
+set trim_step {}
+foreach corner [dict keys $timing_corners] {
+  dict set base_step $corner [expr {([dict get $bare $corner] - [dict get $base_probe $corner]) / $cfg_delay_probe}]
+  dict set trim_step $corner [expr {([dict get $bare $corner] - [dict get $trim_probe $corner]) / $cfg_delay_probe}]
+  puts [format "clk_cfg delay at %s: %.1f ps a %s, %.1f ps a %s" $corner [dict get $base_step $corner] \
+    $cfg_delay_buffer [dict get $trim_step $corner] $cfg_trim_buffer]
+}
+
+# BALANCE BOTH CORNERS
+# Each round predicts every pair of counts from the last chain built and builds the one whose worse
+# corner is the smallest fraction of half an LVT buffer, the bound of make check-clocks.
+set built [list 0 $cfg_delay_probe]
+set gaps $trim_probe
+for {set round 0} {$round < $cfg_balance_rounds} {incr round} {
+  set best ""
+  set best_score 0.0
+  for {set base 1} {$base <= $cfg_delay_limit} {incr base} {
+    for {set trim 0} {$trim <= $cfg_delay_limit} {incr trim} {
+      set score 0.0
+      foreach corner [dict keys $timing_corners] {
+        set predicted [expr {[dict get $gaps $corner] - ($base - [lindex $built 0]) * [dict get $base_step $corner] \
+          - ($trim - [lindex $built 1]) * [dict get $trim_step $corner]}]
+        set score [expr {max($score, 2 * abs($predicted) / [dict get $base_step $corner])}]
+      }
+      if {$best eq "" || $score < $best_score} {
+        set best [list $base $trim]
+        set best_score $score
+      }
+    }
+  }
+  if {$best eq $built} break
+  set gaps [build_cfg_chain {*}$best]
+  set built $best
+}
+lassign $built base_count trim_count
+foreach corner [dict keys $timing_corners] {
+  puts [format "clk_cfg: %d %s and %d %s, %+.1f ps from clk_core's mean insertion delay at %s" $base_count \
+    $cfg_delay_buffer $trim_count $cfg_trim_buffer [expr {-[dict get $gaps $corner]}] $corner]
+}
+if {$base_count >= $cfg_delay_limit || $trim_count >= $cfg_delay_limit} {
+  fail "clk_cfg needs more than $cfg_delay_limit delay buffers of one kind"
 }
 
 # CONSTRAINTS AFTER THE TREE

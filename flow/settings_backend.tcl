@@ -13,9 +13,13 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx24_ASAP7_75t_L
 set clock_layers {M4 M7}
 # clk_cfg's tree is brought to clk_core's mean insertion delay by buffers at its root, to within
-# half a buffer.
+# half an LVT buffer at each corner. The SLVT buffer keeps 0.66 of its SS delay at FF against the LVT
+# buffer's 0.58, and the tree's 0.62 lies between them.
 set cfg_delay_buffer BUFx4_ASAP7_75t_L
+set cfg_trim_buffer BUFx8_ASAP7_75t_SL
 set cfg_delay_limit 24
+set cfg_delay_probe 8
+set cfg_balance_rounds 3
 
 # REPAIR
 # The hold margin covers the few picoseconds between the flow's parasitics and extraction, and the
