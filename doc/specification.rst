@@ -449,10 +449,12 @@ register less earliest                             of the period (47 ps, above t
                                                    registers exchange data with ``clk_core``'s every
                                                    941 ps.
 ``clk_cfg``'s mean insertion   half a root delay   The clock tree stage brings ``clk_cfg`` to
-delay against ``clk_core``'s   buffer              ``clk_core``'s mean with ``BUFx4`` buffers at its
-                                                   root, in steps of one buffer. The buffer's delay
-                                                   is measured on the chain at each corner (run f:
-                                                   25.3 ps at SS, 14.6 ps at FF).
+delay against ``clk_core``'s   buffer              ``clk_core``'s mean with a chain at its root of
+                                                   LVT ``BUFx4`` and SLVT ``BUFx8`` buffers, whose
+                                                   counts are solved for both corners. The bound is
+                                                   half the LVT buffer's delay, measured on the chain
+                                                   at each corner (about 12.7 ps at SS and 7.3 ps
+                                                   at FF).
 =============================  ==================  ==================================================
 
 The insertion delay itself has no budget in the block. Port budgets count from the mean arrival, and the
