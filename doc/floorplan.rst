@@ -39,8 +39,31 @@ core                    4.428 to 265.788            2.16 to 207.36
 ======================  ==========================  ==========================
 
 Run f (``runs/runs.csv``) placed 23,192 um2 of cells in this core, 55.0% with the SRAMs, before the
-clock tree and hold buffers. The outline is left as it is until the RTL is frozen and the tree's growth
-is measured.
+clock tree and hold buffers.
+
+Measured outline
+~~~~~~~~~~~~~~~~
+
+Run j (``make signoff`` on a clean checkout, ``runs/runs.csv``) measured the area that the estimate
+above stood in for. Its clock tree stage, with the tree, the SRAM clock buffers, the setup repair and
+8,115 hold buffers, ended at 24,654.9 um2 of cells, 9% above the estimate of 22,680 um2:
+
+=================================================  ============
+item                                               area (um2)
+=================================================  ============
+standard cells after the clock tree and repair     24,654.9
+nine SRAMs                                         6,320.2
+cells and SRAMs                                    30,975.1
+core at 54% utilization                            57,361
+width at 1.3:1 (sqrt(57,361 x 1.3))                273.1 um
+height (57,361 / 273.1)                            210.0 um
+=================================================  ============
+
+Kept to the grid, that is 776 rows (209.52 um, a multiple of 8 rows) by 5,060 sites (273.24 um), a core
+of 57,249 um2 at 54.1% and 1.30:1, in a die of 23 bundle periods (282.624 um). The present core
+(261.36 x 205.2 um) holds the same area at 57.8%. The flow still builds the present core: the larger
+one changes ``core_sites``, ``core_rows`` and the bundle count together, and needs a new run from the
+floorplan on.
 
 A full-rate lane (``LANE_CYCLES = 1``) synthesized to 22,760 um2 of cells with ABC's default script; it
 needs a core of about 291 x 225 um at the same utilization, which is set by ``core_sites`` and

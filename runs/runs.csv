@@ -29,3 +29,7 @@ grt,2026-12-20-global-route-g-no-pin-access,,-132.6,-22207.9,-5.2,0,,,
 grt,2026-12-20-global-route-g,5483be7,-126.5,-19833.1,-2.6,0,,,
 cts,2026-12-21-backend-trial-i,3f80e49+5483be7,-39.6,-106.6,3.3,,,24654.9,172022
 grt,2026-12-21-backend-trial-i,3f80e49+5483be7,-22.4,-2090.0,-3.0,0,,,
+synth,2026-12-21-signoff-j,edf206a,,,,,,18422.7,142339
+place,2026-12-21-signoff-j,edf206a,-3.8,-64.1,,,,23144.5,159738
+cts,2026-12-21-signoff-j,edf206a,-39.6,-106.6,3.3,,,24654.9,172022
+grt,2026-12-21-signoff-j,edf206a,-10.9,-28.4,5.5,0,,24717.8,172768
