@@ -97,3 +97,7 @@ Not checked
 database: removing ``clk_cfg_delay_4348045`` gave -21.7 ps at SS and -12.8 ps at FF, and the check
 failed on both. The half of that target on the placed database was not run. Global route, detailed
 route, extraction and sign-off were not run, so the balance on routed parasitics is not known.
+
+On run j's own global route (``runs/2026-12-21-signoff-j.rst``) the old chain moved from +7.7 to
++15.4 ps at SS and from -10.5 to -5.3 ps at FF, so routing shifts the balance by several picoseconds,
+and the new chain has to be judged there as well.
