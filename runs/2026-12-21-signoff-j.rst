@@ -3,9 +3,10 @@ Full run j, 2026-12-21
 
 Run j is ``make signoff`` on a clean clone of edf206a with an empty build folder, 8 threads. Its
 stages through global route repeat run i to the cell, since the RTL and the flow up to that point are
-the same. The run did not reach the end: detailed routing needs more memory than the machine has, and
-after its first pass it had 57,878 violations. No routed database, GDS, views or sign-off result
-exists, and ``signoff/pending`` keeps every check that needs them open.
+the same. The run did not reach the end. Detailed routing needs more memory than the machine has, and it had
+57,878 violations after its first pass and 33,771 part way through the second, when it was stopped.
+No routed database, GDS, views or sign-off result exists, and ``signoff/pending`` keeps every check
+that needs them open.
 
 Stages
 ------
@@ -63,8 +64,15 @@ pass took 69 minutes and peaked at 47.8 GB::
     eolKeepOut           0      0   7170      0   1166      0   4328      0   3626      0   1616      0    390
     [INFO DRT-0267] cpu time = 08:24:56, elapsed time = 01:09:08, memory = 46230.26 (MB), peak = 47777.33 (MB)
 
-The second pass began at 57,878 violations and was at a fifth of its regions after 13 minutes, with
-the process partly in swap. The run was stopped there, because the session that ran it ended.
+The second pass ran partly in swap, at about 46 GB resident and up to 19 GB swapped. It had brought
+the count down to 33,771 at 60% of its regions after 60 minutes, and was stopped at 70% after 68
+minutes, so the route stage wrote no database::
+
+    Completing 30% with 44237 violations.
+    Completing 60% with 33771 violations.
+        elapsed time = 01:00:03, memory = 46502.07 (MB).
+    Completing 70% with 33771 violations.
+        elapsed time = 01:08:00, memory = 46005.30 (MB).
 
 Diagnosis
 ---------
