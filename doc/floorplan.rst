@@ -28,18 +28,19 @@ core at 54% utilization                            53,700
 The height follows from the SRAM rows: two rows of 42 um and a band between them. The row count must be
 a multiple of 8, because 8 rows (2.16 um) are also 45 M4 pitches, so SRAMs flush with both core edges
 have their pins on M4 tracks. The width must keep the die a whole number of M7 bundle periods
-(12.288 um, see below). The core is 4,840 sites by 760 rows (261.36 x 205.2 um, 53,631 um2, aspect ratio
-1.27), in a die of 22 periods.
+(12.288 um, see below). The core is 5,060 sites by 776 rows (273.24 x 209.52 um, 57,249 um2, aspect ratio
+1.30), in a die of 23 periods; it comes from the measured outline below. Runs up to j built the first
+estimate's core, 4,840 sites by 760 rows (261.36 x 205.2 um, 53,631 um2, 1.27:1) in a die of 22 periods.
 
 ======================  ==========================  ==========================
 item                    x (um)                      y (um)
 ======================  ==========================  ==========================
-die                     0 to 270.336                0 to 209.52
-core                    4.428 to 265.788            2.16 to 207.36
+die                     0 to 282.624                0 to 213.84
+core                    4.644 to 277.884            2.16 to 211.68
 ======================  ==========================  ==========================
 
-Run f (``runs/runs.csv``) placed 23,192 um2 of cells in this core, 55.0% with the SRAMs, before the
-clock tree and hold buffers.
+Run f (``runs/runs.csv``) placed 23,192 um2 of cells in the first core, 55.0% with the SRAMs, before
+the clock tree and hold buffers.
 
 Measured outline
 ~~~~~~~~~~~~~~~~
@@ -60,10 +61,9 @@ height (57,361 / 273.1)                            210.0 um
 =================================================  ============
 
 Kept to the grid, that is 776 rows (209.52 um, a multiple of 8 rows) by 5,060 sites (273.24 um), a core
-of 57,249 um2 at 54.1% and 1.30:1, in a die of 23 bundle periods (282.624 um). The present core
-(261.36 x 205.2 um) holds the same area at 57.8%. The flow still builds the present core: the larger
-one changes ``core_sites``, ``core_rows`` and the bundle count together, and needs a new run from the
-floorplan on.
+of 57,249 um2 at 54.1% and 1.30:1, in a die of 23 bundle periods (282.624 um). The first core
+(261.36 x 205.2 um) held the same area at 57.8%. The flow builds this core from run k on: ``core_sites``
+and ``core_rows`` set it, and the bundle count, the die and the core's offset follow from them.
 
 A full-rate lane (``LANE_CYCLES = 1``) synthesized to 22,760 um2 of cells with ABC's default script; it
 needs a core of about 291 x 225 um at the same utilization, which is set by ``core_sites`` and
@@ -122,7 +122,7 @@ M7 reservation
 
 One third of the M7 tracks is kept free for the chip's fronthaul buses. M7 runs north to south at a
 pitch of 0.064 um. From the die's west edge, every period of 192 tracks (12.288 um) holds one bundle of
-64 tracks (4.096 um) in its middle, so the 22 periods give 22 bundles, 1,408 of the die's 4,224 tracks.
+64 tracks (4.096 um) in its middle, so the 23 periods give 23 bundles, 1,472 of the die's 4,416 tracks.
 Each bundle is a routing obstruction on M7 over the die's full height, from half a pitch outside its
 first track to half a pitch outside its last. The track next to each bundle is lost too, since a wire
 there would come closer to the obstruction than the M7 spacing. The block's LEF leaves the bundles free.

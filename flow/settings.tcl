@@ -10,8 +10,8 @@ set asynchronous_inputs {rst_core_n rst_cfg_n}
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
-set core_sites 4840
-set core_rows 760
+set core_sites 5060
+set core_rows 776
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set core_y [expr {8 * $row_height}]

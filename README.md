@@ -33,7 +33,7 @@ route from 66fcb03), and repeats run i's placement to the cell.
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
 | size | about 52,000 placed cells | 142,339 synthesized, 159,738 placed, 172,768 after global route | run j |
 | utilization | 54% | 55.3% of cells and SRAMs over the 261.4 x 205.2 um core after placement, 57.8% after the tree | run i, run j |
-| outline | 54% at about 1.3:1 for the measured area | built 261.36 x 205.2 um (1.27:1); derived from run j's area, 273.24 x 209.52 um (1.30:1), not yet built | `flow/settings.tcl`, `doc/floorplan.rst` |
+| outline | 54% at about 1.3:1 for the measured area | 273.24 x 209.52 um (1.30:1, 54.1% for run j's area) from run k on; runs to j built 261.36 x 205.2 um (57.8%) | `flow/settings.tcl`, `doc/floorplan.rst` |
 | SLVT share | at most 25% of cells | 1.9% after placement, 3.1% after global route | run j |
 | correction loop | within 24 cycles (12 by design) | 11 cycles at half rate | `doc/lane.rst`, bench assertions |
 | bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
