@@ -12,7 +12,7 @@ MODE_SDC := constraints/uleq_func.sdc constraints/uleq_shift.sdc
 
 CTS_INPUTS := $(PLACED_DB) $(BACKEND_TCL) $(FLOW_SDC) flow/cts.tcl
 GRT_INPUTS := $(BACKEND)/6_cts.odb $(BACKEND_TCL) $(FLOW_SDC) flow/global_route.tcl
-ROUTE_INPUTS := $(BACKEND)/7_grt.odb $(BACKEND_TCL) flow/detail_route.tcl
+ROUTE_INPUTS := $(BACKEND)/7_grt.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) flow/detail_route.tcl
 FINAL_INPUTS := $(BACKEND)/8_route.odb $(BACKEND_TCL) $(FLOW_SDC) $(MODE_SDC) flow/final.tcl
 
 # GDS STREAM
@@ -47,6 +47,12 @@ endef
 $(eval $(call backend_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call backend_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call backend_stamp,route,$(ROUTE_INPUTS)))
+# The pass limit is part of the route stage's inputs, so a run with another limit routes again.
+ROUTE_ITERATIONS ?= 64
+$(BACKEND)/route_iterations.txt: FORCE
+	@mkdir -p $(BACKEND)
+	@echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call backend_stamp,final,$(FINAL_INPUTS)))
 $(eval $(call backend_stamp,gds,$(GDS_INPUTS)))
 $(eval $(call backend_stamp,views,$(VIEWS_INPUTS)))
@@ -68,7 +74,7 @@ $(BACKEND)/7_grt.odb: $(BACKEND)/grt.hash
 	$(call backend_stage,7_grt,$(BACKEND_ENV) $(OPENROAD) flow/global_route.tcl)
 
 $(BACKEND)/8_route.odb: $(BACKEND)/route.hash
-	$(call backend_stage,8_route,$(BACKEND_ENV) $(OPENROAD) flow/detail_route.tcl)
+	$(call backend_stage,8_route,$(BACKEND_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/detail_route.tcl)
 
 $(BACKEND)/9_final.odb $(BACKEND)/9_final.def $(BACKEND)/9_final.v $(BACKEND)/9_final.spef &: $(BACKEND)/final.hash
 	$(call backend_stage,9_final,$(BACKEND_ENV) $(OPENROAD) flow/final.tcl)

@@ -1,5 +1,17 @@
 source flow/backend.tcl
 
+# PASSES
+# The router runs up to 64 passes and stops early once clean. ROUTE_ITERATIONS cuts a run short: on
+# the 172,000 cells of run j each pass took 60 to 95 minutes and 47 GB, so a first pass through the
+# whole flow stops after one and leaves its violations to the report and the sign-off run.
+set end_iteration 64
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  set end_iteration $::env(ROUTE_ITERATIONS)
+}
+if {![string is integer -strict $end_iteration] || $end_iteration < 1 || $end_iteration > 64} {
+  fail "ROUTE_ITERATIONS must be a whole number from 1 to 64, not '$end_iteration'"
+}
+
 read_physical_views
 read_db $backend_dir/7_grt.odb
 set block [ord::get_db_block]
@@ -9,8 +21,8 @@ if {![grt::have_routes]} {
   fail "$backend_dir/7_grt.odb holds no global routes"
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $report_dir/8_route_drc.rpt -output_maze $report_dir/8_route_maze.log \
-  -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $report_dir/8_route_drc.rpt -drc_report_iter_step 10 \
+  -droute_end_iter $end_iteration -verbose 1
 
 # ANTENNAS
 if {[check_antennas -report_file $report_dir/8_route_antennas.txt] > 0} {
