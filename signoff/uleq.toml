@@ -2,6 +2,9 @@ include = "signoff/uleq.limits.toml"
 design = "design.json"
 # About 172,000 cells after the clock tree: every tool's time-out is tripled.
 patience = 3
+# clk_cfg is clk_core divided by two outside the block, with rising edges aligned at the pins, and the
+# constraints time the two together: every transfer between them is a timed synchronous path.
+related_clocks = [["clk_core", "clk_cfg"]]
 
 # A trial on a copy of the flow's databases sets -D stages=FOLDER.
 [vars]
@@ -65,3 +68,43 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.376]
+
+# RESETS
+# Each domain's reset pin clears a two-stage synchronizer, whose last stage alone feeds the domain's
+# synchronous resets (rtl/uleq_reset_sync.sv).
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.release_q"]
+modes = ["func"]
+reason = "rst_core_n is asserted asynchronously and released through u_reset_sync_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_reset_sync_cfg.release_q"]
+modes = ["func"]
+reason = "rst_cfg_n is asserted asynchronously and released through u_reset_sync_cfg"
+
+# In scan mode the synchronizer is bypassed, so the tester sets each domain's reset from its pin.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "with scan_mode high uleq_reset_sync passes the reset pin, not the synchronizer, to the domain's synchronous resets, so that the tester sets the reset as a test input"
+
+# PORT BITS THAT THE FUNCTION DOES NOT USE (doc/interface.rst, Registers)
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so address bits [1:0] are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every writable field lies in bits [15:0]; bits [31:16] read as zero or are read-only and are ignored on a write, with their byte strobes"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register bank answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
