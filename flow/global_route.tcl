@@ -41,15 +41,21 @@ estimate_parasitics -global_routing
 report_corners 7_grt_routed
 
 # REPAIR
-# Repair works on the routed parasitics; moved and new cells are routed again incrementally.
+# Design repair works on the routed parasitics; moved and new cells are routed again incrementally.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_design.rpt {*}$timing_driven
-estimate_parasitics -global_routing
+# Timing repair works on placement parasitics. On routed parasitics every move re-routes its nets with
+# the router's 3D maze: run k's setup repair ran 70 minutes at 172,000 nets without finishing its first
+# 79 endpoints, where the tree stage's repair on placement parasitics takes minutes. The slack on the
+# routed parasitics is reported below, and what is left stands in sign-off; a repair on extracted
+# parasitics after detailed routing is not yet a stage. The incremental route starts ahead of the
+# repair, so that it routes every net that the repair and the legalization change.
+global_route -start_incremental
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_timing.rpt \
   {*}$timing_driven
