@@ -33,3 +33,7 @@ synth,2026-12-21-signoff-j,edf206a,,,,,,18422.7,142339
 place,2026-12-21-signoff-j,edf206a,-3.8,-64.1,,,,23144.5,159738
 cts,2026-12-21-signoff-j,edf206a,-39.6,-106.6,3.3,,,24654.9,172022
 grt,2026-12-21-signoff-j,edf206a,-10.9,-28.4,5.5,0,,24717.8,172768
+synth,2026-12-21-signoff-k,8146927,,,,,,18422.7,142339
+place,2026-12-21-signoff-k,8146927,0.1,0.0,,,,23152.4,159758
+cts,2026-12-21-signoff-k,8146927,-12.3,-37.9,0.6,,,24697.7,172953
+grt,2026-12-21-signoff-k,d619ca4,-28.1,-3156.3,-25.2,0,,24721.1,173249
