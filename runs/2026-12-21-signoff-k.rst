@@ -77,20 +77,65 @@ size, and repair on placement parasitics misses it.
 Placement picture
 -----------------
 
-The tree stage's database (``scripts/layout_picture.tcl``) shows the cells packed into the west part and
-the lane's band. The south-east part of the core, below the band and east of the south SRAM row, about
-a fifth of the core, holds almost no cells, so the 52% of the whole core is well above that in the
-part that is used. The placer leaves it empty because nothing there connects to the fixed slice
-columns or the SRAM pins; a soft blockage or a shorter core would make the density the plan assumed.
+The tree stage's database, drawn by ``scripts/layout_picture.tcl`` (``runs/uleq_placement.png``), shows
+the cells packed into the west part and the lane's band. The south-east part of the core, below the band
+and east of the south SRAM row, about a tenth of the core, holds almost no cells, so the part that is
+used is denser than the 52% that the placer reports over the whole core. The placer leaves it empty,
+presumably because nothing there connects to the fixed slice columns or the SRAM pins; a soft blockage
+or a shorter core would give the density that the plan assumed.
 
 Detailed route
 --------------
 
-One pass (``ROUTE_ITERATIONS=1``) started at 14:50 after 10 minutes of pin access. It ran faster than
-run j's first pass at the start and slower at the end, where it used all 47 GB and went into the swap
-file::
+One pass (``ROUTE_ITERATIONS=1``) ran from 14:49, after pin access, for 1 hour 41 minutes. It ran
+faster than run j's first pass at the start and slower at the end, where it used all 47 GB and went
+into the swap file (up to 7 GB), and it ended with about as many violations as run j's::
 
     Completing 40% with 16440 violations.
     elapsed time = 00:17:04, memory = 37870.32 (MB).
     Completing 90% with 40207 violations.
     elapsed time = 01:09:24, memory = 47089.94 (MB).
+    [INFO DRT-0199]   Number of violations = 56852.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      1
+    CutSpcTbl            0      0      0      0    629      0   2528      0   1056      0   1802      0
+    EOL                  0   1018      0    291      0    785      0    597      0    288      0    112
+    Metal Spacing       93    577      0   2107      0    938      0   1803      0   1456      0   1148
+    Recheck             17   2196      0   2317      0   2680      0   2324      0   1256      0    275
+    Short                0   1340     59    637     38    781    252   2733    216   2226    209   2476
+    eolKeepOut           0   7566      0   1045      0   3799      0   3402      0   1361      0    417
+    [INFO DRT-0267] cpu time = 12:49:32, elapsed time = 01:40:53, memory = 45385.07 (MB), peak = 47778.61 (MB)
+
+The new outline did not lower the first pass's count (run j: 57,878): the violations follow the cells
+and nets, which are the same, and the south-east tenth of the core holds none of them.
+
+The router then went on (``[INFO DRT-0195] Start 1st optimization iteration.``): with
+``-droute_end_iter 1`` it runs pass 1 as well. A second pass needs another 60 to 100 minutes at this
+memory, and the final stage, the views and a whole sign-off run about another hour and a half, more
+than was left of the session, so the run was stopped at the start of pass 1 and the route stage wrote no
+database. 5a5f726 passes ``ROUTE_ITERATIONS - 1`` to the router.
+
+Not reached: the fill, the final stage (extraction, SPEF, netlist), the GDS, the views, ``signoff run``
+whole, and the project's checks on a final database (scan flush, slices, Vt share, scan structure, clock
+trees and M7 routes on the final netlist). ``signoff/pending`` keeps every check that needs them open.
+
+Diagnosis
+---------
+
+- Setup and hold after global route: the repair on routed parasitics does not finish at this size, and
+  the repair on placement parasitics leaves -28.1 ps at SS and -25.2 ps of hold at FF. Both come from
+  the same cause as the memory: 173,249 cells and nets, 3.3 times the specification's estimate.
+- Detailed route: 56,852 violations after the first pass, on M2 to M7, shorts mostly on M5 to M7 as in
+  run j; eolKeepOut on M2 is the largest single class (7,566).
+- Density: the south-east tenth of the core is empty, so the used part is denser than the 52% that the
+  placer reports.
+
+Next
+----
+
+- Route with ``ROUTE_ITERATIONS=1`` on 5a5f726, which should stop after pass 0 and reach the GDS and a
+  whole sign-off run in about five hours from a clean checkout (run k's stage times and an hour for sign-off).
+- Hold repair on extracted parasitics after detailed routing, as an ECO stage with an incremental
+  route, in place of the global-route repair that does not converge.
+- Fill the empty south-east part of the core, or shorten the core there, and read the first pass's
+  violations by region from ``8_route_drc.rpt``.

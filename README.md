@@ -8,33 +8,37 @@ equalized symbols with a gain to the demapper. It is built as one flat ASAP7 mac
 1.0625 GHz, with nine 256x64 SRAMs. The chip carries four instances.
 
 The block is **not signed off**. It is placed within the clock's margin, has its clock trees and is
-globally routed with no overflow, but detailed routing has not finished (run j, see the table and
-`signoff/pending`), so there is no GDS and no sign-off verdict yet.
+globally routed with no overflow, but no detailed route has been written: run k's first pass ended with
+56,852 violations and the run was stopped in its second (see the table and `signoff/pending`), so there
+is no GDS and no sign-off verdict yet.
 
 ![Placement of uleq](runs/uleq_placement.png)
 
-Placement of run f (`runs/runs.csv`): SRAMs along the north and south edges of the west part, the lane's
-bit-sliced register columns running west to east through the band between the SRAM rows, element inputs
-on the west edge, outputs on the east edge, register access and clocks on the north edge, scan on the
-south edge.
+Run k's database after the clock tree (`runs/2026-12-21-signoff-k.rst`), drawn by
+`scripts/layout_picture.tcl` and reduced to 16 colours, on the derived outline: SRAMs along the north
+and south edges of the west part, the lane's bit-sliced register columns running west to east through
+the band between the SRAM rows, element inputs on the west edge, outputs on the east edge, register
+access and clocks on the north edge, scan on the south edge. The south-east part of the core is nearly
+empty. No picture of a routed design exists yet.
 
 ## Targets and results
 
-Runs d to j are recorded in `runs/`. Run j is `make signoff` on a clean checkout of edf206a (detailed
-route from 66fcb03), and repeats run i's placement to the cell.
+Runs d to k are recorded in `runs/`. Run j is `make signoff` on a clean checkout of edf206a (detailed
+route from 66fcb03) on the first core. Run k is `make signoff ROUTE_ITERATIONS=1` on a clean checkout
+of 8146927 (global route from d619ca4) on the derived outline.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS -3.8 ps, TNS -64.1 ps | run j (and run i) |
-| clock `clk_core` at SS, after the clock tree and after global route | 941 ps, met at sign-off | -39.6 ps, TNS -106.6 ps after the tree; -10.9 ps, TNS -28.4 ps after global route and repair | run j |
-| hold at SS and FF | not negative | +15.3 and +3.3 ps after the tree; +15.6 and +5.5 ps after global route and repair | run j |
-| global route | no overflow | none, after 9 extra iterations, 1,628,663 um | run j |
-| detailed route | no violation | 57,878 violations after the first pass, which peaked at 47.8 GB; not finished | run j |
+| clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS +0.1 ps | run k |
+| clock `clk_core` at SS, after the clock tree and after global route | 941 ps, met at sign-off | -12.3 ps, TNS -37.9 ps after the tree; -28.1 ps, TNS -3,156.3 ps after global route and repair | run k |
+| hold at SS and FF | not negative | +11.2 and +0.6 ps after the tree; -17.8 and -25.2 ps after global route and repair | run k |
+| global route | no overflow | none, after 3 extra iterations, 1,633,143 um | run k |
+| detailed route | no violation | 56,852 violations after the first pass (1 h 41 min, 47.8 GB at its peak); no routed database written | run k (run j: 57,878) |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
-| size | about 52,000 placed cells | 142,339 synthesized, 159,738 placed, 172,768 after global route | run j |
-| utilization | 54% | 55.3% of cells and SRAMs over the 261.4 x 205.2 um core after placement, 57.8% after the tree | run i, run j |
+| size | about 52,000 placed cells | 142,339 synthesized, 159,758 placed, 173,249 after global route | run k |
+| utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run k |
 | outline | 54% at about 1.3:1 for the measured area | 273.24 x 209.52 um (1.30:1, 54.1% for run j's area) from run k on; runs to j built 261.36 x 205.2 um (57.8%) | `flow/settings.tcl`, `doc/floorplan.rst` |
-| SLVT share | at most 25% of cells | 1.9% after placement, 3.1% after global route | run j |
+| SLVT share | at most 25% of cells | 1.6% after placement, 2.4% after global route | run k |
 | correction loop | within 24 cycles (12 by design) | 11 cycles at half rate | `doc/lane.rst`, bench assertions |
 | bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.1% lines, 97.9% branches | `signoff --only coverage` |
@@ -42,7 +46,7 @@ route from 66fcb03), and repeats run i's placement to the cell.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check (the route check waits for a routed database) | `make check-floorplan`, `make check-m7-routes` |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on the 19:50 placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,160 flops flush the pattern | `make scan-flush`, `make check-scan` |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | `clk_core` skew 83.4 ps at SS and 60.4 ps at FF on run f's tree (`make check-clocks`). On run j `clk_cfg`'s mean is +7.7 ps from `clk_core`'s at SS and -10.5 ps at FF after the tree, and +15.4 and -5.3 ps after global route, against about 12.7 and 7.3 ps, which fails. a08004d balances both corners (+2.9 and +1.5 ps after the tree stage on a copy of run j's placement), not yet routed | stage logs of run j, `runs/2026-12-21-clock-balance.rst` |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after run k's tree: `clk_core` skew 74.0 ps at SS and 60.4 ps at FF, `clk_cfg` +6.7 ps from `clk_core` at SS and +0.4 ps at FF against bounds of 12.7 and 7.3 ps (`make check-clocks` passes); +11.8 and +4.6 ps after global route | run k |
 | IR drop, DRC, LVS, antennas | 2% per rail, clean | not run: no routed database | |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
@@ -56,12 +60,13 @@ constraints for `func` and `shift`, and the flow through global placement and re
 floorplan within the clock's margin (run i, -3.8 ps), with its own checks of the floorplan, scan chains,
 slices and Vt share.
 
-Open: the cell count against the estimate, detailed routing, GDS and the full sign-off run. `make
-signoff` builds every stage from a clean checkout; run j took it through global route with no overflow
-and -10.9 ps at SS, hold met at both corners. Its detailed route needed more than the machine's 47 GB
-(killed at 49 GB) and, with a swap file added, ended its first pass with 57,878 violations
-(`runs/2026-12-21-signoff-j.rst`). The next runs build the outline derived from run j's area
-(`doc/floorplan.rst`) and give M5 and M7 more room at global route. `signoff/pending` lists each open
+Open: the cell count against the estimate, timing after global route, detailed routing, GDS and the
+full sign-off run. `make signoff` builds every stage from a clean checkout. Run k took it on the
+outline derived from run j's area (`doc/floorplan.rst`) through global route with no overflow after 3
+extra iterations, and its clock trees pass `make check-clocks` at both corners; after the global-route
+repair it reads -28.1 ps at SS and -25.2 ps of hold at FF. Its detailed route ended the first pass with
+56,852 violations at up to 47.8 GB and went on into a second pass, which the route stage now prevents
+(5a5f726); it was stopped there (`runs/2026-12-21-signoff-k.rst`). `signoff/pending` lists each open
 item with its figure.
 
 ## Layout of the repository
@@ -103,7 +108,8 @@ is the project's own. It ends with a line `N passed, N failed`.
 
 builds every stage (`make cts`, `grt`, `route`, `final`, `gds`, `views`), then runs `signoff run
 signoff/uleq.toml` whole and the project's own checks on the final database, and fails if any of them
-fails. It takes hours (run j reached detailed routing after 95 minutes).
+fails. It takes hours (run k reached detailed routing after 2 hours, and its first pass took 1 hour 51
+minutes with pin access). `make signoff ROUTE_ITERATIONS=N` stops the detailed router after N passes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make four-state`,
 `make bench-assertions`, `make check-clocks` (on a database with a clock tree) and `make check-m7-routes`
