@@ -22,8 +22,9 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The router counts its passes from 0 and runs the one that -droute_end_iter names as well: run k's
-# route with -droute_end_iter 1 ended pass 0 and then started pass 1. ROUTE_ITERATIONS=1 therefore
-# gives it 0, which the command accepts; a run that stops after pass 0 has not been seen yet.
+# route with -droute_end_iter 1 ended pass 0 and then started pass 1. On OpenROAD-flow-scripts' gcd
+# example for ASAP7, -droute_end_iter 0 stopped after pass 0 (63 violations) and 1 ran pass 1 as well
+# (9 violations). ROUTE_ITERATIONS=1 therefore gives it 0.
 detailed_route -output_drc $report_dir/8_route_drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter [expr {$end_iteration - 1}] -verbose 1
 
