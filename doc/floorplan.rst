@@ -63,7 +63,10 @@ height (57,361 / 273.1)                            210.0 um
 Kept to the grid, that is 776 rows (209.52 um, a multiple of 8 rows) by 5,060 sites (273.24 um), a core
 of 57,249 um2 at 54.1% and 1.30:1, in a die of 23 bundle periods (282.624 um). The first core
 (261.36 x 205.2 um) held the same area at 57.8%. The flow builds this core from run k on: ``core_sites``
-and ``core_rows`` set it, and the bundle count, the die and the core's offset follow from them.
+and ``core_rows`` set it, and the bundle count, the die and the core's offset follow from them. Run k
+(``runs/2026-12-21-signoff-k.rst``) placed 23,152.4 um2 of cells in it, 52% with the SRAMs, and routed
+it globally with no overflow after 3 extra iterations, against run j's 9 in the first core; the
+south-east part of the core, below the lane's band, stayed nearly empty.
 
 A full-rate lane (``LANE_CYCLES = 1``) synthesized to 22,760 um2 of cells with ABC's default script; it
 needs a core of about 291 x 225 um at the same utilization, which is set by ``core_sites`` and
