@@ -38,7 +38,11 @@ set hold_buffer_percent 20
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.25 M7 0.10}
 # The tenth of the nets with the worst slack is routed resistance-aware.
 set critical_nets_percentage 10
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# FILL
+# The placer fills a gap only with fillers of the implant of the cells beside it, so the SLVT cells
+# that timing repair brings in need the SLVT fillers as well: with the LVT ones alone, fill on run k's
+# globally routed database stops with DPL-0050, no fillers for SLVTN.
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # EXTRACTION
 # M8 and M9 have no resistance in the platform's layer data, which stops every power report. Their
