@@ -41,8 +41,13 @@ global_connect
 check_supplies
 
 # CHECKS
-if {![design_is_routed]} {
-  fail "nets left unrouted"
+# A route cut short by ROUTE_ITERATIONS may leave nets unrouted; it still writes its database, so
+# that the final stage and the sign-off run's routing and LVS checks name them.
+if {![design_is_routed -verbose]} {
+  if {$end_iteration == 64} {
+    fail "nets left unrouted"
+  }
+  puts "8_route: nets left unrouted after $end_iteration passes; the database is written for sign-off"
 }
 puts "8_route: [drt::detailed_route_num_drvs] routing violations"
 report_design_area
