@@ -27,6 +27,7 @@ STREAM_SCRIPT := $(FLOW_HOME)/util/def2stream.py
 GDS_INPUTS := $(BACKEND)/9_final.def $(STREAM_LEFS) $(STREAM_CELLS) $(STREAM_TECH) $(STREAM_SCRIPT)
 
 VIEWS_INPUTS := $(BACKEND)/9_final.odb $(BACKEND)/9_final.spef $(BACKEND)/9_final.gds $(BACKEND_TCL) \
+	$(BACKEND)/route_iterations.txt \
 	$(FLOW_SDC) $(MODE_SDC) flow/views.tcl flow/slices.tcl flow/slice_rules.tcl $(SLICE_SITES)
 
 .PHONY: cts grt route final gds views signoff

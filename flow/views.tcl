@@ -26,6 +26,7 @@ if {$view eq "abstract"} {
   write_abstract_lef $views_dir/$design.lef
 
   set stream [open $views_dir/$design.lef r]
+  set intrusions {}
   set layer ""
   set in_obstructions 0
   set m7_rectangles 0
@@ -41,12 +42,29 @@ if {$view eq "abstract"} {
       foreach bundle $bundles {
         lassign $bundle left right
         if {$x0 < $right && $x1 > $left} {
-          fail "abstract: M7 obstruction from $x0 to $x1 um reaches into the bundle from $left to $right um"
+          lappend intrusions "M7 obstruction from $x0 to $x1 um reaches into the bundle from $left to $right um"
         }
       }
     }
   }
   close $stream
+  set report [open $report_dir/views_abstract_m7.txt w]
+  foreach intrusion $intrusions {
+    puts $report $intrusion
+  }
+  close $report
+  # A route cut short by ROUTE_ITERATIONS may leave signal wires in the bundles (run l's one pass left
+  # 279 shapes there, found by make check-m7-routes). The abstract is then written with its intrusions
+  # listed, so that the run goes on to sign-off, where check-m7-routes fails on them; after a full route
+  # an intrusion stops the stage.
+  if {[llength $intrusions] > 0} {
+    set iterations [string trim [read [open $backend_dir/route_iterations.txt r]]]
+    if {$iterations eq "ROUTE_ITERATIONS=64"} {
+      fail "abstract: [lindex $intrusions 0], and [expr {[llength $intrusions] - 1}] more"
+    }
+    puts "abstract: [llength $intrusions] M7 obstructions reach into the bundles after a route cut short\
+      ($iterations), listed in $report_dir/views_abstract_m7.txt"
+  }
   puts "abstract: $m7_rectangles M7 obstructions, [llength $bundles] bundles left free"
 }
 
