@@ -37,3 +37,9 @@ synth,2026-12-21-signoff-k,8146927,,,,,,18422.7,142339
 place,2026-12-21-signoff-k,8146927,0.1,0.0,,,,23152.4,159758
 cts,2026-12-21-signoff-k,8146927,-12.3,-37.9,0.6,,,24697.7,172953
 grt,2026-12-21-signoff-k,d619ca4,-28.1,-3156.3,-25.2,0,,24721.1,173249
+synth,2026-12-21-signoff-l,7df6bbc,,,,,,18422.7,142339
+place,2026-12-21-signoff-l,7df6bbc,0.1,0.0,,,,23152.4,159758
+cts,2026-12-21-signoff-l,7df6bbc,-12.3,-37.9,0.6,,,24697.7,172953
+grt,2026-12-21-signoff-l,7df6bbc,-28.1,-3156.3,-25.2,0,,24721.1,173249
+route,2026-12-21-signoff-l,d53d2e1,,,,,56852,24721.1,173249
+final,2026-12-21-signoff-l,d53d2e1,-102.3,-26798.8,-25.5,,56852,24721.1,173249
