@@ -1,0 +1,114 @@
+Full run l, 2026-12-21
+======================
+
+Run l is ``make signoff ROUTE_ITERATIONS=1`` on a clean clone of 7df6bbc with an empty build folder,
+8 threads, on the derived outline (``doc/floorplan.rst``). During placement the clone took d53d2e1,
+whose one change is the route stage's handling of unrouted nets (below); the route stage had not
+started, and no earlier stage reads that file. The detailed router ran one pass, so the route is
+known to be dirty: the run is there to take the design through the final stage, the GDS, the views
+and a whole sign-off run, and to give each failing class its figure.
+
+Dry run of the later stages
+---------------------------
+
+Before run l reached routing, the stages after it were run by hand on run k's globally routed
+database with a stand-in for the route (fill only, no detailed routes). Fill stopped at once::
+
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+The placer fills a gap only with fillers of the implant of the cells beside it, and the flow gave it
+the LVT fillers alone; run k's route stage would have ended the same way after its first pass, with no
+database. 7df6bbc adds the SLVT fillers, and the stand-in then placed 894,162 fillers and passed
+``check_placement``. Run l was restarted on 7df6bbc one minute into synthesis. d53d2e1 lets a route cut
+short by ``ROUTE_ITERATIONS`` write its database even if nets are left unrouted, so that the sign-off
+run names them; a full route still stops.
+
+The rest of the dry run (final stage, GDS, abstract, both modes' constraints, the SS timing model on
+parasitics estimated from the global routes, and the own checks on the final database) ran without a
+script error. On that unrouted database ``signoff run`` took 31 minutes.
+
+Stages
+------
+
+=============  =========  ===================================  ==============  ==================
+stage          time       setup WNS / TNS at SS                hold SS / FF    cells, area
+=============  =========  ===================================  ==============  ==================
+1_synth        134 s                                                           142,339, 18,422.7 um2
+5_place        2,007 s    +0.1 ps / 0.0 ps                                     159,758, 23,152.4 um2
+6_cts          1,432 s    -12.3 ps / -37.9 ps                  +11.2 / +0.6    172,953, 24,697.7 um2
+7_grt          3,689 s    -28.1 ps / -3,156.3 ps               -17.8 / -25.2   173,249, 24,721.1 um2
+8_route        8,059 s    (one pass: 56,852 violations)                        173,249 and 894,162 fillers
+9_final        437 s      -102.3 ps / -26,798.8 ps             -16.2 / -25.5   173,249, 24,721.1 um2
+=============  =========  ===================================  ==============  ==================
+
+Every figure up to the route's violation table equals run k's to the last digit: with the same inputs
+and 8 threads the flow repeats exactly. Floorplan 194 s, scan 11 s, slices 12 s and the GDS stream 39 s
+are left out of the table. The final stage's timing is on the parasitics it extracts from the routed
+database (``extract_parasitics``), with the route's violations in place.
+
+Detailed route
+--------------
+
+Pin access took 16 minutes, and the one pass 1 hour 54 minutes, at up to 47.7 GB with up to 5 GB in the
+swap file; the stage then placed 894,162 fillers and wrote its database. The pass ended with the same
+table as run k's::
+
+    [INFO DRT-0199]   Number of violations = 56852.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      1
+    CutSpcTbl            0      0      0      0    629      0   2528      0   1056      0   1802      0
+    EOL                  0   1018      0    291      0    785      0    597      0    288      0    112
+    Metal Spacing       93    577      0   2107      0    938      0   1803      0   1456      0   1148
+    Recheck             17   2196      0   2317      0   2680      0   2324      0   1256      0    275
+    Short                0   1340     59    637     38    781    252   2733    216   2226    209   2476
+    eolKeepOut           0   7566      0   1045      0   3799      0   3402      0   1361      0    417
+    Total wire length = 1363316 um.
+    Total number of vias = 2138037.
+
+The router's report (``8_route_drc.rpt``) lists 48,004 markers with a box. Binned on a 6 x 6 grid over
+the die (47.1 x 35.6 um a cell, north at the top), they lie in the lane's band and most in its east
+third, where the tracking and correction units meet the output stages; the south row under the band
+and the north-west SRAM row hold almost none::
+
+        34     18    545   1135   1353    682
+       617    947   1372   1219   1808   1088
+       802   1344   2098   2350   4841   3370
+      1430   2189   2288   2187   4943   4083
+       641   1038   1163    685   1355    291
+         3     26     58      0      0      1
+
+The global route's congestion report named the same region before its extra iterations (overflow at
+x 222 to 232 um, y 89 to 127 um, on the tracking file's gated clocks and the correction sums).
+
+Views
+-----
+
+The abstract stopped the first attempt at ``make signoff``::
+
+    [ERROR FLW-0001] abstract: M7 obstruction from 143.104 to 148.228 um reaches into the bundle from 139.248 to 143.344 um
+
+The one-pass route leaves signal wires in the M7 bundles (``make check-m7-routes`` on the final
+database: 279 shapes, for example on ``clknet_5_8__leaf_clk_core_regs`` at x 8.000 um in bundle 0),
+part of the router's 2,476 M7 shorts. c85fb03 lists such intrusions in
+``reports/views_abstract_m7.txt`` after a route cut short and goes on, since ``check-m7-routes`` judges
+them at sign-off; after a full route they still stop the stage. ``make signoff`` was started again on
+c85fb03 in the same clone and went on from the views (87 abstract obstructions listed). The SS and FF
+timing models and both modes' constraints were written.
+
+Final stage
+-----------
+
+On the parasitics that the final stage extracts (``extract_parasitics`` on the routed database, with
+the route's violations in place)::
+
+    9_final ss: setup WNS -102.3 ps, TNS -26798.8 ps; hold WNS -16.2 ps, TNS -78.3 ps
+    9_final ff: setup WNS 197.4 ps, TNS 0.0 ps; hold WNS -25.5 ps, TNS -1003.3 ps
+    9_final: 28 slew, 3 capacitance, 0 fanout violations
+    9_final clk_core ss: mean insertion 430.9 ps
+    9_final clk_cfg ss: mean insertion 442.6 ps
+    9_final clk_core ff: mean insertion 267.6 ps
+    9_final clk_cfg ff: mean insertion 272.5 ps
+
+Setup at SS is 74 ps worse than on the global route's parasitics (-28.1 ps): the detours and the
+shorts of one pass lengthen the nets of the congested east third. Hold stays where the global-route
+repair left it. The flow's own power report, at its default activity, reads 0.618 W.

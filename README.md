@@ -12,30 +12,34 @@ globally routed with no overflow, but no detailed route has been written: run k'
 56,852 violations and the run was stopped in its second (see the table and `signoff/pending`), so there
 is no GDS and no sign-off verdict yet.
 
-![Placement of uleq](runs/uleq_placement.png)
+![Routed layout of uleq](runs/uleq_routed.png)
 
-Run k's database after the clock tree (`runs/2026-12-21-signoff-k.rst`), drawn by
-`scripts/layout_picture.tcl` and reduced to 16 colours, on the derived outline: SRAMs along the north
-and south edges of the west part, the lane's bit-sliced register columns running west to east through
-the band between the SRAM rows, element inputs on the west edge, outputs on the east edge, register
-access and clocks on the north edge, scan on the south edge. The south-east part of the core is nearly
-empty. No picture of a routed design exists yet.
+Run l's database after its one-pass detailed route (`runs/2026-12-21-signoff-l.rst`), drawn by
+`scripts/layout_picture.tcl` with its routes and reduced to 16 colours: SRAMs along the north and south
+edges of the west part, the lane's bit-sliced register columns running west to east through the band
+between the SRAM rows, element inputs on the west edge, outputs on the east edge, register access and
+clocks on the north edge, scan on the south edge. The south-east part of the core holds no cells, only
+the wires to the scan ports. The route is dirty: one pass of the detailed router.
+`runs/uleq_placement.png` is run k's database after the clock tree, without routes.
 
 ## Targets and results
 
-Runs d to k are recorded in `runs/`. Run j is `make signoff` on a clean checkout of edf206a (detailed
+Runs d to l are recorded in `runs/`. Run j is `make signoff` on a clean checkout of edf206a (detailed
 route from 66fcb03) on the first core. Run k is `make signoff ROUTE_ITERATIONS=1` on a clean checkout
-of 8146927 (global route from d619ca4) on the derived outline.
+of 8146927 (global route from d619ca4) on the derived outline. Run l is `make signoff
+ROUTE_ITERATIONS=1` on a clean checkout of 7df6bbc (route from d53d2e1, views and sign-off from
+c85fb03), the first run to reach the GDS and a whole sign-off run; up to global route its figures equal
+run k's.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS +0.1 ps | run k |
-| clock `clk_core` at SS, after the clock tree and after global route | 941 ps, met at sign-off | -12.3 ps, TNS -37.9 ps after the tree; -28.1 ps, TNS -3,156.3 ps after global route and repair | run k |
-| hold at SS and FF | not negative | +11.2 and +0.6 ps after the tree; -17.8 and -25.2 ps after global route and repair | run k |
+| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -12.3 ps, TNS -37.9 ps after the tree; -28.1 ps, TNS -3,156.3 ps after global route and repair; -102.3 ps, TNS -26,798.8 ps on the final stage's extraction of the one-pass route | runs k and l |
+| hold at SS and FF | not negative | +11.2 and +0.6 ps after the tree; -17.8 and -25.2 ps after global route and repair; -16.2 and -25.5 ps (TNS -1,003.3 ps at FF) on the final extraction | runs k and l |
 | global route | no overflow | none, after 3 extra iterations, 1,633,143 um | run k |
-| detailed route | no violation | 56,852 violations after the first pass (1 h 41 min, 47.8 GB at its peak); no routed database written | run k (run j: 57,878) |
+| detailed route | no violation | 56,852 violations after one pass (1 h 54 min, 47.7 GB at its peak), most in the east third of the lane band; database written with fill | run l (run k the same; run j: 57,878) |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
-| size | about 52,000 placed cells | 142,339 synthesized, 159,758 placed, 173,249 after global route | run k |
+| size | about 52,000 placed cells | 142,339 synthesized, 159,758 placed, 173,249 after global route and in the final database (and 894,162 fillers) | run l |
 | utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run k |
 | outline | 54% at about 1.3:1 for the measured area | 273.24 x 209.52 um (1.30:1, 54.1% for run j's area) from run k on; runs to j built 261.36 x 205.2 um (57.8%) | `flow/settings.tcl`, `doc/floorplan.rst` |
 | SLVT share | at most 25% of cells | 1.6% after placement, 2.4% after global route | run k |
