@@ -7,10 +7,11 @@ whitens and combines the two receive antennas, tracks the residual phase per sub
 equalized symbols with a gain to the demapper. It is built as one flat ASAP7 macro, `uleq`, for
 1.0625 GHz, with nine 256x64 SRAMs. The chip carries four instances.
 
-The block is **not signed off**. It is placed within the clock's margin, has its clock trees and is
-globally routed with no overflow, but no detailed route has been written: run k's first pass ended with
-56,852 violations and the run was stopped in its second (see the table and `signoff/pending`), so there
-is no GDS and no sign-off verdict yet.
+The block is **not signed off**. It is placed within the clock's margin, has its clock trees, is
+globally routed with no overflow, and run l took it through one pass of the detailed router, the final
+stage, the GDS, the views and a whole sign-off run. The route is dirty (56,852 violations after the one
+pass), and setup and hold are not met (see the table, `runs/2026-12-21-signoff-l.rst` and
+`signoff/pending`).
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
@@ -64,14 +65,13 @@ constraints for `func` and `shift`, and the flow through global placement and re
 floorplan within the clock's margin (run i, -3.8 ps), with its own checks of the floorplan, scan chains,
 slices and Vt share.
 
-Open: the cell count against the estimate, timing after global route, detailed routing, GDS and the
-full sign-off run. `make signoff` builds every stage from a clean checkout. Run k took it on the
-outline derived from run j's area (`doc/floorplan.rst`) through global route with no overflow after 3
-extra iterations, and its clock trees pass `make check-clocks` at both corners; after the global-route
-repair it reads -28.1 ps at SS and -25.2 ps of hold at FF. Its detailed route ended the first pass with
-56,852 violations at up to 47.8 GB and went on into a second pass, which the route stage now prevents
-(5a5f726); it was stopped there (`runs/2026-12-21-signoff-k.rst`). `signoff/pending` lists each open
-item with its figure.
+Open: the cell count against the estimate, timing after routing, a clean detailed route, and every
+check that needs one. `make signoff` builds every stage from a clean checkout. Run l
+(`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` to the end: its figures up to
+global route equal run k's, its one detailed-route pass ended with 56,852 violations, most in the east
+third of the lane band, and left signal wires in the M7 bundles, and the final extraction reads
+-102.3 ps of setup at SS and -25.5 ps of hold at FF. `signoff/pending` lists each open item with its
+figure.
 
 ## Layout of the repository
 
