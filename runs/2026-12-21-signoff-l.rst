@@ -112,3 +112,60 @@ the route's violations in place)::
 Setup at SS is 74 ps worse than on the global route's parasitics (-28.1 ps): the detours and the
 shorts of one pass lengthen the nets of the congested east third. Hold stays where the global-route
 repair left it. The flow's own power report, at its default activity, reads 0.618 W.
+
+Sign-off run
+------------
+
+``make signoff`` ran ``signoff run signoff/uleq.toml`` whole on run l's final database and GDS, both
+modes at every corner, with the pending list of 388932a's parent (the list as run k left it). A second
+run of the same command with ``--record`` and its own ``--out`` ran beside it on the same files, to write
+``runs/signoff.csv``. The checks below pass on run l's database; each of them failed only because the
+pending list still held a row for it, and the rows are gone since 388932a and 8f3433b: structure,
+antenna (ASAP7 has no antenna rules), placement, equivalence (with ``scan_en`` at 0), crossings, gate
+simulation, grid, RTL, macros, power, parasitics and corners. size, design, bench, coverage, mutants
+and goals pass as before.
+
+The failing classes, in the tool's own lines (the text in brackets is the old pending row):
+
+Setup and hold (``slack``, 32 of 39 items pass)::
+
+    fail setup/func/SS: -0.10227 ns (at least 0), u_input.element[42]/QN to u_frontend.u_pilot.x1_state[2][10]/D; 1224 of 36716 endpoints miss, by 26.8 ns in all
+    fail hold/func/SS: -0.016241 ns (at least 0), u_frontend.u_pilot.x1_state[2][49]/QN to u_lane.u_tracking.entry_g[4].tracking_entry_q[2]/SI; 7 of 36714 endpoints miss, by 0.07834 ns in all
+    fail hold/func/TT: -0.0221 ns (at least 0), u_frontend.u_pilot.x1_state[6][53]/QN to u_lane.u_tracking.entry_g[2].tracking_entry_q[0]/SI; 43 of 36714 endpoints miss, by 0.2627 ns in all
+    fail hold/func/FF: -0.025489 ns (at least 0), u_frontend.u_pilot.x1_state[6][50]/QN to u_lane.u_tracking.entry_g[2].tracking_entry_q[1]/SI; 171 of 36714 endpoints miss, by 1.004 ns in all
+
+and the same three hold lines in ``shift`` (of 54,806 endpoints). Setup in ``shift`` and at TT and FF
+passes. Every hold miss named is a scan-chain hop from a pilot state register to a tracking entry's
+SI pin.
+
+Slew and load (``electrical``, 1 of 13 items pass)::
+
+    fail slew/func/SS: 28 pins over; worst _255565_/A1 0.422 ns (at most 0.32), _255581_/A1 0.4204 ns (at most 0.32)
+    fail capacitance/func/SS: 2 pins over; worst _254912_/Y 30.9 fF (at most 23.04), _254799_/Y 26.3 fF (at most 23.04)
+    fail slew/func/FF: 8 pins over; worst _255565_/A1 0.4224 ns (at most 0.32), _255581_/A1 0.4207 ns (at most 0.32)
+    fail capacitance/func/FF: 3 pins over; worst _254912_/Y 31.13 fF (at most 23.04), _254799_/Y 26.53 fF (at most 23.04)
+
+and the same at TT and in ``shift``.
+
+DRC (``drc``, 3 of 27 items pass; 24 rules fail, of which the tool prints 12)::
+
+    fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (123.83, 113.77) in uleq; stock blocks have none
+    fail rule/M3.W.1: 2 of 'Min. width of M3 : 18nm' at (199.49, 199.00) in uleq, (199.49, 199.00) in uleq; stock blocks have none
+    fail rule/M4.AUX.3: 268 of 'M4 may not bend' at (231.88, 90.98) in uleq, (231.99, 90.98) in uleq, (226.29, 91.80) in uleq and 265 more; stock blocks have none
+    fail rule/M4.S.2: 648 of 'Min. horizontal spacing between M4 : 40nm' at (232.12, 96.30) in uleq, (232.12, 96.30) in uleq, (231.29, 96.35) in uleq and 645 more; stock blocks have none
+    fail rule/M5.S.2: 491 of 'Min. vertical spacing between M5 : 40nm' at (231.18, 96.13) in uleq, (231.18, 96.13) in uleq, (230.22, 91.62) in uleq and 488 more; stock blocks have none
+    fail rule/M6.AUX.3: 190 of 'M6 may not bend' at (236.87, 99.73) in uleq, (237.16, 99.73) in uleq, (237.21, 99.73) in uleq and 187 more; stock blocks have none
+    fail rule/M6.S.2: 202 of 'Min. horizontal spacing between M6 : 40nm' at (231.40, 95.25) in uleq, (231.41, 95.25) in uleq, (231.49, 88.53) in uleq and 199 more; stock blocks have none
+    and 12 more in report.json
+
+The markers sit at x 226 to 243 um, y 88 to 116 um: the east third of the lane band, where the router's
+own report is densest.
+
+LVS (``lvs``, 6 of 7 items pass)::
+
+    fail shorts: 1638 shorts: VDD to VSS to _000023_ to _000235_, net23013 to s_axil_awaddr[11], net46451 to u_lane.u_output_fifo.entry_g[7].result_clock, _082022_ to _082431_ to _082515_ to _082641_, net36936 to net36942 and 1633 more
+
+The shorts are the router's unrepaired ones; one of them joins the supplies.
+
+Antennas: the ``antenna`` check passes (the kit has no antenna rules, and the route stage's
+``check_antennas`` found 0 net and 0 pin violations).
