@@ -169,3 +169,9 @@ The shorts are the router's unrepaired ones; one of them joins the supplies.
 
 Antennas: the ``antenna`` check passes (the kit has no antenna rules, and the route stage's
 ``check_antennas`` found 0 net and 0 pin violations).
+
+Clocks (``clocks``, 15 of 16 items pass)::
+
+    fail port_skew/func/SS/clk_core: 0.047149 ns (at most 0.04705), u_lane.u_output_fifo.entry_g[0].fifo_result_q[0]/CLK at 0.478, mean 0.4309; 1 of 196 port registers over
+
+The constraints (``sdc``, 21 of 21 items) pass.
