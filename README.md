@@ -48,11 +48,11 @@ run k's.
 | bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.1% lines, 97.9% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` |
-| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check (the route check waits for a routed database) | `make check-floorplan`, `make check-m7-routes` |
+| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; the one-pass route leaves 279 signal shapes in the bundles (`make check-m7-routes` fails) | `make check-floorplan`, `make check-m7-routes` on run l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on the 19:50 placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,160 flops flush the pattern | `make scan-flush`, `make check-scan` |
 | clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after run k's tree: `clk_core` skew 74.0 ps at SS and 60.4 ps at FF, `clk_cfg` +6.7 ps from `clk_core` at SS and +0.4 ps at FF against bounds of 12.7 and 7.3 ps (`make check-clocks` passes); +11.8 and +4.6 ps after global route | run k |
-| IR drop, DRC, LVS, antennas | 2% per rail, clean | not run: no routed database | |
+| DRC, LVS, antennas | clean | DRC: 24 of 27 items fail on the one-pass route's GDS (M4.S.2 648, M5.S.2 491, ...); LVS: 1,638 shorts, one between VDD and VSS; antennas pass (the kit has no antenna rules) | run l, `signoff run` |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
 figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
@@ -112,8 +112,9 @@ is the project's own. It ends with a line `N passed, N failed`.
 
 builds every stage (`make cts`, `grt`, `route`, `final`, `gds`, `views`), then runs `signoff run
 signoff/uleq.toml` whole and the project's own checks on the final database, and fails if any of them
-fails. It takes hours (run k reached detailed routing after 2 hours, and its first pass took 1 hour 51
-minutes with pin access). `make signoff ROUTE_ITERATIONS=N` stops the detailed router after N passes.
+fails. It takes hours: run l reached detailed routing after 2 hours 5 minutes, its route stage took
+2 hours 14 minutes for one pass, and the sign-off run about 2 hours beside a second one. `make signoff
+ROUTE_ITERATIONS=N` stops the detailed router after N passes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make four-state`,
 `make bench-assertions`, `make check-clocks` (on a database with a clock tree) and `make check-m7-routes`
