@@ -175,3 +175,26 @@ Clocks (``clocks``, 15 of 16 items pass)::
     fail port_skew/func/SS/clk_core: 0.047149 ns (at most 0.04705), u_lane.u_output_fifo.entry_g[0].fifo_result_q[0]/CLK at 0.478, mean 0.4309; 1 of 196 port registers over
 
 The constraints (``sdc``, 21 of 21 items) pass.
+
+IR drop (``ir``) and the constrained-path check (``constrained``, 19 of 19 items) pass.
+
+The project's own checks on the final database
+----------------------------------------------
+
+The final checks of ``make signoff`` (``make -k scan-flush check-slices check-vt check-scan
+check-clocks check-m7-routes`` on ``9_final.odb``, ``9_final.v`` and ``9_final.spef``) were also run by
+hand in the same clone into a folder of their own while the sign-off run was still going::
+
+    scan_flush: PASS, build/flow/9_final.v, in 103 s
+    slice check: PASS
+    Vt check: PASS
+    scan check: PASS
+    clk_core ss: 17392 flops and 9 SRAMs, insertion min 383.7, mean 430.9, max 494.0 ps, skew 110.3 ps
+    clk_core ff: 17392 flops and 9 SRAMs, insertion min 235.2, mean 267.7, max 317.7 ps, skew 82.5 ps
+    balance ss: clk_cfg mean 442.6 ps, clk_core mean 430.9 ps, +11.7 ps, bound 12.6 ps
+    balance ff: clk_cfg mean 272.5 ps, clk_core mean 267.7 ps, +4.9 ps, bound 7.3 ps
+    FAIL clk_core skew at ss is 110.3 ps, above the budget of 94.1 ps
+    M7 route check: FAIL, 279 findings
+
+The tree's skew at SS grew from 74.0 ps after the tree to 110.3 ps on the routed parasitics: the
+latest leaves (494.0 ps) are in the congested east third, where the one pass detours.

@@ -51,7 +51,8 @@ run k's.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; the one-pass route leaves 279 signal shapes in the bundles (`make check-m7-routes` fails) | `make check-floorplan`, `make check-m7-routes` on run l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on the 19:50 placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,160 flops flush the pattern | `make scan-flush`, `make check-scan` |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after run k's tree: `clk_core` skew 74.0 ps at SS and 60.4 ps at FF, `clk_cfg` +6.7 ps from `clk_core` at SS and +0.4 ps at FF against bounds of 12.7 and 7.3 ps (`make check-clocks` passes); +11.8 and +4.6 ps after global route | run k |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after the tree: `clk_core` skew 74.0 ps at SS and 60.4 ps at FF, `make check-clocks` passes (run k); on the final database: skew 110.3 ps at SS and 82.5 ps at FF, `clk_cfg` +11.7 and +4.9 ps from `clk_core` against bounds of 12.6 and 7.3 ps, `make check-clocks` fails on the SS skew | runs k and l |
+| IR drop | 2% per rail | passes | run l, `signoff run` |
 | DRC, LVS, antennas | clean | DRC: 24 of 27 items fail on the one-pass route's GDS (M4.S.2 648, M5.S.2 491, ...); LVS: 1,638 shorts, one between VDD and VSS; antennas pass (the kit has no antenna rules) | run l, `signoff run` |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
