@@ -196,5 +196,5 @@ hand in the same clone into a folder of their own while the sign-off run was sti
     FAIL clk_core skew at ss is 110.3 ps, above the budget of 94.1 ps
     M7 route check: FAIL, 279 findings
 
-The tree's skew at SS grew from 74.0 ps after the tree to 110.3 ps on the routed parasitics: the
-latest leaves (494.0 ps) are in the congested east third, where the one pass detours.
+The tree's skew at SS grew from 74.0 ps after the tree to 110.3 ps on the routed parasitics; where
+the latest leaves (494.0 ps) lie was not read.
