@@ -198,3 +198,28 @@ hand in the same clone into a folder of their own while the sign-off run was sti
 
 The tree's skew at SS grew from 74.0 ps after the tree to 110.3 ps on the routed parasitics; where
 the latest leaves (494.0 ps) lie was not read.
+
+Diagnosis
+---------
+
+- Routing is the one root of the physical misses. One pass leaves 56,852 violations, most in the east
+  third of the lane band (x 188 to 283 um, y 71 to 142 um); the DRC markers, the LVS shorts (one of
+  them VDD to VSS), the 279 M7 shapes in the bundles and the extra setup at SS (-102.3 ps against
+  -28.1 ps on the global route) follow from it. At 173,249 cells a pass takes 1 h 54 min and 47.7 GB,
+  so the router cannot converge within a session on this machine.
+- Hold: the global-route repair on placement parasitics leaves misses of up to 25.5 ps at FF, all on
+  scan-chain hops into SI pins, which the routed parasitics make shorter than the estimate.
+- Electrical: 28 slew and 3 load misses at SS after the route, where global route had none.
+- The figures up to the route's violation table equal run k's to the last digit: the flow repeats
+  exactly at 8 threads.
+
+Next
+----
+
+- Lower the demand in the east third of the lane band before routing: a placement density limit or
+  padding there and the empty south-east tenth of the core put to use, judged by the first pass's
+  violations in that region.
+- An ECO stage on the routed database: hold repair on extracted parasitics for the scan hops into SI
+  pins, then an incremental route.
+- The cell count (3.3 times the specification's estimate) sets the router's time and memory; it stays
+  open in ``signoff/pending``.
