@@ -207,8 +207,9 @@ Diagnosis
   them VDD to VSS), the 279 M7 shapes in the bundles and the extra setup at SS (-102.3 ps against
   -28.1 ps on the global route) follow from it. At 173,249 cells a pass takes 1 h 54 min and 47.7 GB,
   so the router cannot converge within a session on this machine.
-- Hold: the global-route repair on placement parasitics leaves misses of up to 25.5 ps at FF, all on
-  scan-chain hops into SI pins, which the routed parasitics make shorter than the estimate.
+- Hold: misses of up to 25.5 ps at FF, all on scan-chain hops into SI pins. On the global routes FF
+  hold read -8.3 ps before the repair on placement parasitics and -25.2 ps after it, so that repair
+  does not see these paths as the routed view does.
 - Electrical: 28 slew and 3 load misses at SS after the route, where global route had none.
 - The figures up to the route's violation table equal run k's to the last digit: the flow repeats
   exactly at 8 threads.
