@@ -178,6 +178,12 @@ The constraints (``sdc``, 21 of 21 items) pass.
 
 IR drop (``ir``) and the constrained-path check (``constrained``, 19 of 19 items) pass.
 
+Not ended: the ``routing`` check (the tool's own route check, which works through the layout tile by
+tile and had written 15 tile reports after 2 hours), ``exceptions`` and ``record``, in both sign-off
+runs, when the session had to stop at 01:45 on 2026-12-22. Neither run printed a verdict line, and
+``runs/signoff.csv`` was not written. ``make signoff`` itself had not reached its own final checks;
+they were run by hand (below).
+
 The project's own checks on the final database
 ----------------------------------------------
 

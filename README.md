@@ -9,8 +9,9 @@ equalized symbols with a gain to the demapper. It is built as one flat ASAP7 mac
 
 The block is **not signed off**. It is placed within the clock's margin, has its clock trees, is
 globally routed with no overflow, and run l took it through one pass of the detailed router, the final
-stage, the GDS, the views and a whole sign-off run. The route is dirty (56,852 violations after the one
-pass), and setup and hold are not met (see the table, `runs/2026-12-21-signoff-l.rst` and
+stage, the GDS, the views and a sign-off run of every check but three (routing, exceptions and record,
+which had not ended). The route is dirty (56,852 violations after the one pass), and setup and hold are
+not met (see the table, `runs/2026-12-21-signoff-l.rst` and
 `signoff/pending`).
 
 ![Routed layout of uleq](runs/uleq_routed.png)
