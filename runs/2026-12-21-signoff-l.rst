@@ -116,8 +116,8 @@ repair left it. The flow's own power report, at its default activity, reads 0.61
 Sign-off run
 ------------
 
-``make signoff`` ran ``signoff run signoff/uleq.toml`` whole on run l's final database and GDS, both
-modes at every corner, with the pending list of 388932a's parent (the list as run k left it). A second
+``make signoff`` ran ``signoff run signoff/uleq.toml`` on run l's final database and GDS, both modes at
+every corner (all but three checks ended, see below), with the pending list of 388932a's parent (the list as run k left it). A second
 run of the same command with ``--record`` and its own ``--out`` ran beside it on the same files, to write
 ``runs/signoff.csv``. The checks below pass on run l's database; each of them failed only because the
 pending list still held a row for it, and the rows are gone since 388932a and 8f3433b: structure,

@@ -69,7 +69,8 @@ slices and Vt share.
 
 Open: the cell count against the estimate, timing after routing, a clean detailed route, and every
 check that needs one. `make signoff` builds every stage from a clean checkout. Run l
-(`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` to the end: its figures up to
+(`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` into the sign-off run, whose
+routing, exceptions and record checks had not ended when the session stopped: its figures up to
 global route equal run k's, its one detailed-route pass ended with 56,852 violations, most in the east
 third of the lane band, and left signal wires in the M7 bundles, and the final extraction reads
 -102.3 ps of setup at SS and -25.5 ps of hold at FF. `signoff/pending` lists each open item with its
