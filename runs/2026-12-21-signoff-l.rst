@@ -178,11 +178,61 @@ The constraints (``sdc``, 21 of 21 items) pass.
 
 IR drop (``ir``) and the constrained-path check (``constrained``, 19 of 19 items) pass.
 
-Not ended: the ``routing`` check (the tool's own route check, which works through the layout tile by
-tile and had written 15 tile reports after 2 hours), ``exceptions`` and ``record``, in both sign-off
-runs, when the session had to stop at 01:45 on 2026-12-22. Neither run printed a verdict line, and
-``runs/signoff.csv`` was not written. ``make signoff`` itself had not reached its own final checks;
-they were run by hand (below).
+The ``routing``, ``exceptions`` and ``record`` checks had not ended in ``make signoff``'s run when the
+session had to stop at 01:45 on 2026-12-22, and ``make signoff`` had not reached its own final checks
+(they were run by hand, below). The run with ``--record`` (same database, GDS and netlist, its own
+``--out``) did end, at 01:44, after 9,430 s; these three verdicts are from it.
+
+Routing (``routing``, 4 of 46 items pass; the tool's own check of the routed layout, tile by tile; items
+from its report.json, shortened at '...')::
+
+    pass inside: 0 signal nets have a wire or pin wholly outside the die
+    pass opens: 0 of 172727 signal nets open
+    pass top_layer: 0 nets above M7
+    pass top_supply_layer: 0 nets above M9
+    fail shorts: 8035 shorts: clknet_leaf_5_u_frontend.frontend_clock to net48062 on V2 at 7.965 69.165 um, ...
+    fail rules/Lef58EolKeepOut/M2: 7545 in .../routing/violations.txt: _000431_ and net34633 at 155.567 72.27 um, ...
+    fail rules/Lef58CutSpacingTable/V4: 2478 in .../routing/violations.txt: VDD and _086490_ at 150.916 107.751 um, ...
+    fail rules/Short/M5: 2588 in .../routing/violations.txt: VDD and _034586_ at 194.124 99.725 um, ...
+    and 38 more rule items (Corner_Spacing, Cut_Short, Lef58CutSpacingTable, Lef58EolKeepOut,
+    Lef58SpacingEndOfLine, Metal_Spacing, Min_Area and Short on M1 to M7 and V2 to V6)
+
+Its figures: 41,017 rule violations (the router had counted 56,852), 2,138,037 vias and 1,363,317 um of
+wire (M2 161,582, M3 297,923, M4 198,603, M5 280,824, M6 217,369, M7 207,016 um; none on M1, M8, M9).
+Its ``violations.txt``, read by layer and by 40 um squares (a Python count, not committed):
+
+======  ======  ===========  ======  ======  ===========
+layer   count   with supply  layer   count   with supply
+======  ======  ===========  ======  ======  ===========
+M1      93      0            V2      59      0
+M2      10,418  0            V3      626     47
+M3      3,741   1,969        V4      2,540   99
+M4      5,839   912          V5      1,078   68
+M5      7,091   497          V6      1,884   177
+M6      4,424   1,625
+M7      3,224   595
+======  ======  ===========  ======  ======  ===========
+
+("with supply": VDD or VSS is one of the two named.) 5,989 of the 41,017 (15%) touch a supply net. By place, x across and y up, in um::
+
+    y 160-200    93   168   244  1101  1313  1387   749
+    y 120-160   551   587   987  1339  1403  3012  1305
+    y  80-120   799   870  1922  2388  2619  6486  4031
+    y  40- 80   566   709  1034   844   812  1911   676
+    x           0-    40-   80-   120-  160-  200-  240-
+
+(the rows y 0-40 and y 200 up hold 114 and 997.) The four squares at x 200 to 280 um, y 80 to 160 um hold
+14,834 (36%) on about a tenth of the die. The cell area in the same squares of ``9_final.odb`` (fillers and
+SRAMs left out; a Tcl count over the instances) is 84% of the square at x 200-240, y 80-120 and 75%
+at y 120-160, against 43% over the core as a whole; the square at x 200-240, y 80-120 holds 1,084
+flops. The band between the SRAM rows (y 40 to 160 um) is 51 to 84% full from x 40 to 240 um, while the core
+south of it and east of the SRAMs (x 120 to 273 um, y 0 to 40 um) is empty.
+
+Exceptions (``exceptions``, 3 of 3 items pass): all 6 exceptions have a reason, each matches a path,
+and none is a blanket exception; 1,080 endpoints are excepted.
+
+Record (``record``): 15 figures were written to ``runs/signoff.csv``, not compared. The one failing
+item was the pending row ``uleq:record``, which d0f043a removes along with committing the file.
 
 The project's own checks on the final database
 ----------------------------------------------
@@ -212,7 +262,11 @@ Diagnosis
   third of the lane band (x 188 to 283 um, y 71 to 142 um); the DRC markers, the LVS shorts (one of
   them VDD to VSS), the 279 M7 shapes in the bundles and the extra setup at SS (-102.3 ps against
   -28.1 ps on the global route) follow from it. At 173,249 cells a pass takes 1 h 54 min and 47.7 GB,
-  so the router cannot converge within a session on this machine.
+  so the router cannot converge within a session on this machine. In that region the cells fill 75 to
+  84% of the area (routing check, above): global placement spreads the scan netlist's 19,731 um2 to a
+  density of 0.62, and timing repair, the clock trees and hold buffers then add 25% to the cell area
+  (24,721 um2 in ``9_final``), which brings the band's densest squares to about 0.62 x 1.25 = 0.78,
+  while the core south of the band and east of the SRAMs stays empty.
 - Hold: misses of up to 25.5 ps at FF, all on scan-chain hops into SI pins. On the global routes FF
   hold read -8.3 ps before the repair on placement parasitics and -25.2 ps after it, so that repair
   does not see these paths as the routed view does.
@@ -223,9 +277,10 @@ Diagnosis
 Next
 ----
 
-- Lower the demand in the east third of the lane band before routing: a placement density limit or
-  padding there and the empty south-east tenth of the core put to use, judged by the first pass's
-  violations in that region.
+- Lower the demand in the east third of the lane band before routing: a global placement density
+  that leaves room for the 25% that repair adds (0.50 gives about 0.62 after it), or padding there, and
+  the empty south-east tenth of the core put to use; judged by the cell density of those squares after
+  global route and then by the first pass's violations in that region.
 - An ECO stage on the routed database: hold repair on extracted parasitics for the scan hops into SI
   pins, then an incremental route.
 - The cell count (3.3 times the specification's estimate) sets the router's time and memory; it stays
