@@ -121,7 +121,7 @@ every corner (all but three checks ended, see below), with the pending list of 3
 run of the same command with ``--record`` and its own ``--out`` ran beside it on the same files, to write
 ``runs/signoff.csv``. The checks below pass on run l's database; each of them failed only because the
 pending list still held a row for it, and the rows are gone since 388932a and 8f3433b: structure,
-antenna (ASAP7 has no antenna rules), placement, equivalence (with ``scan_en`` at 0), crossings, gate
+antenna (not applicable, since ASAP7 has no antenna rules), placement, equivalence (with ``scan_en`` at 0), crossings, gate
 simulation, grid, RTL, macros, power, parasitics and corners. size, design, bench, coverage, mutants
 and goals pass as before.
 
@@ -167,8 +167,9 @@ LVS (``lvs``, 6 of 7 items pass)::
 
 The shorts are the router's unrepaired ones; one of them joins the supplies.
 
-Antennas: the ``antenna`` check passes (the kit has no antenna rules, and the route stage's
-``check_antennas`` found 0 net and 0 pin violations).
+Antennas: the ``antenna`` check has nothing to judge (N/A: the kit has no antenna rules; in the first
+run its one failing item was the old pending row), and the route stage's ``check_antennas`` found 0
+net and 0 pin violations.
 
 Clocks (``clocks``, 15 of 16 items pass)::
 
@@ -179,12 +180,41 @@ The constraints (``sdc``, 21 of 21 items) pass.
 IR drop (``ir``) and the constrained-path check (``constrained``, 19 of 19 items) pass.
 
 The ``routing``, ``exceptions`` and ``record`` checks had not ended in ``make signoff``'s run when the
-session had to stop at 01:45 on 2026-12-22, and ``make signoff`` had not reached its own final checks
-(they were run by hand, below). The run with ``--record`` (same database, GDS and netlist, its own
-``--out``) did end, at 01:44, after 9,430 s; these three verdicts are from it.
+session had to stop at 01:45 on 2026-12-22, and ``make signoff`` had not reached its own final checks.
+The run with ``--record`` (same database, GDS and netlist, its own ``--out``) did end, at 01:44, after
+9,430 s. Its ``runs/signoff.csv`` and the pending list without the ``uleq:record`` row were committed
+in d0f043a.
 
-Routing (``routing``, 4 of 46 items pass; the tool's own check of the routed layout, tile by tile; items
-from its report.json, shortened at '...')::
+``make signoff`` to its end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2026-12-22 the same clone took d0f043a (``runs/``, ``README.md`` and ``signoff/pending`` changed
+since c85fb03, no flow, RTL or constraint file) and ran ``make signoff ROUTE_ITERATIONS=1`` again. Every
+stage was up to date by its content hash, so make went straight to the sign-off run, from 02:37 to
+about 05:07 (its last check, routing, ended after 8,988 s), and then to the project's own checks; it
+ended at 05:18 (2 h 41 min), with make's exit status 2 from the two own checks that fail. The sign-off run's last line::
+
+    SIGNOFF OPEN uleq (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every failing item stands under a pending row. The failing lines of slack, electrical, clocks, drc and
+lvs are those above; ``record`` passes (17 of 17 items, the figures within 2% of ``runs/signoff.csv``),
+``exceptions`` passes (3 of 3), ``antenna`` is not applicable (the kit has no antenna rules), and
+``lock`` had nothing to compare in that clone (``signoff lock`` in the working copy passes). The own checks of ``make signoff``::
+
+    floorplan check: build/flow/5_place.odb meets the floorplan targets (and fails on its two faults)
+    four_state: PASS in 7 s (and fails on its fault)
+    bench_assertions: 12 passed, 0 failed (and fails on its fault)
+    scan_flush: PASS, build/flow/9_final.v, in 117 s
+    slice check: PASS
+    Vt check: PASS
+    scan check: PASS
+    clock check: FAIL, 1 findings (clk_core skew at ss is 110.3 ps, above the budget of 94.1 ps)
+    M7 route check: FAIL, 279 findings
+
+The routing check's items, from the ``--record`` run (``make signoff``'s run gave the same counts):
+
+Routing (``routing``, 4 of 46 items pass, 9,430 s; the tool's own check of the routed layout, tile by
+tile; items from its report.json, shortened at '...')::
 
     pass inside: 0 signal nets have a wire or pin wholly outside the die
     pass opens: 0 of 172727 signal nets open
@@ -231,8 +261,8 @@ south of it and east of the SRAMs (x 120 to 273 um, y 0 to 40 um) is empty.
 Exceptions (``exceptions``, 3 of 3 items pass): all 6 exceptions have a reason, each matches a path,
 and none is a blanket exception; 1,080 endpoints are excepted.
 
-Record (``record``): 15 figures were written to ``runs/signoff.csv``, not compared. The one failing
-item was the pending row ``uleq:record``, which d0f043a removes along with committing the file.
+Record (``record``, in the ``--record`` run): 15 figures were written to ``runs/signoff.csv``, not
+compared; its one failing item was the pending row ``uleq:record``.
 
 The project's own checks on the final database
 ----------------------------------------------

@@ -9,10 +9,11 @@ equalized symbols with a gain to the demapper. It is built as one flat ASAP7 mac
 
 The block is **not signed off**. It is placed within the clock's margin, has its clock trees, is
 globally routed with no overflow, and run l took it through one pass of the detailed router, the final
-stage, the GDS, the views and a sign-off run of every check but three (routing, exceptions and record,
-which had not ended). The route is dirty (56,852 violations after the one pass), and setup and hold are
-not met (see the table, `runs/2026-12-21-signoff-l.rst` and
-`signoff/pending`).
+stage, the GDS, the views and a whole sign-off run: `make signoff ROUTE_ITERATIONS=1` ran to its end
+with `SIGNOFF OPEN` (22 checks pass; routing, DRC, LVS, slack, clocks and electrical fail, each under a
+row of `signoff/pending`) and two of its own checks failing (clock skew, M7 bundles). The route is dirty
+(41,017 rule violations and 8,035 shorts after the one pass), and setup and hold are not met (see the
+table, `runs/2026-12-21-signoff-l.rst` and `signoff/pending`).
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
@@ -26,7 +27,7 @@ the wires to the scan ports. The route is dirty: one pass of the detailed router
 
 ## Targets and results
 
-Runs d to l are recorded in `runs/`. Run j is `make signoff` on a clean checkout of edf206a (detailed
+Runs d to m are recorded in `runs/`. Run j is `make signoff` on a clean checkout of edf206a (detailed
 route from 66fcb03) on the first core. Run k is `make signoff ROUTE_ITERATIONS=1` on a clean checkout
 of 8146927 (global route from d619ca4) on the derived outline. Run l is `make signoff
 ROUTE_ITERATIONS=1` on a clean checkout of 7df6bbc (route from d53d2e1, views and sign-off from
@@ -39,7 +40,7 @@ run k's.
 | clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -12.3 ps, TNS -37.9 ps after the tree; -28.1 ps, TNS -3,156.3 ps after global route and repair; -102.3 ps, TNS -26,798.8 ps on the final stage's extraction of the one-pass route | runs k and l |
 | hold at SS and FF | not negative | +11.2 and +0.6 ps after the tree; -17.8 and -25.2 ps after global route and repair; -16.2 and -25.5 ps (TNS -1,003.3 ps at FF) on the final extraction | runs k and l |
 | global route | no overflow | none, after 3 extra iterations, 1,633,143 um | run k |
-| detailed route | no violation | 56,852 violations after one pass (1 h 54 min, 47.7 GB at its peak), most in the east third of the lane band; database written with fill | run l (run k the same; run j: 57,878) |
+| detailed route | no violation | 56,852 violations by the router's count after one pass (1 h 54 min, 47.7 GB at its peak), most in the east third of the lane band, where cells fill up to 84% of the area; sign-off's routing check: 41,017 rule violations, 8,035 shorts, no open net | run l (run k the same; run j: 57,878) |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
 | size | about 52,000 placed cells | 142,339 synthesized, 159,758 placed, 173,249 after global route and in the final database (and 894,162 fillers) | run l |
 | utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run k |
@@ -54,7 +55,7 @@ run k's.
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,160 flops flush the pattern | `make scan-flush`, `make check-scan` |
 | clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after the tree: `clk_core` skew 74.0 ps at SS and 60.4 ps at FF, `make check-clocks` passes (run k); on the final database: skew 110.3 ps at SS and 82.5 ps at FF, `clk_cfg` +11.7 and +4.9 ps from `clk_core` against bounds of 12.6 and 7.3 ps, `make check-clocks` fails on the SS skew | runs k and l |
 | IR drop | 2% per rail | passes | run l, `signoff run` |
-| DRC, LVS, antennas | clean | DRC: 24 of 27 items fail on the one-pass route's GDS (M4.S.2 648, M5.S.2 491, ...); LVS: 1,638 shorts, one between VDD and VSS; antennas pass (the kit has no antenna rules) | run l, `signoff run` |
+| DRC, LVS, antennas | clean | DRC: 24 of 27 items fail on the one-pass route's GDS (M4.S.2 648, M5.S.2 491, ...); LVS: 1,638 shorts, one between VDD and VSS; antennas not applicable (the kit has no antenna rules) | run l, `signoff run` |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
 figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
@@ -69,12 +70,14 @@ slices and Vt share.
 
 Open: the cell count against the estimate, timing after routing, a clean detailed route, and every
 check that needs one. `make signoff` builds every stage from a clean checkout. Run l
-(`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` into the sign-off run, whose
-routing, exceptions and record checks had not ended when the session stopped: its figures up to
-global route equal run k's, its one detailed-route pass ended with 56,852 violations, most in the east
-third of the lane band, and left signal wires in the M7 bundles, and the final extraction reads
--102.3 ps of setup at SS and -25.5 ps of hold at FF. `signoff/pending` lists each open item with its
-figure.
+(`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` to its end: its figures up to
+global route equal run k's, its one detailed-route pass left 41,017 rule violations and 8,035 shorts
+by sign-off's routing check, most in the east third of the lane band, where cells fill up to 84% of
+the area, and left signal wires in the M7 bundles; the final extraction reads -102.3 ps of setup at SS
+and -25.5 ps of hold at FF. Run m (`runs/2026-12-22-placement-density-m.rst`) lowered the global
+placement density to 0.50: the band thinned by about nine points but setup after the tree fell by
+75 ps, and the global route stage's repair stopped with GRT-0013. `signoff/pending` lists each open
+item with its figure; `runs/signoff.csv` holds run l's recorded figures.
 
 ## Layout of the repository
 
@@ -116,7 +119,8 @@ is the project's own. It ends with a line `N passed, N failed`.
 builds every stage (`make cts`, `grt`, `route`, `final`, `gds`, `views`), then runs `signoff run
 signoff/uleq.toml` whole and the project's own checks on the final database, and fails if any of them
 fails. It takes hours: run l reached detailed routing after 2 hours 5 minutes, its route stage took
-2 hours 14 minutes for one pass, and the sign-off run about 2 hours beside a second one. `make signoff
+2 hours 14 minutes for one pass, and on the routed design the sign-off run took 2 hours 30 minutes and the
+own checks after it 11 minutes (run l). `make signoff
 ROUTE_ITERATIONS=N` stops the detailed router after N passes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make four-state`,
