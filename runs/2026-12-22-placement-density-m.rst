@@ -53,8 +53,24 @@ incremental route, at its first step (WNS -95.3 ps, 1,978 endpoints)::
 Line 57 of ``flow/global_route.tcl`` is ``repair_timing -setup`` between ``global_route
 -start_incremental`` and ``-end_incremental``. Its move sequence begins with buffer removal
 (``UnbufferMove``), which merges two nets, and the incremental router did not know one of them. Run l
-passed the same line; the flow's global route stage can stop here on another placement. Not repaired
-yet.
+passed the same line; the flow's global route stage can stop here on another placement.
+
+Run m2 repeated the global route stage alone on run m's tree database, in the same clone, with
+``-skip_buffer_removal`` added to that line by hand (not committed). The stage ended (3,803 s) with
+no error:
+
+================  ===================================  =====================  ====================
+stage             setup WNS / TNS at SS                hold SS / FF           cells, area
+================  ===================================  =====================  ====================
+7_grt_routed, m2  -99.1 ps / -20,513.4 ps              -14.4 / -15.0 ps
+7_grt, m2         -89.7 ps / -31,196.0 ps              -20.9 / -30.8 ps       173,256, 24,843.1 um2
+7_grt, l          -28.1 ps / -3,156.3 ps               -17.8 / -25.2 ps       173,249, 24,721.1 um2
+================  ===================================  =====================  ====================
+
+The global route needed 9 extra iterations to clear its overflow (run l: 3) and ended with none, at
+1,738,498 um of wire. The setup repair worked on 395 of 1,978 failing endpoints and moved the worst
+by 0.7 ps (``u_frontend.u_pilot.pilot[1]/D``). After the stage the densest square (x 200-240,
+y 80-120 um) held 75% cells, as after the tree.
 
 Reading
 -------
@@ -64,6 +80,6 @@ Reading
   means drift 18 ps apart. It is not the fix by itself. The demand has to fall where the violations are (the east third
   of the band) and nowhere else: padding or a density screen over those squares, or moving the logic
   that does not belong to the lane's columns out of them.
-- The global route stage's setup repair needs ``-skip_buffer_removal`` (or the removal before
-  ``-start_incremental``) to be safe against GRT-0013; to be judged on run l's placement, which it must
-  not change.
+- With ``-skip_buffer_removal`` the global route stage's setup repair passed run m's placement
+  (run m2). Whether it leaves run l's results unchanged has not been run; until then the flow keeps the
+  line as it is.

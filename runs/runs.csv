@@ -45,3 +45,4 @@ route,2026-12-21-signoff-l,d53d2e1,,,,,56852,24721.1,173249
 final,2026-12-21-signoff-l,d53d2e1,-102.3,-26798.8,-25.5,,56852,24721.1,173249
 place,2026-12-22-placement-density-m,d0f043a+place_density0.50,-5.0,-6.2,,,,23281.6,160221
 cts,2026-12-22-placement-density-m,d0f043a+place_density0.50,-87.9,-69283.5,3.5,,,24785.9,172651
+grt,2026-12-22-placement-density-m,d0f043a+place_density0.50+skip_buffer_removal,-89.7,-31196.0,-30.8,0,,24843.1,173256
