@@ -76,7 +76,8 @@ by sign-off's routing check, most in the east third of the lane band, where cell
 the area, and left signal wires in the M7 bundles; the final extraction reads -102.3 ps of setup at SS
 and -25.5 ps of hold at FF. Run m (`runs/2026-12-22-placement-density-m.rst`) lowered the global
 placement density to 0.50: the band thinned by about nine points but setup after the tree fell by
-75 ps, and the global route stage's repair stopped with GRT-0013. `signoff/pending` lists each open
+75 ps, and the global route stage's repair stopped with GRT-0013 (with `-skip_buffer_removal`, run m2,
+it passed, at -89.7 ps after global route). `signoff/pending` lists each open
 item with its figure; `runs/signoff.csv` holds run l's recorded figures.
 
 ## Layout of the repository
