@@ -426,6 +426,39 @@ of a subband are written into the lane's weight registers only after the previou
 element has passed the interpolation stage, and must be complete before the subband's first data element
 reaches it (at least 312 element times in the short subband).
 
+Size
+----
+
+The block is sized for the half-rate lane (``LANE_CYCLES = 2``) fixed at RTL freeze. Its planned size is
+about 145,000 cells after synthesis and about 175,000 after the clock tree and hold repair, with 17,960
+flops and the nine SRAMs. The first estimate of about 52,000 placed cells was made before the RTL and is
+replaced by this measured figure.
+
+The split below comes from synthesizing each unit alone with ``flow/synth.tcl`` and the unit as its top,
+on the RTL of commit 8ec8089. The flat synthesis of the whole block gives 142,348 cells, 1.4% fewer than
+the sum, as it optimizes across the unit boundaries. Run l (``runs/``) had
+159,758 cells after placement and repair and 173,249 after the clock tree, hold repair and global route.
+
+=================================  ===========  ======  ==================================================
+unit                               cells        flops   contents
+=================================  ===========  ======  ==================================================
+data lane                          66,708       9,863   whitening, interpolation, combining,
+                                                        normalization, phase tracking, weight registers,
+                                                        tracking file, output FIFO
+reference front end                42,499       4,272   pilot generators, descrambling, comb smoothing,
+                                                        pair covariance update, lag correlation
+Doppler unit                       13,269       1,119   model fit and interpolation weights
+whitening unit                     6,919        607     factor engine, one pair ahead
+register bank                      5,885        564     AXI4-Lite registers on ``clk_cfg``
+carrier shadows                    2,964        528     per-carrier configuration, loaded at slot starts
+covariance store                   2,295        337     control of the five covariance SRAMs
+input stage                        2,246        398     element register, position counting, drop rules
+estimate buffer                    1,517        264     control of the four estimate SRAMs
+reset synchronizers (two)          26           8
+total, units synthesized alone     144,328      17,960
+whole block, flat synthesis        142,348      17,960
+=================================  ===========  ======  ==================================================
+
 Clocking
 --------
 
