@@ -49,13 +49,14 @@ $(eval $(call stamp,slices,$(SLICES_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,check,$(CHECK_INPUTS)))
 
-# Runs one stage, keeps its log and adds its wall time to the runtime report.
+# Runs one stage, keeps its log and adds its wall time and peak resident memory to the runtime report.
+# The command runs under env, so it must be one simple command with any variables set in front of it.
 define run_stage
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@echo "$(1): started"
-	@start=$$(date +%s); \
-	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/runtime.txt
+	@/usr/bin/time -o $(LOGS)/$(1).time -f "%e %M" env $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+	awk '{ printf "$(1) %d s %d MB\n", $$1 + 0.5, $$2 / 1024 + 0.5 }' $(LOGS)/$(1).time >> $(BUILD)/reports/runtime.txt
 	@tail -3 $(LOGS)/$(1).log
 endef
 

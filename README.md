@@ -100,8 +100,10 @@ item with its figure; `runs/signoff.csv` holds run l's recorded figures.
 The project needs the `signoff` command, which is the project's sign-off; only `SIGNOFF PASS` signs the
 block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `xvfb-run` (Debian's `xvfb`) draws the
-layout picture. Detailed routing of the present design needs more than 47 GB of memory (run j), so
-`make signoff` needs a machine with 64 GB or a swap file.
+layout picture. Detailed routing of the present design peaked at 47.7 GB (run l), so on a machine of
+47 GB `make signoff` needs swap. `scripts/setup_swap.sh`, run once as root, adds a 40 GB swap file at
+`/var/cache/swapfile` (its two arguments change the size and the path) and does nothing when that much
+swap is on already. A reboot turns the swap off, and running the script again turns it back on.
 
 ## Use
 
@@ -113,7 +115,11 @@ which checks the lock and the generated vectors, runs `signoff run signoff/uleq.
 lock,design,bench,coverage,mutants`, the four-state check, the bench with assertions on, the flow
 through placement (`make place`), `signoff run --early` on the placed database, the floorplan check and
 the checks of scan, slices, Vt share, M7 routes and the scan flush, each with its planted fault where it
-is the project's own. It ends with a line `N passed, N failed`.
+is the project's own. It ends with a line `N passed, N failed`. The RTL checks run beside the flow,
+and the checks of the placed database beside each other, each step with its log in `build/ci/`. CI
+thus takes about as long as `make place` and the early run together. On a clean clone, with other
+jobs sharing this machine, it took 29 minutes, against about 38 for the same steps one after another.
+This is above the 20-minute aim because `make place` alone took 26 minutes.
 
     make signoff
 
@@ -122,7 +128,8 @@ signoff/uleq.toml` whole and the project's own checks on the final database, and
 fails. It takes hours: run l reached detailed routing after 2 hours 5 minutes, its route stage took
 2 hours 14 minutes for one pass, and on the routed design the sign-off run took 2 hours 30 minutes and the
 own checks after it 11 minutes (run l). `make signoff
-ROUTE_ITERATIONS=N` stops the detailed router after N passes.
+ROUTE_ITERATIONS=N` stops the detailed router after N passes. Every stage adds a line with its wall
+time and peak resident memory to `build/flow/reports/runtime.txt` (`1_synth 159 s 657 MB`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make four-state`,
 `make bench-assertions`, `make check-clocks` (on a database with a clock tree) and `make check-m7-routes`
