@@ -1,92 +1,310 @@
 Integration notes
 =================
 
-``uleq`` is a flat hard macro. The chip carries four instances, each fed by its own slot-buffer port and
-feeding its own demapper. These notes give what the chip's top level must provide and what it may rely
-on. Ports and registers are in ``interface.rst``, the floorplan in ``floorplan.rst``.
+``uleq`` is a flat hard macro of 282.624 x 213.84 um. The chip carries four instances, each fed by its
+own slot-buffer port and feeding its own demapper. Elements enter on the west edge and equalized symbols
+leave on the east edge, the register interface and the clocks come from the north, and scan from the
+south. These notes give what the chip's top level must provide and what it may rely on. Ports and
+registers are specified in ``interface.rst``.
+
+The block is not signed off. The figures below that need a final database come from run l
+(``runs/2026-12-21-signoff-l.rst``), whose detailed route had one pass and is not clean, and are marked
+as such.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/``:
+``make views`` writes the hand-off views to ``build/views/``:
 
 ==================  ===========================================================================
 view                content
 ==================  ===========================================================================
-``uleq.gds``        the layout, streamed from the final database
+``uleq.gds``        the layout, streamed from the final database, with the SRAMs as empty cells
 ``uleq.lef``        the abstract, with the M7 bundles left free for the top
 ``uleq_ss.lib``     timing model at SS, 0.63 V, 100 C
 ``uleq_ff.lib``     timing model at FF, for hold
 ``uleq.v``          the scan-inserted netlist
-``uleq.spef``       parasitics of the final layout
+``uleq.spef``       parasitics extracted from the final layout
 ``uleq_func.sdc``   the functional constraints, ``uleq_shift.sdc`` those of scan shift
-``slices.tcl``      the placement script of the lane's bit-sliced registers
+``slices.tcl``      the placement script of the lane's bit-sliced registers, with
+                    ``slice_rules.tcl`` and the site list ``slice_sites.txt``
 ==================  ===========================================================================
 
-Each timing model is written in a session of its own with one corner loaded, from an SDC without a
-driving cell on the clock ports. Figures that rest on the SRAM's abstract timing view are estimates.
+Each timing model is written by ``write_timing_model`` in a session of its own, with one corner
+loaded, the final SPEF, and the functional SDC without a driving cell on the clock ports. Note that its
+arcs are nominal. The block's 5% OCV derate and its clock uncertainty are not in them, so the chip must
+apply its own derate and uncertainty to the model. Against the block's own sign-off, a model arc is
+short by 5% of the path's data and clock delays together, and ``make check-views`` prints the derated
+figure beside each arc that it compares. Each clock pin carries ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs with the block's earliest and latest insertion delay.
 
-Clocks
-------
+``make check-views`` reads every view back and fails on any missing file or mismatch:
 
-``clk_cfg`` must come from the chip's divide-by-two of ``clk_core`` with rising edges aligned at the
-block's pins. The two clocks are timed as one family inside the block, and no path between them is
-false. The top must keep the skew between the two pins within its own budget for paths into and out
-of the block. The block's clock trees are built to a common insertion delay, given in the run record of
-the signed-off database.
+- every port of ``uleq.v`` is a pin of the abstract and of both models, with the same direction and bus
+  width, and neither has a signal pin that the netlist lacks,
+- every pin lies on its edge and layer (table below), ``VDD`` and ``VSS`` lie on M9 alone, the outline
+  is the die, and M1 to M9 all carry obstructions,
+- no pin or obstruction of the abstract lies on M7 inside a bundle,
+- both models have ``clk_core`` and ``clk_cfg`` as clock pins,
+- for the worst port of ``s_axis``, ``m_axis`` and ``s_axil`` in each model, the model's setup or
+  clock-to-output arc, timed by OpenSTA with the block as one cell, is within 5 ps (or 2% of a longer
+  arc) of the block timed flat on ``uleq.spef`` under the same SDC without derates.
 
-Both clocks enter on the north edge. Scan shift runs both at 200 MHz.
+``make check-views-fault`` moves a pin to the wrong edge and puts an M7 obstruction into a bundle in a
+copy of the abstract, removes one SDC, and requires the check to name all three.
 
-Resets
-------
+Outline and pins
+----------------
 
-``rst_core_n`` and ``rst_cfg_n`` may be asserted at any time, asynchronously. Each is released inside the
-block through its own synchronizer, so the top needs no release timing. A reset must stay low for at
-least four cycles of its clock to reach every flop of its domain. The behaviour of a reset of one domain
-alone is given in ``interface.rst``. ``scan_mode`` bypasses both synchronizers during test.
+==========  ==================  ==================
+item        x (um)              y (um)
+==========  ==================  ==================
+die         0 to 282.624        0 to 213.84
+core        4.644 to 277.884    2.16 to 211.68
+==========  ==================  ==================
 
-Port timing
------------
+Every signal pin is a rectangle on a track of its layer that touches the die edge, 0.24 um deep into
+the block and 0.024 um wide. Positions are pin centres from the die's south-west corner. On the west
+and east edges, bit b of every 16-bit field of a stream sits in bit slice b of the lane, slice b
+spanning y = 44.28 + 7.83 b to 52.11 + 7.83 b um, so each slice holds five input or four output pins.
+The handshakes sit in the middle slices.
 
-The budgets below are the specification's. They count from the mean clock arrival at the block's
-registers.
+==========================================  =====  =====  ==========================================
+ports                                       edge   layer  position (um)
+==========================================  =====  =====  ==========================================
+``s_axis_tdata[16f+b]``                     west   M4     y 45.084 to 168.780, in slice b
+``s_axis_tready``                           west   M4     y 106.284
+``s_axis_tvalid``, ``s_axis_tlast``         west   M4     y 113.052, 114.204
+``m_axis_tdata[16f+b]``                     east   M4     y 45.276 to 168.588, in slice b
+``m_axis_tready``                           east   M4     y 106.140
+``m_axis_tvalid``, ``m_axis_tlast``         east   M4     y 112.812, 114.108
+``s_axil_awaddr[11:0]``                     north  M5     x 141.900 to 155.532
+``s_axil_awvalid``, ``s_axil_awready``      north  M5     x 156.780, 158.028
+``s_axil_wdata[31:0]``                      north  M5     x 159.276 to 197.772
+``s_axil_wstrb[3:0]``                       north  M5     x 199.020 to 202.764
+``s_axil_wvalid``, ``s_axil_wready``        north  M5     x 203.964, 205.212
+``s_axil_bresp[1:0]``                       north  M5     x 206.460, 207.708
+``s_axil_bvalid``, ``s_axil_bready``        north  M5     x 208.956, 210.204
+``clk_cfg``, ``rst_cfg_n``                  north  M5     x 211.452, 212.700
+``clk_core``, ``rst_core_n``                north  M5     x 213.900, 215.148
+``s_axil_araddr[11:0]``                     north  M5     x 216.396 to 230.076
+``s_axil_arvalid``, ``s_axil_arready``      north  M5     x 231.324, 232.572
+``s_axil_rdata[31:0]``                      north  M5     x 233.772 to 272.316
+``s_axil_rresp[1:0]``                       north  M5     x 273.516, 274.764
+``s_axil_rvalid``, ``s_axil_rready``        north  M5     x 276.012, 277.260
+``scan_in[k]``, ``scan_out[k]``             south  M5     x 143.292 to 275.868, in pairs by chain
+``scan_en``, ``scan_mode``                  south  M5     x 207.564, 211.596, between chains 7 and 8
+``VDD``, ``VSS``                            top    M9     straps over the core (Power)
+==========================================  =====  =====  ==========================================
 
-=================  =========================  ===================================================
-ports              budget                     reason
-=================  =========================  ===================================================
-``s_axis_*``       470 ps in and out          the slot buffer is across the die
-``m_axis_*``       376 ps in and out          the demapper is adjacent
-``s_axil_*``       850 ps of the 1,882 ps     configuration bus
-                   ``clk_cfg`` period
-=================  =========================  ===================================================
-
-Inputs are taken into flops after at most one level of logic, and outputs leave from flops.
-
-Pins
-----
-
-Element inputs are on the west edge, outputs on the east edge, AXI4-Lite, clocks and resets on the north
-edge over its east half, and scan on the south edge. Layers and positions are in ``floorplan.rst``.
+Buses run from bit 0 at the lower coordinate. No signal pin is above M5.
 
 Routing over the block
 ----------------------
 
-One third of the M7 tracks is reserved for the chip's fronthaul buses. The block uses none of them, and
-the abstract leaves them free: bundles of 64 tracks in every 192 (12.288 um period, 4.096 um per bundle)
-across the whole width, from the die's west edge. M8 and M9 carry the block's power grid and are not
-available for signals over it.
+The block leaves one third of the M7 tracks to the chip's fronthaul buses. M7 runs north to south, with
+track k at x = 0.016 + 0.064 k um. In each period of 192 tracks (12.288 um) from the die's west edge,
+tracks 64 to 127 form a bundle, and the bundle's edges lie half a pitch outside its outer tracks. The
+bundles run the die's full height. The block's router treats them as obstructions, and the abstract
+must have no pin or obstruction in them. The block also leaves the track on each side of a bundle empty, because a wire there
+would come closer to the bundle than the M7 spacing.
+
+=======  ==========  ==========  ============
+bundle   x from      x to        M7 tracks
+=======  ==========  ==========  ============
+0        4.080       8.176       64 to 127
+1        16.368      20.464      256 to 319
+2        28.656      32.752      448 to 511
+3        40.944      45.040      640 to 703
+4        53.232      57.328      832 to 895
+5        65.520      69.616      1024 to 1087
+6        77.808      81.904      1216 to 1279
+7        90.096      94.192      1408 to 1471
+8        102.384     106.480     1600 to 1663
+9        114.672     118.768     1792 to 1855
+10       126.960     131.056     1984 to 2047
+11       139.248     143.344     2176 to 2239
+12       151.536     155.632     2368 to 2431
+13       163.824     167.920     2560 to 2623
+14       176.112     180.208     2752 to 2815
+15       188.400     192.496     2944 to 3007
+16       200.688     204.784     3136 to 3199
+17       212.976     217.072     3328 to 3391
+18       225.264     229.360     3520 to 3583
+19       237.552     241.648     3712 to 3775
+20       249.840     253.936     3904 to 3967
+21       262.128     266.224     4096 to 4159
+22       274.416     278.512     4288 to 4351
+=======  ==========  ==========  ============
+
+Between the bundles, M7 carries the block's signals and one VDD and VSS strap pair on each period
+boundary. M8 and M9 carry the block's power grid and are closed to the chip's signals over the block.
+Run l's one-pass route left 279 signal shapes in the bundles (``make check-m7-routes``), so its abstract
+does not yet meet this rule.
 
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS`` on M9 straps. The specification allows a static drop of 2% per
-rail inside the block, counted with 2.5 mW for each SRAM. The chip's grid and bumps add their own drop
-on top of this one, so the chip's budget must leave 2% to the block.
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, running over the core from y = 2.151 to
+211.689 um. There are eleven of each, every 24.576 um, with their west edges at x = 18.044 + 24.576 k
+(``VDD``) and x = 14.844 + 24.576 k (``VSS``), k = 0 to 10. The chip's grid must land on every strap.
+
+The specification allows a static drop of 2% per rail inside the block, counted with 2.5 mW for each
+SRAM, from the block's M9 pins to its cells. The chip's grid adds its own drop above those pins, and
+the two add up, so the chip must budget its drop beside the block's 2%.
+
+=======================================  ==============================================================
+figure                                   value
+=======================================  ==============================================================
+power at the ``workload`` activity       108.0 mW at TT, of which 22.5 mW are the nine SRAMs at 2.5 mW
+                                         each (run l, ``runs/signoff.csv``, an estimate on a one-pass
+                                         route)
+static IR drop, each rail                Not measured yet. Run l's sign-off run passed the check
+                                         against 2%, but its figure was not recorded, and that route
+                                         shorts ``VDD`` to ``VSS``.
+=======================================  ==============================================================
+
+The power check simulates the final netlist on the testbench's ``workload`` run, eight carriers at the
+full input rate with the output never stalled. ``signoff/uleq.toml`` takes the activity from 10 to
+180 us of that run, inside the sustained stream, which is accepted from 0.2 to 192.5 us and gives its
+first output at 1.2 us. Run l's figure predates that window and covers the whole run, configuration and
+drain included (under 1% of it).
+
+Clocks
+------
+
+``clk_cfg`` must be the chip's divide-by-two of ``clk_core``, with rising edges aligned at the block's
+pins. The block times the two as one family, and no path between them is false. Each has its own tree
+from its pin, and the SRAMs' clock pins are on the ``clk_core`` tree. A chain of buffers at the root of
+``clk_cfg`` brings its mean insertion delay to that of ``clk_core`` within half a buffer at SS and at
+FF, so the chip must deliver both edges at the block's pins together.
+
+Insertion delays from each clock pin to the register clock pins, on run l's final database and
+extraction of its one-pass route:
+
+============  ======  ========  =========  ========
+clock         corner  min (ps)  mean (ps)  max (ps)
+============  ======  ========  =========  ========
+``clk_core``  SS      383.7     430.9      494.0
+``clk_core``  FF      235.2     267.7      317.7
+``clk_cfg``   SS                442.6
+``clk_cfg``   FF                272.5
+============  ======  ========  =========  ========
+
+The earliest and latest ``clk_cfg`` registers were not recorded. The top balances its clock pins to the
+mean. Both clocks run at 200 MHz during scan shift.
+
+Resets
+------
+
+Each domain has its own reset pin, asserted low and asynchronously at any time, and released inside
+the block through a two-flop synchronizer, so the chip needs no release timing. The domain's flops are
+cleared synchronously by the synchronizer's last stage, which rises on the second clock edge after the
+pin falls. The clock must therefore run during a reset, and a reset must stay low for at least four
+cycles of its clock. The testbench holds ``rst_core_n`` low for eight cycles and ``rst_cfg_n`` for six.
+
+==============  ==================================  =================================================
+pin             while asserted                      after the reset, with the other domain running
+==============  ==================================  =================================================
+``rst_core_n``  ``s_axis_tready`` falls at once     The lane and the output FIFO are empty and every
+                and stays low. ``m_axis_tvalid``    carrier is inactive until its configuration is
+                is low.                             applied again. Elements are dropped up to and
+                                                    including the first accepted ``tlast``. The
+                                                    counters and Doppler states are reset. The
+                                                    register bank keeps its contents and pending
+                                                    applies, and AXI4-Lite keeps working.
+``rst_cfg_n``   The AXI4-Lite ready outputs fall    The registers hold their reset values and no
+                at once and stay low. A response    apply is pending. The core, its shadows and the
+                not yet taken is lost.              element stream are unaffected.
+==============  ==================================  =================================================
+
+``scan_mode`` high bypasses both synchronizers, so the tester drives each domain's reset from its pin.
+
+Port timing
+-----------
+
+The budgets are the specification's, set in ``constraints/ports_*.tcl`` and held by
+``signoff/uleq.limits.toml``. Each is the delay outside the block, counted from the mean clock arrival
+at the block's registers. When the top balances the block's clock pins early by the mean insertion
+delay (Clocks), its own logic on each side of a port has the budget below. The block is timed with a
+``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every port, so the chip's drivers must be at
+least as strong and its loads no larger. Minimum input and output delays are 0, so hold is checked
+against the same edge.
+
+=====================================  ========  ==========================  =========================
+ports                                  clock     functional mode             scan shift (5,000 ps)
+=====================================  ========  ==========================  =========================
+``s_axis_tdata``, ``s_axis_tvalid``,   clk_core  470 ps in and out           as functional
+``s_axis_tlast`` (in),
+``s_axis_tready`` (out)
+``m_axis_tdata``, ``m_axis_tvalid``,   clk_core  376 ps in and out           as functional
+``m_axis_tlast`` (out),
+``m_axis_tready`` (in)
+``s_axil_*``                           clk_cfg   850 ps of the 1,882 ps      as functional
+                                                 period, in and out
+``scan_in``, ``scan_out``              clk_core  376.4 ps (40% of 941 ps)    2,000 ps (40%)
+``scan_en``                            clk_core  held at 0                   2,000 ps
+``scan_mode``                                    held at 0                   held at 1, static
+``rst_core_n``, ``rst_cfg_n``                    asserted within one period  as functional
+                                                 of the domain's clock at
+                                                 every clear, no hold
+=====================================  ========  ==========================  =========================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. ``m_axis_*`` and ``s_axis_tready``
+leave the block from flops.
 
 Scan
 ----
 
-Full scan in 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``) on the south edge, stitched by location,
-each chain inside one clock domain. The reset synchronizers' flops are the only flops outside the
-chains. ``scan_mode`` must be static during a test and low in functional use. ``scan_en`` also enables
-every clock gate, so a shift reaches every flop.
+Every flop is a scan flop in one of 16 chains, except the four flops of each reset synchronizer.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and holds flops of one clock domain. The chains are
+stitched by location after placement, and later stages keep them. ``SDFH`` has only an inverted output,
+so the data inverts at every stage. Every chain has an even length, so ``scan_out[k]`` returns the
+pattern as it was shifted in. The lengths are those that ``make check-scan`` reads from the placed
+database:
+
+==========  ============  ========  ===============
+chains      clock domain  flops     total
+==========  ============  ========  ===============
+0 to 13     ``clk_core``  1,160     16,240
+14          ``clk_core``  1,148     1,148
+15          ``clk_cfg``   564       564
+==========  ============  ========  ===============
+
+A full load takes 1,160 shift cycles, 5.8 us at 200 MHz.
+
+In shift (``constraints/uleq_shift.sdc``) both clocks run at 5,000 ps, ``scan_mode`` is held high and
+``scan_en`` is free. ``scan_en`` also enables every clock gate, so a shift reaches every flop.
+``scan_mode`` must be static during a test and low in functional use, and ``scan_en`` low in
+functional use.
+
+SRAM model
+----------
+
+The nine SRAMs are the ASAP7 kit's ``fakeram_256x64``: an abstract of 16.72 x 42.0 um with its pins
+on M4, one Liberty view for every corner, and no layout, so ``uleq.gds`` holds them as empty cells and
+the chip must supply a 256x64 SRAM with the same footprint and pins. The block times the SRAM's single
+view with a derate of 10% either way in place of its own corners. Every timing figure through an SRAM,
+in the block and in its timing models, is therefore an estimate.
+
+What is not signed off
+----------------------
+
+``signoff/pending`` holds each open item with its figure. At run l:
+
+==================  =================================================================================
+item                state
+==================  =================================================================================
+routing             one detailed-route pass: 41,017 rule violations and 8,035 shorts, most in the east
+                    third of the lane band, and 279 signal shapes in the M7 bundles
+DRC                 24 of 27 rule items fail on that route's GDS
+LVS                 1,638 shorts between nets, among them ``VDD`` to ``VSS``
+setup and hold      setup -102.3 ps at SS in ``func``, and hold -25.5 ps at FF on scan-chain paths
+                    into scan data pins in both modes
+clocks              one port register 47.1 ps from its tree's mean at SS, over the 47.05 ps bound,
+                    and ``clk_core`` skew 110.3 ps at SS against the 94.1 ps budget
+electrical          28 pins over the slew limit and 3 outputs over the load limit
+IR drop and power   measured only on that route (above)
+==================  =================================================================================
+
+Until these close, every view here comes from a database that is not signed off.

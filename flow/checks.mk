@@ -69,7 +69,7 @@ CHECK_TIMEOUT := 900
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -threads 1 -no_init -exit
 
 .PHONY: scan-flush scan-flush-fault check-slices check-slices-fault check-vt check-vt-fault check-scan check-scan-fault
-.PHONY: check-clocks check-clocks-fault check-m7-routes check-m7-routes-fault
+.PHONY: check-clocks check-clocks-fault check-m7-routes check-m7-routes-fault check-density check-density-fault
 
 # Runs one OpenROAD check with its log kept, prints its findings and fails with it.
 define openroad_check
@@ -195,6 +195,26 @@ check-clocks-fault:
 	  $(CHECK_OPENROAD) scripts/check_clocks.tcl,$(CHECKS)/clocks_fault/placed.log,check-clocks-fault,\
 	  "clk_core has no built tree")
 
+# CELL DENSITY
+# Any database from the clock tree stage on, after the tree and hold repair.
+check-density:
+	rm -rf $(CHECKS)/density
+	mkdir -p $(CHECKS)/density
+	cp $(CHECK_TREE_DB) $(CHECKS)/density/design.odb
+	$(call openroad_check,scripts/check_density.tcl,CHECK_DB=$(CHECKS)/density/design.odb,$(CHECKS)/density/check.log)
+
+# Free cells with 2,000 um2 of area stacked into one square at the core's centre.
+check-density-fault:
+	rm -rf $(CHECKS)/density_fault
+	mkdir -p $(CHECKS)/density_fault
+	cp $(CHECK_TREE_DB) $(CHECKS)/density_fault/design.odb
+	FAULT_SOURCE=$(CHECKS)/density_fault/design.odb FAULT_TARGET=$(CHECKS)/density_fault/piled.odb \
+	  $(CHECK_OPENROAD) tests/faults/density_pile.tcl > $(CHECKS)/density_fault/plant.log 2>&1 \
+	  || { cat $(CHECKS)/density_fault/plant.log; exit 1; }
+	@grep "^density fault" $(CHECKS)/density_fault/plant.log
+	$(call expect_failure,CHECK_DB=$(CHECKS)/density_fault/piled.odb $(CHECK_OPENROAD) scripts/check_density.tcl,\
+	  $(CHECKS)/density_fault/check.log,check-density-fault,"FAIL [0-9]+ squares above 65%")
+
 # M7 RESERVATION IN THE ROUTING
 check-m7-routes:
 	rm -rf $(CHECKS)/m7_routes
@@ -216,3 +236,37 @@ check-m7-routes-fault:
 	  $(CHECKS)/m7_routes_fault/check.log,check-m7-routes-fault,"signal net s_axis_tvalid has a wire on M7 in bundle 11")
 	@grep -q "signal net m_axis_tvalid has a special wire on M7 in bundle 3" $(CHECKS)/m7_routes_fault/check.log || \
 	  { echo "check-m7-routes-fault: the check did not name the special wire"; exit 1; }
+
+# HAND-OFF VIEWS
+# The views are read back from a copy: ports, pins and bundles from the abstract, both timing models
+# against the netlist, and the models' port arcs against the block timed on its own SPEF. Two corners
+# of the whole block on one thread take longer than the other checks.
+VIEWS_OPENROAD := timeout 2700 openroad -threads 1 -no_init -exit
+
+.PHONY: check-views check-views-fault
+
+check-views:
+	rm -rf $(CHECKS)/views
+	mkdir -p $(CHECKS)/views
+	cp -r $(VIEWS) $(CHECKS)/views/views
+	@CHECK_VIEWS=$(CHECKS)/views/views CHECK_WORK=$(CHECKS)/views $(VIEWS_OPENROAD) scripts/check_views.tcl \
+	  > $(CHECKS)/views/check.log 2>&1; status=$$?; \
+	grep -vE "^(OpenROAD |Features included|This program is licensed|Components of this program|\[INFO )" \
+	  $(CHECKS)/views/check.log; \
+	exit $$status
+
+# tests/cases/views_faults.sed moves s_axis_tvalid to the south edge and puts an M7 obstruction in
+# bundle 3 of the abstract, and the shift-mode SDC is taken away: the check must name all three.
+check-views-fault:
+	rm -rf $(CHECKS)/views_fault
+	mkdir -p $(CHECKS)/views_fault
+	cp -r $(VIEWS) $(CHECKS)/views_fault/views
+	sed -f tests/cases/views_faults.sed $(VIEWS)/uleq.lef > $(CHECKS)/views_fault/views/uleq.lef
+	rm $(CHECKS)/views_fault/views/uleq_shift.sdc
+	$(call expect_failure,CHECK_VIEWS=$(CHECKS)/views_fault/views CHECK_WORK=$(CHECKS)/views_fault \
+	  $(VIEWS_OPENROAD) scripts/check_views.tcl,\
+	  $(CHECKS)/views_fault/check.log,check-views-fault,"LEF pin s_axis_tvalid is on the south edge")
+	@grep -q "LEF obstruction on M7 in bundle 3" $(CHECKS)/views_fault/check.log || \
+	  { echo "check-views-fault: the check did not name the M7 obstruction"; exit 1; }
+	@grep -q "uleq_shift.sdc is missing" $(CHECKS)/views_fault/check.log || \
+	  { echo "check-views-fault: the check did not name the missing SDC"; exit 1; }

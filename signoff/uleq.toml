@@ -33,6 +33,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops by scan flops and stitches the chains after placement; scan_en low selects the functional data"
 
+# POWER
+# The bench's workload run streams from 0.22 to 192.5 us at 1.0625 GHz, and its first output leaves at
+# 1.2 us. The window keeps to the sustained stream of both slots, clear of configuration and drain.
+[power]
+workload = "case=workload"
+mode = "func"
+from_ns = 10000
+to_ns = 180000
+
 # SHIFT MODE PORTS
 # Shift keeps the functional port delays, and the scan ports give the tester 40% of the 5 ns period on
 # each side.
