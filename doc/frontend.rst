@@ -36,7 +36,7 @@ never waits, and events stay in stream order.
 =====  ==========================================================================================
 stage  work
 =====  ==========================================================================================
-0      pilot bits of the element from its carrier's generator, which steps twice
+0      pilot bits of the element from its carrier's generator, which steps twice in the next cycle
 1      descrambling ``z = sat(rnd(y * conj(q), 1))`` for both antennas
 2      smoothing window of ``z[k-2]``, ``z[k-1]`` and ``z[k]``; ``h[k-1]`` and the pair index
 3      estimate write of ``h``; in RS2 the read-back of ``h1`` at the same subcarrier
@@ -145,12 +145,21 @@ Pilot generators
 ----------------
 
 The 16 generator states (carrier and reference symbol, 31 + 31 bits) are flops. The ``x2`` states are
-kept before the 1,600-step advance, and a slot start loads the RS1 generator with ``PILOT_X1_START`` and
-``c_init`` as it is. The jump matrix is a power of the step matrix, so the two commute, and only the two
-pilot bits pass through it (rows 0 and 1 of ``pilot_x2_start``, after the state select). This keeps the
-wide jump network off the path from the element bus into the generator states. The RS2 generator is idle
-until the slot's first RS2 element, so a per-carrier flag set at the slot start loads it there. The
-shadows change only at a slot start, so both loads see the same configuration.
+kept after the 1,600-step advance. The jump matrix is a power of the step matrix, so the two commute and
+an advanced state steps like a plain one.
+
+The element bus drives no state flop. In stage 0 it only decides the start and sets one load or advance
+command per generator, which are registered with a copy of ``c_init``. The state is written in stage 1
+from these registers. A load writes ``PILOT_X1_START`` and the advanced ``c_init``, both stepped twice,
+so the full jump network works from the registered ``c_init``.
+
+Because the write comes one cycle late, the next element of the same generator can be on the bus while
+it is made. That element takes bits 2 and 3 of a state being advanced, or bits 0 and 1 of the value being
+loaded, so the pilot register still holds every element's bits in stage 1. A start takes rows 0 and 1 of
+the advance straight from ``c_init`` on the bus.
+
+The RS2 generator is idle until the slot's first RS2 element, so a per-carrier flag set at the slot start
+loads it there. The shadows change only at a slot start, so both loads see the same configuration.
 
 Whitening engine
 ----------------
@@ -238,9 +247,9 @@ Size
 
 Figures for ``uleq_reference_frontend`` alone, from a generic Yosys synthesis (``synth -flatten``,
 assertions ignored) and from ABC mapping of the same netlist to the kit's LVT and SLVT cells at SS,
-without placement, buffering or repair. The mapped figures were not taken again after the pilot
-generators moved their jump matrix to the output bits, which takes about 240 cells out of the generators'
-own mapping with the flow's script.
+without placement, buffering or repair. The mapped figures predate the pilot generators' registered
+state update. With it the whole design synthesizes with the flow's script to 142,536 cells instead of
+142,348.
 
 ===============  =============  =============  ======  ============  ===========
 ``LANE_CYCLES``  Booth          generic cells  flops   mapped cells  mapped area
@@ -271,6 +280,10 @@ full-scale samples, truncated subbands, bad pair fields, an inactive carrier, an
 random gaps. A lane stand-in reads the estimates 16 cycles behind the bus, so the SRAM wrappers'
 assertions see the real access pattern. Two of the runs put a processed subband cut to 5 or to 12 elements
 between two full ones, and no wrapper assertion fires.
+
+The pilot generator with the registered state update was compared cycle by cycle with the one before it,
+which wrote its states in the element's own cycle, over 2.4 million cycles of random carriers, symbols,
+starts, gaps and resets. Every pilot bit agreed.
 
 The benches are not part of the repository's testbench. They do not cover a core reset in mid-traffic,
 which the top-level bench does.

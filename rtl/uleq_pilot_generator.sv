@@ -18,25 +18,37 @@ module uleq_pilot_generator
   output logic [1:0] pilot        // c(2m) in bit 0, c(2m+1) in bit 1
 );
 
+  // TWO STEPS
+  function automatic logic [30:0] x1_steps(input logic [30:0] state);
+    return {state[4] ^ state[1], state[3] ^ state[0], state[30:2]};
+  endfunction
+
+  function automatic logic [30:0] x2_steps(input logic [30:0] state);
+    return {state[4] ^ state[3] ^ state[2] ^ state[1], state[3] ^ state[2] ^ state[1] ^ state[0], state[30:2]};
+  endfunction
+
   // JUMP ROWS
-  // The x2 states are kept before the 1,600-step advance. The jump matrix is a power of the step matrix,
-  // so the two commute, and only the two pilot bits pass through it. A start then loads c_init as it is,
-  // which keeps the wide jump network off the element bus.
-  function automatic logic [30:0] jump_row(input logic [4:0] row);
+  // Row r of the 1,600-step advance, or of the advance and the two steps of the element that loads it,
+  // as a mask of the c_init bits that it takes.
+  function automatic logic [30:0] jump_row(input logic [4:0] row, input logic stepped);
     logic [30:0] column;
     logic [30:0] mask;
     for (int index = 0; index < 31; index++) begin
       column = pilot_x2_start(31'(1) << index);
+      if (stepped) begin
+        column = x2_steps(column);
+      end
       mask[index] = column[row];
     end
     return mask;
   endfunction
 
-  localparam logic [30:0] JUMP_ROW_0 = jump_row(5'd0);
-  localparam logic [30:0] JUMP_ROW_1 = jump_row(5'd1);
+  localparam logic [30:0] JUMP_ROW_0 = jump_row(5'd0, 1'b0);
+  localparam logic [30:0] JUMP_ROW_1 = jump_row(5'd1, 1'b0);
+  localparam logic [30:0] X1_LOADED = x1_steps(PILOT_X1_START);
 
   logic [30:0] x1_state [CARRIERS][2];
-  logic [30:0] x2_state [CARRIERS][2];   // before the advance
+  logic [30:0] x2_state [CARRIERS][2];   // after the advance
   logic [CARRIERS-1:0] rs2_start_pending;
 
   // START
@@ -60,34 +72,99 @@ module uleq_pilot_generator
     end
   end
 
-  // TWO STEPS PER ELEMENT
-  logic [30:0] x1;
-  logic [30:0] x2;
-  logic [30:0] x1_next;
-  logic [30:0] x2_next;
-  logic [1:0] x2_advanced;
+  // STATE UPDATE COMMANDS
+  // An element's own update is written one cycle after it leaves the bus, so the bus only drives these
+  // commands and c_init. The wide state update and the full jump network work from the registered copies.
+  // Like the states, the commands take no reset: a reset clears the element bus, and they follow it.
+  logic load_q [CARRIERS][2];
+  logic advance_q [CARRIERS][2];
+  logic [30:0] c_init_q;
 
-  assign x1 = start ? PILOT_X1_START : x1_state[carrier][reference_symbol];
-  assign x2 = start ? c_init : x2_state[carrier][reference_symbol];
-
-  assign x1_next = {x1[4] ^ x1[1], x1[3] ^ x1[0], x1[30:2]};
-  assign x2_next = {x2[4] ^ x2[3] ^ x2[2] ^ x2[1], x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:2]};
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int symbol = 0; symbol < 2; symbol++) begin
+        load_q[c][symbol] <= step & start & (carrier == c[2:0]) & (reference_symbol == symbol[0]);
+        advance_q[c][symbol] <= step & ~start & (carrier == c[2:0]) & (reference_symbol == symbol[0]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (step) begin
-      x1_state[carrier][reference_symbol] <= x1_next;
-      x2_state[carrier][reference_symbol] <= x2_next;
+      c_init_q <= c_init;
+    end
+  end
+
+  // STATE UPDATE
+  // The rows are applied as reduction XORs, which synthesis builds as balanced trees. The package function's
+  // XOR chains would stay chains, since ABC only maps them.
+  logic [30:0] x2_loaded;
+  logic [30:0] x1_written [CARRIERS][2];
+  logic [30:0] x2_written [CARRIERS][2];
+
+  for (genvar row = 0; row < 31; row++) begin : jump_g
+    localparam logic [30:0] ROW = jump_row(5'(row), 1'b1);
+    assign x2_loaded[row] = ^(c_init_q & ROW);
+  end
+
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int symbol = 0; symbol < 2; symbol++) begin
+        if (load_q[c][symbol]) begin
+          x1_written[c][symbol] = X1_LOADED;
+          x2_written[c][symbol] = x2_loaded;
+        end else if (advance_q[c][symbol]) begin
+          x1_written[c][symbol] = x1_steps(x1_state[c][symbol]);
+          x2_written[c][symbol] = x2_steps(x2_state[c][symbol]);
+        end else begin
+          x1_written[c][symbol] = x1_state[c][symbol];
+          x2_written[c][symbol] = x2_state[c][symbol];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int symbol = 0; symbol < 2; symbol++) begin
+        x1_state[c][symbol] <= x1_written[c][symbol];
+        x2_state[c][symbol] <= x2_written[c][symbol];
+      end
     end
   end
 
   // PILOT BITS
-  // The rows are applied as reduction XORs, which synthesis builds as balanced trees. The package function's
-  // XOR chains would stay chains, since ABC only maps them.
-  assign x2_advanced[0] = ^(x2 & JUMP_ROW_0);
-  assign x2_advanced[1] = ^(x2 & JUMP_ROW_1);
+  // The next element of a generator must see the update of the element before it, which is still being
+  // written. A start takes rows 0 and 1 of the advance straight from the bus, and a generator being loaded
+  // takes bits 0 and 1 of its loaded value, outside the generator select.
+  logic [1:0] start_bits;
+  logic [1:0] loaded_bits;
+  logic [1:0] held_bits [CARRIERS][2];
+
+  assign start_bits[0] = PILOT_X1_START[0] ^ (^(c_init & JUMP_ROW_0));
+  assign start_bits[1] = PILOT_X1_START[1] ^ (^(c_init & JUMP_ROW_1));
+  assign loaded_bits = X1_LOADED[1:0] ^ x2_loaded[1:0];
+
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int symbol = 0; symbol < 2; symbol++) begin
+        if (advance_q[c][symbol]) begin
+          held_bits[c][symbol] = x1_state[c][symbol][3:2] ^ x2_state[c][symbol][3:2];
+        end else begin
+          held_bits[c][symbol] = x1_state[c][symbol][1:0] ^ x2_state[c][symbol][1:0];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    pilot <= x1[1:0] ^ x2_advanced;
+    if (start) begin
+      pilot <= start_bits;
+    end else if (load_q[carrier][reference_symbol]) begin
+      pilot <= loaded_bits;
+    end else begin
+      pilot <= held_bits[carrier][reference_symbol];
+    end
   end
 
 endmodule
