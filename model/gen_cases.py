@@ -463,11 +463,13 @@ def modulations():
     rng = np.random.default_rng(108)
     control_1 = control_word(1, 1, 3, 10, 2)
     control_4 = control_word(1, 2, 0, 13, 4)
-    case.configure(1, control_1, 0x1111, regularization=512)
-    case.configure(4, control_4, 0x4444, regularization=256)
+
+    # Scrambling IDs at the top of the range, so the pilots depend on bit 15 of the ID
+    case.configure(1, control_1, 0xFFFF, regularization=512)
+    case.configure(4, control_4, 0x8000, regularization=256)
     case.apply(0x12)
-    sources = {1: source(rng, 1, control_1, 0x1111, 400.0, 0.3, 28.0),
-               4: source(rng, 4, control_4, 0x4444, 200.0, 0.7, 34.0)}
+    sources = {1: source(rng, 1, control_1, 0xFFFF, 400.0, 0.3, 28.0),
+               4: source(rng, 4, control_4, 0x8000, 200.0, 0.7, 34.0)}
     case.sync()
     for slot in range(2):
         for subband in (0, 13):
