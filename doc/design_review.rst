@@ -121,3 +121,77 @@ reading the plan and the requirements, and each was settled in the specification
        synchronous reset of the domain comes from the last one.
      - Sign-off ``crossings`` and ``timing`` on the reset paths; bench runs ``core_reset`` and
        ``cfg_reset``.
+
+Storage columns in the flanks
+-----------------------------
+
+The tracking file and the output FIFO entries left the band for the flanks north and south of it
+(scope ``flank`` in ``flow/slice_rules.tcl``), to thin the band's east third. We worked the cases on
+the slice sites of ``make slices`` and on two global placements of the same netlist and settings, one
+with the committed slice rules and one with the change, timed with ideal clocks on placement
+parasitics. Coordinates below are the die's, as the density check prints them.
+
+Nothing was found in the carry columns (every column with a carry keeps the band, and the
+three flank patterns take only the 768 tracking and 1,755 FIFO entry flops), in the loop depth (no
+register was added, so the loop stays at 11 cycles), in the weight fan-out (no weight register or
+multiplier moved), in the edge pins (unchanged) or in the rows (no fixed cells overlap, and a
+``flank`` column west of the SRAMs' east edge stops the slice stage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - The tracking file's read index must now reach entries in both flanks, over 207 um of height.
+       At placement the worst path from ``normalize_scale_subcarrier_q`` into ``correct_correction_q``
+       fell from 293.8 ps of slack to 62.2 ps. It now runs through the stored entries of bit 15, whose
+       select buffers go from the band to the south flank and back up to the north flank. The clock
+       tree took 58 ps from this path (read index to correction rank) in run f, which would leave
+       about 4 ps before routing, and the correction loop cannot be deepened.
+     - high
+     - Made: ``tracking_file`` stays in the band, and only the two FIFO entry columns take the flanks.
+       The 5.6 points of fixed cells that this puts back into the square of row 17 are left to the
+       density screens of row 17. Copying the read index register would change the frozen RTL for a
+       path that the band keeps short.
+     - Placement and tree timing of this path in the next full run, judged by the timing reports.
+   * - 17
+     - The change thins the east third, but the limit applies to every 40 um square. At placement the
+       square at x = 204.6 to 244.6 um, y = 82.2 to 122.2 um fell from 77.8% to 65.1%, while 20 of 124
+       squares are still above 65% (21 before), the densest at 71.5% over the normalization
+       and correction columns (x = 184.6 to 224.6 um) and 68.7% over the weights and interpolation
+       (x = 124.6 to 164.6 um). The tree and hold repair then add cells (6.7% of the cell area in run
+       l), so the change alone cannot meet the limit.
+     - high
+     - Made: a density screen (a partial placement blockage, ``density_screens`` in
+       ``flow/settings.tcl``) holds global placement to a lower density in the middle of the band east
+       of the lane's head, and is removed before repair and legalization. A lower density over the
+       whole core cost 75 ps of setup in run m.
+     - Global route of the next full run, judged by ``make check-density`` and the timing reports.
+   * - 18
+     - Each entry's clock gate drives flops in both flanks. At placement the 24 tracking gates sit in
+       the band at y = 153 to 156 um, and their farthest flop is now 151 um away on average (109 um
+       before). For the 27 FIFO result gates it went from 66 to 112 um. The tracking column lies
+       mostly under M7 bundle 18 (x = 225.3 to 229.4 um), where these trunks have only M5, and run l
+       already failed its clock skew (110.3 ps against 94.1 ps) and the port skew at a FIFO entry's
+       clock pin.
+     - medium
+     - Partly made: the tracking file stays in the band (row 16), so only the FIFO gates reach into
+       the flanks. If the tree report names the FIFO flops, give each entry one gate per flank with
+       the same enable.
+     - Clock tree of the next full run, judged by ``make check-clocks`` and the sign-off ``clocks``
+       check.
+   * - 19
+     - ``doc/floorplan.rst`` says that a flank slice lies 42 to 62 um from the same bit's band slice
+       and that the paths gain at most that much wire. Between the registers it is up to 67.2 um
+       (``correct_correction_q[8]`` to its entries), 72.1 um for FIFO tag bit 8 and 98.0 um for
+       ``tlast``. The 17-bit reserved part is spread, so tag bit k sits in slice k - 1, with ``tlast``
+       in slice 15. The read select gains far more (row 16).
+     - low
+     - Made: ``doc/floorplan.rst`` gives the distances between the registers. The FIFO read keeps
+       179.7 ps of slack at placement (312.8 ps before), so the tag mapping stays.
+     - The slice sites of ``make slices`` and the placement timing of the FIFO read.

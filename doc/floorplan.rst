@@ -96,7 +96,7 @@ ERS2A  u_estimates.u_rs2_a.u_macro     south  66.16           MY
 ERS2B  u_estimates.u_rs2_b.u_macro     south  92.88           R0
 =====  ==============================  =====  ==============  ===========
 
-The north row is 109.6 um long, and the rows leave a band of 121.2 um (448 rows) between them. Rows stop 1 um from
+The north row is 109.6 um long, and the rows leave a band of 125.5 um (464 whole rows) between them. Rows stop 1 um from
 an SRAM's west and east sides and run up to its pinless north and south edges (the row next to an SRAM
 starts 0.12 um above or below it), so the band keeps all its rows. Each pin channel is a soft placement
 blockage: global placement leaves it to the pins' escape routes, while repair and hold buffers may
@@ -157,24 +157,58 @@ Scan
 
 After the floorplan every ``DFFHQN`` flop is rebuilt as the ``SDFH`` of the same drive and Vt, with its
 name and nets, because odb swaps a master only for one with the same pins. ``SE`` joins ``scan_en``.
-The four flops of each ``uleq_reset_sync`` stay plain and outside the chains. After global placement the
-16 chains are stitched by location. Each stays inside one clock domain, and the domains share the chains
-in proportion to their flops, at least one each. A domain's flops are cut into strips of equal count from
-west to east, and a chain climbs the west half of its strip and comes down the east half, so it begins
-and ends near its pins. ``SDFH`` has only ``QN``, so the data inverts at every stage of a chain.
+The four flops of each ``uleq_reset_sync`` stay plain and outside the chains. There are 16 chains. Each
+stays inside one clock domain, and the domains share the chains in proportion to their flops, at least
+one each. ``SDFH`` has only ``QN``, so the data inverts at every stage of a chain.
+
+After global placement the chains are stitched by location, so that the placed database has complete
+chains. A domain's flops are cut into strips of equal count from west to east, and a chain climbs the
+west half of its strip and comes down the east half, so it begins and ends near its pins. In that order
+72% of the hops join flops on different leaf nets, often of different units and clock gates, and the
+unshared clock path of both counts against the hop's hold check. Every hold miss of run l's sign-off was
+such a hop, from a pilot state register to a tracking entry.
+
+Once the clock tree is built, the clock tree stage stitches the chains again in tree order
+(``flow/scan_restitch.tcl``). A depth-first walk from each clock port lists the domain's scan flops leaf
+net by leaf net. The leaves of one buffer or clock gate follow each other, nearest first, and so do the
+flops of one leaf. The list is cut into pieces of equal count, which take the domain's scan ports from
+west to east by their mean position. The placement's ``SI`` connections go first, with any buffers that
+placement's repair had put on them. The ends of a chain now lie anywhere in its domain, so the hops from
+``scan_in`` and to ``scan_out`` cross the die, and ``repair_design`` buffers them. In tree order 8% of
+the hops change leaf net, and the chains hold 58.7 mm of wire between flops against 60.8 mm before. With
+the stock tree, this order alone cut the hold buffers of the clock tree stage from 9,083 to 2,058 on the
+same placed database (see Clock trees below).
 
 Slice placement
 ---------------
 
 The lane's pipeline registers (every flop under ``u_lane``) and the tracking file are placed by
 ``flow/slices.tcl`` in bit-sliced columns and fixed before global placement. Bit 0 is at the south and the
-pipeline runs west to east. Every column uses the band between the SRAM rows, rows 156 to 603, in 16
-slices of 28 rows (7.56 um), also east of x = 110.6 um where the SRAM rows end. The first placement
-spread the eastern columns over the full height (16 slices of 46 rows of a 736-row core), and there a 34-bit
-carry of the half-rate interpolation sum and its saturation crossed 199 um and back within one cycle:
-the path missed by 537 ps after ``repair_design``, where a timing of the same netlist without wires met
-with 116 ps to spare. The band halves that distance and leaves the rows north and south of it east of
-the SRAMs to the lane's logic.
+pipeline runs west to east. Columns with arithmetic use the band between the SRAM rows, in 16 slices of
+29 rows (7.83 um), also east of x = 110.6 um where the SRAM rows end. The first placement spread the
+eastern columns over the full height, and there a 34-bit carry of the half-rate interpolation sum and
+its saturation crossed 199 um and back within one cycle: the path missed by 537 ps after
+``repair_design``, where a timing of the same netlist without wires met with 116 ps to spare.
+
+The two columns of output FIFO entries east of the SRAMs take the flanks north and south of the band
+instead: slices 0 to 7 lie in the south flank and 8 to 15 in the north flank, 19 rows (5.13 um) each,
+every half next to the band, so bit order still runs from south to north. These columns hold no carry:
+a word is written whole from one register rank and read through a multiplexer into the output register.
+Kept in the band, the FIFO and the tracking file put 2,523 of the 4,715 flops east of x = 185 um into
+the band's 125.5 um of height, and with their multiplexers, the normalization and correction arithmetic
+and the hold buffers of the first full pass, cells filled 84% of the densest 40 um square there, where
+the router left most of its violations, while the flanks east of the SRAMs stayed nearly empty. A FIFO
+entry now lies up to 72 um from the band register that writes it (tag bit 8) and 98 um for ``tlast``;
+the read at placement kept 180 ps of slack. The tracking file stays in the band: in the flanks, its
+read index had to reach entries over 207 um of height, and the path from the read index into the
+correction register fell from 294 to 62 ps of slack at placement, in the correction loop, which cannot
+be deepened.
+
+The FIFO alone does not bring the band below 65% in every square, because the middle of the band is
+dense along its whole length. Global placement therefore keeps the middle of the band east of the
+lane's head to a lower density with a density screen, a partial placement blockage that exists only
+during global placement (``density_screens`` in ``flow/settings.tcl``). The lane's logic, tied to its
+fixed registers, stays, and other logic moves to the flanks.
 
 ``flow/slice_rules.tcl`` maps register names to columns. A register of 16, 32 or 64 bits in a
 ``packed`` column holds 16-bit parts, so its bit b goes to slice b mod 16. Any other register of 16 bits
@@ -229,3 +263,34 @@ edge and layer of every pin, the routing layers and the M7 reservation (one thir
 bundles at one pitch across the whole width, with no supply shape inside a bundle). The same target runs
 ``tests/cases/floorplan_faults.tcl``, which plants a rotated SRAM in a copy of the database and narrows
 the bundles in a copy of the settings, and requires the check to fail on each.
+
+Post-route ECO
+--------------
+
+The clock tree and global route stages repair timing on estimated parasitics, and nothing is repaired
+after the detailed route, where run l's sign-off found setup at -102.3 ps (SS), hold at -25.5 ps (FF,
+on scan hops into SI pins), 28 pins over the slew limit and a few outputs over the load limit. The ECO
+stage (``make eco``, ``flow/eco.tcl``) closes that gap. It reads ``8_route.odb`` and writes
+``8_eco.odb``, which the final stage reads, so ``make signoff`` always includes it. With nothing to
+repair it changes no wire and only checks.
+
+- The routed database is extracted with the flow's extraction rules in an OpenROAD session of its own,
+  because ``extract_parasitics`` rewrites every wire and drops the router's patches. The repair
+  session reads the SPEF at both corners.
+- ``repair_design`` runs with a margin of 10% on the slew and load limits, then setup and hold repair
+  with the clock tree stage's margins. Nets that the repair changes are estimated from placement until
+  they are routed.
+- During legalization every cell that kept its master is locked, so only new and resized cells move.
+- A net loses its wires when its pins changed or when a cell on it was added, moved or resized to
+  other pin shapes. A threshold voltage swap keeps the pin shapes, so its nets keep their wires. The
+  incremental global route and the detailed router, with the route stage's options and pass limit,
+  route these nets again. If the router stops with DRT-1231 (a pin without an access point) on a net
+  that was not touched, that net loses its wires too and the router runs again, at most three times
+  in all.
+- Fill goes back in, and the written database is extracted once more for the report.
+
+``reports/8_eco.txt`` lists setup and hold at both corners and the slew, load and fanout violations
+on the routed database, after the repair and after the ECO route, with the cells added, resized,
+removed and moved and the nets routed again. After the OpenROAD sessions the stage runs
+``make check-slices`` and ``make check-m7-routes`` on ``8_eco.odb``. If either fails, the database is
+renamed ``8_eco_failed.odb`` and the stage fails.

@@ -51,7 +51,7 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
   }
   if {$slice == $middle - 1} { lappend names m_axis_tready }
   if {$slice == $middle} { lappend names m_axis_tvalid m_axis_tlast }
-  place_edge_pins $names east {*}[slice_span $full_first_row $full_slice_rows $slice]
+  place_edge_pins $names east {*}[slice_span $band_first_row $band_slice_rows $slice]
 }
 
 # REGISTER ACCESS, CLOCKS AND RESETS

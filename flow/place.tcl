@@ -13,7 +13,21 @@ set block [ord::get_db_block]
 # synthesis buffers go first, as they were sized without wires.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 remove_buffers
+set screens {}
+foreach screen $density_screens {
+  lassign $screen x0 y0 x1 y1 percent
+  set region [list [expr {$core_x + $x0}] [expr {$core_y + $y0}] [expr {$core_x + $x1}] [expr {$core_y + $y1}]]
+  create_blockage -region $region -max_density $percent
+}
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# The screens guide global placement alone. They are removed before repair and legalization, so that
+# neither treats them as hard blockages.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 source flow/scan_stitch.tcl
 check_constraints
 

@@ -71,18 +71,21 @@ set m9_strap {1.600 1.600 24.576 11.000}
 set via_cut_pitch {M6_M7 0.078 M7_M8 0.078 M8_M9 0.114}
 
 # SLICES
-# The band between the SRAM rows is cut into 16 bit slices of whole rows. East of the SRAMs the slices
-# keep the band's rows: spread over the full core height, a 34-bit carry and its saturation crossed
-# 199 um and back in one cycle, and the half-rate interpolation sum missed by 537 ps after repair_design
-# where a wire-less timing of the same netlist met with 116 ps to spare. Rows left over are split
-# between the two ends.
+# The band between the SRAM rows is cut into 16 bit slices of whole rows, and rows left over are split
+# between its two ends. Columns with carries keep the band's rows also east of the SRAMs: spread over the
+# full core height, a 34-bit carry and its saturation crossed 199 um and back in one cycle, and the
+# half-rate interpolation sum missed by 537 ps after repair_design where a wire-less timing of the same
+# netlist met with 116 ps to spare. Storage columns east of the SRAMs, which have no carry, take the
+# flanks north and south of the band instead, so that the band's east end is left to the arithmetic:
+# slices 0 to 7 lie south of the band and 8 to 15 north of it, each half next to the band.
 set slice_count 16
 set band_first_row [expr {int(ceil($sram_height / $row_height))}]
 set band_rows [expr {int(floor(($core_height - $sram_height) / $row_height)) - $band_first_row}]
 set band_slice_rows [expr {$band_rows / $slice_count}]
 set band_first_row [expr {$band_first_row + ($band_rows - $slice_count * $band_slice_rows) / 2}]
-set full_slice_rows $band_slice_rows
-set full_first_row $band_first_row
+set flank_slice_rows [expr {min($band_first_row, $core_rows - $band_first_row - $band_rows) / ($slice_count / 2)}]
+set flank_south_row [expr {$band_first_row - $slice_count / 2 * $flank_slice_rows}]
+set flank_north_row [expr {$band_first_row + $band_rows}]
 set band_east 0.0
 foreach {slot pattern row offset orientation} $sram_slots {
   set band_east [expr {max($band_east, $offset + $sram_width + [lindex $macro_row_halo 0])}]
@@ -90,4 +93,10 @@ foreach {slot pattern row offset orientation} $sram_slots {
 
 # PLACEMENT
 set place_density 0.62
+# Global placement keeps the middle of the band east of the SRAMs below a density of its own, given as
+# x0 y0 x1 y1 in um from the core's origin and a percentage. The lane's logic stays beside its fixed
+# registers there, while other logic moves to the flanks, which the first full pass left nearly empty.
+# West of the SRAMs' east edge there is no flank to take it, and a screen from x = 80 um spread the
+# whitening unit's root lookup by 140 ps.
+set density_screens [list [list $band_east 60 $core_width 140 45]]
 set signal_layers {M2 M7}

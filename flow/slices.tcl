@@ -83,22 +83,34 @@ proc slice_of {plain mode} {
   return [expr {$bit * $count / $width}]
 }
 
+# Returns the first row of a slice.
+proc slice_first_row {scope slice} {
+  if {$scope eq "band"} {
+    return [expr {$::band_first_row + $slice * $::band_slice_rows}]
+  }
+  set half [expr {$::slice_count / 2}]
+  if {$slice < $half} {
+    return [expr {$::flank_south_row + $slice * $::flank_slice_rows}]
+  }
+  return [expr {$::flank_north_row + ($slice - $half) * $::flank_slice_rows}]
+}
+
 # COLUMNS
 # A column's flops of one slice fill its rows evenly from the bottom, as many to a row as the fullest
 # slice needs; the column is as wide as its widest row.
 set report [open $report_dir/slices.txt w]
 set sites [open $build_dir/slice_sites.txt w]
-puts $report [format "%-22s %8s %6s %6s %6s %8s %8s" column x_um flops slices rows per_row width_um]
+puts $report [format "%-22s %8s %5s %6s %6s %6s %8s %8s" column x_um scope flops slices rows per_row width_um]
 set claimed 0
 foreach column $slice_columns {
-  lassign $column name offset mode pattern
+  lassign $column name offset mode scope pattern
   set x_start [expr {[$core xMin] + round($offset / $site_width) * $site_dbu}]
-  if {$offset < $band_east} {
-    set first_row $band_first_row
+  if {$scope eq "band"} {
     set slice_rows $band_slice_rows
+  } elseif {$scope eq "flank" && $offset >= $band_east} {
+    set slice_rows $flank_slice_rows
   } else {
-    set first_row $full_first_row
-    set slice_rows $full_slice_rows
+    fail "slice column $name takes rows '$scope' at x $offset um"
   }
 
   set members {}
@@ -127,7 +139,7 @@ foreach column $slice_columns {
     set index 0
     foreach inst $insts {
       set group [expr {$index / $widest}]
-      set row [expr {$first_row + $slice * $slice_rows + $group * $slice_rows / $used_rows}]
+      set row [expr {[slice_first_row $scope $slice] + $group * $slice_rows / $used_rows}]
       set x [expr {$x_start + ($index % $widest) * $pitch}]
       set x [expr {$x + (($site_dbu - ($x - [$core xMin]) % $site_dbu) % $site_dbu)}]
       lassign [free_site $row $x [[$inst getMaster] getWidth]] x orientation
@@ -140,7 +152,7 @@ foreach column $slice_columns {
     }
   }
   incr claimed $count
-  puts $report [format "%-22s %8.2f %6d %6d %6d %8d %8.2f" $name $offset $count [dict size $members] $slice_rows $widest [expr {$widest * $pitch / double($dbu)}]]
+  puts $report [format "%-22s %8.2f %5s %6d %6d %6d %8d %8.2f" $name $offset $scope $count [dict size $members] $slice_rows $widest [expr {$widest * $pitch / double($dbu)}]]
 }
 close $report
 close $sites
