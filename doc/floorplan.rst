@@ -245,6 +245,53 @@ fifo_late               239       845      26               3               4.05
 fifo_output             245       92       26               1               1.35
 ======================  ========  =======  ===============  ==============  ===========
 
+Clock trees
+-----------
+
+``clk_core`` enters on the north edge and clocks 17,392 flops, 142 clock gates (one ``ICGx1`` for each
+enable) and the nine SRAMs. ``clk_cfg`` clocks the register bank's 568 flops. The clock tree stage
+(``flow/cts.tcl``) builds both trees on the placed database:
+
+- Each clock gate moves to the centroid of its registers, 22 um from where placement left it on
+  average, and is legalized there.
+- The tree builder forms leaf clusters of up to 16 flops within 25 um and puts a buffer at least every
+  80 um of trunk. With its own clusters of about 8 flops, a flop sat 12 to 15 cells below its clock pin.
+- Clock nets are routed on M4 to M6, off M7, whose free tracks lie between the reserved bundles, and
+  their wires are estimated on those layers.
+- The SRAMs' clock pins are taken off before the tree and fed afterwards, each through a ``BUFx24`` of
+  its own, from the net above the nearest register leaf.
+- A leaf whose registers are clocked more than 15 ps ahead of their clock's mean at SS gets a ``BUFx4``
+  ahead of its buffer, in up to three rounds, and a leaf with port registers one at 7.5 ps. A port
+  register still more than 7.5 ps from the mean moves to a leaf of its own clock gate, or of the free
+  tree, within 25 um whose registers lie nearer the mean. Late leaves are left as built.
+- A chain of LVT and SLVT buffers at ``clk_cfg``'s root brings its mean insertion delay to
+  ``clk_core``'s at both corners.
+
+The table compares this tree with the tree builder's stock settings on the same placed database
+(159,758 cells), on placement parasitics. Insertion, skew and balance are read by ``make check-clocks``,
+the rest by the stage itself.
+
+=======================================  ======================  ======================
+figure                                   stock settings          this tree
+=======================================  ======================  ======================
+clk_core insertion at SS, min/mean/max   391.2 / 434.6 / 465.2   382.3 / 404.8 / 442.0
+clk_core insertion at FF, min/mean/max   242.0 / 271.2 / 302.4   236.9 / 254.8 / 295.8
+clk_core skew at SS / FF                 74.0 / 60.4 ps          59.7 / 58.9 ps
+clk_cfg less clk_core at SS / FF         +6.7 / +0.4 ps          +3.2 / +2.9 ps
+cells from clock pin to flop             12 to 15                9 to 13
+port registers, worst offset SS / FF     +26.6 / +15.8 ps        +18.8 / +22.7 ps
+hold buffers                             9,083                   1,747
+hold WNS at SS / FF                      +11.2 / +0.6 ps         +9.9 / +7.1 ps
+setup WNS / TNS at SS                    -12.3 / -37.9 ps        -24.6 / -547.8 ps
+cells after the stage                    172,953                 164,493
+=======================================  ======================  ======================
+
+The latest clock pins are now SRAMs fed from distant leaves (``COV2`` 37 ps after the mean at SS), and
+the worst port register is ``u_input.transfer_q`` on a late leaf with no earlier leaf in reach. The
+stage's worst setup path runs from ``u_input.in_valid_q`` through its buffered fanout to the input
+elements. ``make check-clocks`` estimates clock wires on M5 alone (``flow/common.tcl``), the stage on
+M4 to M6.
+
 Flow and checks
 ---------------
 
@@ -282,11 +329,11 @@ repair it changes no wire and only checks.
   they are routed.
 - During legalization every cell that kept its master is locked, so only new and resized cells move.
 - A net loses its wires when its pins changed or when a cell on it was added, moved or resized to
-  other pin shapes. A threshold voltage swap keeps the pin shapes, so its nets keep their wires. The
-  incremental global route and the detailed router, with the route stage's options and pass limit,
-  route these nets again. If the router stops with DRT-1231 (a pin without an access point) on a net
-  that was not touched, that net loses its wires too and the router runs again, at most three times
-  in all.
+  other pin shapes. A threshold voltage swap keeps the pin shapes, so a swapped cell that stays in
+  place keeps the wires on its pins. The incremental global route and the detailed router, with the
+  route stage's options and pass limit, route these nets again. If the router stops with DRT-1231 (a
+  pin without an access point) on a net that was not touched, that net loses its wires too and the
+  router runs again, at most three times in all.
 - Fill goes back in, and the written database is extracted once more for the report.
 
 ``reports/8_eco.txt`` lists setup and hold at both corners and the slew, load and fanout violations

@@ -13,6 +13,7 @@ read_constraints $flow_sdc
 set_wire_parasitics
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layers $clock_wire_layers
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the flops. Their
@@ -25,10 +26,42 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
+# CLOCK GATES AT THEIR REGISTERS
+# Placement leaves a clock gate between its enable logic and its registers, 22 um from their centroid
+# on average. Each gate goes to that centroid, so that its own tree is short and starts among its
+# registers, and legalization finds it a site there.
+set moved 0
+set distance 0.0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set count 0
+  set x 0.0
+  set y 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} continue
+  set master [$inst getMaster]
+  set x [expr {round($x / $count - [$master getWidth] / 2.0)}]
+  set y [expr {round($y / $count - [$master getHeight] / 2.0)}]
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {$distance + abs($x - $old_x) + abs($y - $old_y)}]
+  $inst setLocation $x $y
+  incr moved
+}
+detailed_placement
+puts [format "clock gates: %d moved to their registers' centroid, %.1f um on average" $moved \
+  [expr {$distance / max($moved, 1) / [$block getDbUnitsPerMicron]}]]
+
 # CLOCK TREES
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -104,6 +137,215 @@ dict for {sram feed} $feeds {
     -buffer_name sram_clock_$index
   incr index
 }
+estimate_parasitics -placement
+
+# SCAN CHAINS
+# A chain's ends lie anywhere in the tree now, so the hops from scan_in and to scan_out cross the die
+# and are buffered.
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design
+
+# PORT REGISTERS
+# Sign-off holds the registers on port paths to a window around their clock's mean arrival. They are
+# found from every data port through logic alone, scan ports included, since the chains' first and
+# last flops time against scan_in and scan_out.
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk_core clk_cfg rst_core_n rst_cfg_n scan_en scan_mode} || [$bterm getNet] eq "NULL"} continue
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set seen {}
+  set pending [list [$bterm getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match ICG* $master_name]} continue
+      if {[regexp {^(SDF|DFF|DHL|DLL)} $master_name]} {
+        dict set port_registers [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
+        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+}
+puts "port registers: [dict size $port_registers] on port paths"
+
+# Returns {clock {leaf net {time ...}}} at a corner, in ps, and each clock's mean in ::clock_means.
+proc leaf_arrivals {corner} {
+  set leaves {}
+  set ::clock_means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set total 0.0
+    dict for {pin times} $pins {
+      set time [sta::time_sta_ui [dict get $times $corner]]
+      set total [expr {$total + $time}]
+      set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+      dict lappend leaves $clock [$net getName] $time
+    }
+    dict set ::clock_means $clock [expr {$total / [dict size $pins]}]
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A net whose loads are all register clock pins, apart from the builder's dummy loads.
+proc register_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master_name]} continue
+    if {[regexp {^(BUF|INV)} $master_name] && [[$inst findITerm Y] getNet] eq "NULL"} continue
+    return 0
+  }
+  return 1
+}
+
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+# LEAF BALANCE
+# The builder balances gated branches against free ones by whole buffers and leaves some clusters up
+# to 50 ps ahead of the rest. A leaf whose registers' mean lies more than the window ahead of its clock's mean
+# gets a delay buffer in front of its driver, a round at a time. Leaves with port registers keep half
+# the window, since sign-off bounds those registers alone. Where the net also drives buffers or clock
+# gates, the buffer drives its registers alone: delayed as a whole, such a net made the branches below
+# it late.
+set leaf_serial 0
+set dbu [$block getDbUnitsPerMicron]
+for {set round 0} {$round < $leaf_rounds} {incr round} {
+  set leaves [leaf_arrivals $balance_corner]
+  set early {}
+  set spans {}
+  dict for {clock nets} $leaves {
+    set mean [dict get $clock_means $clock]
+    set earliest 0.0
+    set latest 0.0
+    dict for {name times} $nets {
+      set net [$block findNet $name]
+      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      set earliest [expr {min($earliest, $offset)}]
+      set latest [expr {max($latest, $offset)}]
+      set window $leaf_window
+      foreach iterm [$net getITerms] {
+        if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+          set window [expr {$leaf_window / 2}]
+          break
+        }
+      }
+      set driver [net_driver $net]
+      if {$offset >= -$window || $driver eq ""} continue
+      if {[register_leaf $net]} {
+        lappend early [list [clock_input [$driver getInst]]]
+      } else {
+        set clock_pins {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend clock_pins $iterm
+          }
+        }
+        lappend early $clock_pins
+      }
+    }
+    lappend spans [format "%s %+.1f to %+.1f ps" $clock $earliest $latest]
+  }
+  puts "leaf balance $round at $balance_corner: [join $spans {, }] from the mean, [llength $early] leaves delayed"
+  if {[llength $early] == 0} break
+  foreach loads $early {
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $leaf_delay_buffer -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name leaf_delay_$leaf_serial
+    incr leaf_serial
+  }
+  estimate_parasitics -placement
+}
+
+# PORT REGISTERS ON NEARBY LEAVES
+# Late leaves are left as built. A port register clocked more than half the window from its clock's
+# mean moves to the leaf of the same clock gate, or of the free tree, whose registers lie nearest the
+# mean, among the leaves whose buffer stands within reach of it.
+proc clock_domain {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[clock_input $inst] getNet]
+  }
+}
+
+set leaves [leaf_arrivals $balance_corner]
+set moved 0
+dict for {clock nets} $leaves {
+  set mean [dict get $clock_means $clock]
+  set candidates {}
+  dict for {name times} $nets {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![register_leaf $net]} continue
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    dict lappend candidates [clock_domain $net] [list $net $offset {*}[[$driver getInst] getLocation]]
+  }
+  dict for {name times} $nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $port_registers [$inst getName]]} continue
+      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      if {abs($offset) <= $leaf_window / 2} continue
+      set domain [clock_domain $net]
+      if {![dict exists $candidates $domain]} continue
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_offset $offset
+      foreach candidate [dict get $candidates $domain] {
+        lassign $candidate other other_offset other_x other_y
+        set distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
+        if {$distance <= $port_leaf_reach && abs($other_offset) < abs($best_offset)} {
+          set best $other
+          set best_offset $other_offset
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+}
+estimate_parasitics -placement
+puts "port registers: $moved moved to leaves nearer their clock's mean"
+
+# The tree's buffers are legalized before clk_cfg's chain is balanced against it.
+detailed_placement
 estimate_parasitics -placement
 
 # CONFIGURATION CLOCK LATENCY
@@ -195,6 +437,29 @@ foreach corner [dict keys $timing_corners] {
 }
 if {$base_count >= $cfg_delay_limit || $trim_count >= $cfg_delay_limit} {
   fail "clk_cfg needs more than $cfg_delay_limit delay buffers of one kind"
+}
+
+# PORT REGISTER SPREAD
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach corner [dict keys $timing_corners] {
+  dict for {clock pins} $latencies {
+    set times [lmap time [dict values $pins] {dict get $time $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set count 0
+    set worst 0.0
+    set worst_name ""
+    dict for {pin times} $pins {
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      if {![dict exists $port_registers $name]} continue
+      incr count
+      set offset [sta::time_sta_ui [expr {[dict get $times $corner] - $mean}]]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+    puts [format "port registers %s %s: %d, worst %+.1f ps from the mean (%s)" $clock $corner $count $worst $worst_name]
+  }
 }
 
 # CONSTRAINTS AFTER THE TREE

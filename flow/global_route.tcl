@@ -22,7 +22,7 @@ if {$bundles != $bundle_count} {
 }
 
 # GLOBAL ROUTE
-# Signals use M2 to M7 and the clocks M4 to M7; M8 and M9 carry power alone. The router stops on
+# Signals use M2 to M7 and the clocks M4 to M6; M8 and M9 carry power alone. The router stops on
 # any overflow.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {

@@ -11,7 +11,22 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # An SRAM's clock pin is 25 fF, five times a leaf buffer's usual load, so its own buffer is the largest.
 set sram_clock_buffer BUFx24_ASAP7_75t_L
-set clock_layers {M4 M7}
+# The clock stays off M7, whose free tracks lie between the reserved bundles, and its wires are
+# estimated on the layers that it uses, M4 and M6 across and M5 upright.
+set clock_layers {M4 M6}
+set clock_wire_layers {M4 M5 M6}
+# Leaf clusters of up to 16 flops within 25 um, and a buffer at least every 80 um of trunk. With the
+# builder's own clusters of about 8 flops, a flop sat 12 to 15 cells below its clock pin.
+set clock_cluster_size 16
+set clock_cluster_diameter 25
+set clock_buffer_distance 80
+# Leaves whose registers are clocked more than the window ahead of their clock's mean at the balance
+# corner get a delay buffer after the tree.
+set leaf_window 15.0
+set leaf_delay_buffer BUFx4_ASAP7_75t_L
+set leaf_rounds 3
+# A port register may move to another leaf of its branch whose buffer is this close, in um.
+set port_leaf_reach 25.0
 # clk_cfg's tree is brought to clk_core's mean insertion delay by buffers at its root, to within
 # half an LVT buffer at each corner. The SLVT buffer keeps 0.66 of its SS delay at FF against the LVT
 # buffer's 0.58, and the tree's 0.62 lies between them.
