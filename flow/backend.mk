@@ -10,7 +10,7 @@ BACKEND_TCL := $(COMMON) flow/settings_backend.tcl flow/backend.tcl $(FLOW_SDC_F
 BACKEND_ENV := BACKEND_DIR=$(BACKEND) PLACED_DB=$(PLACED_DB) FLOW_SDC_FILE=$(FLOW_SDC_FILE)
 MODE_SDC := constraints/uleq_func.sdc constraints/uleq_shift.sdc
 
-CTS_INPUTS := $(PLACED_DB) $(BACKEND_TCL) $(FLOW_SDC) flow/cts.tcl
+CTS_INPUTS := $(PLACED_DB) $(BACKEND_TCL) $(FLOW_SDC) flow/cts.tcl flow/scan_restitch.tcl
 GRT_INPUTS := $(BACKEND)/6_cts.odb $(BACKEND_TCL) $(FLOW_SDC) flow/global_route.tcl
 ROUTE_INPUTS := $(BACKEND)/7_grt.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) flow/detail_route.tcl
 FINAL_INPUTS := $(BACKEND)/8_route.odb $(BACKEND_TCL) $(FLOW_SDC) $(MODE_SDC) flow/final.tcl
@@ -58,12 +58,14 @@ $(eval $(call backend_stamp,final,$(FINAL_INPUTS)))
 $(eval $(call backend_stamp,gds,$(GDS_INPUTS)))
 $(eval $(call backend_stamp,views,$(VIEWS_INPUTS)))
 
+# Like run_stage, the command runs under env and must be one simple command.
 define backend_stage
 	@mkdir -p $(BACKEND)/logs $(BACKEND)/reports
 	@echo "$(1): started"
-	@start=$$(date +%s); \
-	$(2) > $(BACKEND)/logs/$(1).log 2>&1 || { tail -30 $(BACKEND)/logs/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BACKEND)/reports/runtime.txt
+	@/usr/bin/time -o $(BACKEND)/logs/$(1).time -f "%e %M" env $(2) > $(BACKEND)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(BACKEND)/logs/$(1).log; exit 1; }; \
+	awk '{ printf "$(1) %d s %d MB\n", $$1 + 0.5, $$2 / 1024 + 0.5 }' $(BACKEND)/logs/$(1).time \
+	  >> $(BACKEND)/reports/runtime.txt
 	@tail -3 $(BACKEND)/logs/$(1).log
 endef
 
