@@ -169,26 +169,28 @@ The engine has one job at a time. Pair 0's job starts in the cycle of ``pair0_va
 ``137 * carrier + 10 * subband + p + 1`` in the next cycle, and the job starts when the word arrives two
 cycles later. It writes ``factor[(p + 1) & 1]``.
 
-The job latches the covariance and the carrier's loading, then runs a fixed schedule of 20 steps on one
+The job latches the covariance and the carrier's loading, then runs a fixed schedule of 22 steps on one
 multiplier (24 x 16 bits: operands registered, carry-save words, product) and the reciprocal square root
-lookup. A product issued in step ``n`` is ready in step ``n + 3``.
+lookup. A product issued in step ``n`` is ready in step ``n + 3``. The engine's lookup registers its table
+index and shift before the table, so an argument written in step ``n`` gives ``T`` and ``k`` in step
+``n + 3``. The Doppler unit's lookup keeps one stage.
 
 ======  =====================================================================
 step    work
 ======  =====================================================================
 0       ``L11`` into the lookup, ``L22 = R22 + delta``
-2       ``w11 = sat(rnd(T, 14 - k))``
-3, 4    issue ``R21.re * w11``, ``R21.im * w11``
-6, 7    ``l21 = sat(rnd(., 10))``; step 7 issues ``l21.re^2``
-8       issue ``l21.im^2``
-9, 10   issue ``l21.re * w11``, ``l21.im * w11``; step 10 starts the square sum
-11      square sum complete
-12      ``max(1, L22 - rnd(., 14))`` into the lookup; ``t.re = rnd(., 8)``
-13      ``t.im``
-14      ``w22 = sat(rnd(T, 14 - k))``
-15, 16  issue ``t.re * w22``, ``t.im * w22``
-18      ``w21.re = sat(rnd(-(t.re * w22), 16))``
-19      ``w21.im``; the factor is written
+3       ``w11 = sat(rnd(T, 14 - k))``
+4, 5    issue ``R21.re * w11``, ``R21.im * w11``
+7, 8    ``l21 = sat(rnd(., 10))``; step 8 issues ``l21.re^2``
+9       issue ``l21.im^2``
+10, 11  issue ``l21.re * w11``, ``l21.im * w11``; step 11 starts the square sum
+12      square sum complete
+13      ``max(1, L22 - rnd(., 14))`` into the lookup; ``t.re = rnd(., 8)``
+14      ``t.im``
+16      ``w22 = sat(rnd(T, 14 - k))``
+17, 18  issue ``t.re * w22``, ``t.im * w22``
+20      ``w21.re = sat(rnd(-(t.re * w22), 16))``
+21      ``w21.im``; the factor is written
 ======  =====================================================================
 
 The 24-bit saturation of ``t`` never acts, because ``|l21 * w11|`` stays below 2^30.
@@ -196,14 +198,14 @@ The 24-bit saturation of ``t`` never acts, because ``|l21 * w11|`` stays below 2
 ================================  ======================================
 event                             factor visible
 ================================  ======================================
-``pair0_valid`` in cycle ``J``    ``J + 21``
-pair start in cycle ``P``         ``P + 24``, read in ``P + 1``
+``pair0_valid`` in cycle ``J``    ``J + 23``
+pair start in cycle ``P``         ``P + 26``, read in ``P + 1``
 ================================  ======================================
 
-The write of ``factor[(p + 1) & 1]`` comes 23 cycles after the pair start, later than the 16 cycles in
+The write of ``factor[(p + 1) & 1]`` comes 25 cycles after the pair start, later than the 16 cycles in
 which the previous pair's last element leaves the lane's factor stages, and long before the next pair
-start, which is at least 288 element times away. Pair 0's factor is ready 30 cycles after the pair's last
-RS2 element (31 at half rate), at least 132 element times and the lane delay before its first data element
+start, which is at least 288 element times away. Pair 0's factor is ready 32 cycles after the pair's last
+RS2 element (33 at half rate), at least 130 element times and the lane delay before its first data element
 reaches the lane. Jobs are at least a reference symbol apart, and an assertion checks that none arrives
 while the engine is busy.
 

@@ -1,7 +1,9 @@
-// Reciprocal square root table entry and normalization shift of a 32-bit argument, one register stage.
+// Reciprocal square root table entry and normalization shift of a 32-bit argument, in one or two register stages.
 module uleq_rsqrt_lookup
   import uleq_tables_pkg::*;
-(
+#(
+  parameter int STAGES = 1
+) (
   input logic clk,
   input logic [31:0] x,
   output logic [15:0] table_value,
@@ -14,6 +16,8 @@ module uleq_rsqrt_lookup
   logic [31:22] by4;
   logic [3:0] pair_shift;
   logic [7:0] normalized;
+  logic [7:0] table_index;
+  logic [3:0] index_shift;
 
   // NORMALIZATION
   // A zero argument is taken as one. The shift k is the number of leading all-zero bit pairs, found by
@@ -30,10 +34,23 @@ module uleq_rsqrt_lookup
   assign pair_shift[0] = by4[31:30] == '0;
   assign normalized = pair_shift[0] ? by4[29:22] : by4[31:24];
 
+  // INDEX
+  // With two stages the index and shift are registered before the table, because normalization and
+  // table together do not fit one cycle of the whitening engine.
+  if (STAGES == 2) begin : index_register_g
+    always_ff @(posedge clk) begin
+      table_index <= normalized - 8'd64;
+      index_shift <= pair_shift;
+    end
+  end else begin : index_direct_g
+    assign table_index = normalized - 8'd64;
+    assign index_shift = pair_shift;
+  end
+
   // TABLE
   always_ff @(posedge clk) begin
-    table_value <= rsqrt_table(normalized - 8'd64);
-    shift <= pair_shift;
+    table_value <= rsqrt_table(table_index);
+    shift <= index_shift;
   end
 
 endmodule

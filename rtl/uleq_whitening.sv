@@ -28,7 +28,7 @@ module uleq_whitening
   output whitening_factor_t factor [2]
 );
 
-  localparam int LAST_STEP = 19;
+  localparam int LAST_STEP = 21;
 
   // NEXT PAIR READ
   // The read goes out the cycle after a pair start and its word arrives two cycles later.
@@ -167,31 +167,31 @@ module uleq_whitening
 
   always_ff @(posedge engine_clock) begin
     case (step)
-      5'd3: begin
+      5'd4: begin
         multiplicand <= 24'(covariance.r21_re);
         multiplier <= w11;
       end
-      5'd4: begin
+      5'd5: begin
         multiplicand <= 24'(covariance.r21_im);
         multiplier <= w11;
       end
-      5'd7: begin
+      5'd8: begin
         multiplicand <= 24'(l21.re);
         multiplier <= l21.re;
       end
-      5'd8: begin
+      5'd9: begin
         multiplicand <= 24'(l21.im);
         multiplier <= l21.im;
       end
-      5'd9: begin
+      5'd10: begin
         multiplicand <= 24'(l21.re);
         multiplier <= w11;
       end
-      5'd10: begin
+      5'd11: begin
         multiplicand <= 24'(l21.im);
         multiplier <= w11;
       end
-      5'd15: begin
+      5'd17: begin
         multiplicand <= t_re;
         multiplier <= w22;
       end
@@ -223,7 +223,9 @@ module uleq_whitening
   end
 
   // RECIPROCAL SQUARE ROOT
-  uleq_rsqrt_lookup u_rsqrt (
+  uleq_rsqrt_lookup #(
+    .STAGES(2)
+  ) u_rsqrt (
     .clk(engine_clock),
     .x(root_argument),
     .table_value(root_table),
@@ -245,32 +247,32 @@ module uleq_whitening
         root_argument <= 32'(18'(covariance.r11) + 18'(loading));
         loaded22 <= 18'(covariance.r22) + 18'(loading);
       end
-      5'd2: begin
+      5'd3: begin
         w11 <= root_scale(root_table, root_shift);
       end
-      5'd6: begin
+      5'd7: begin
         l21.re <= saturate16((41'(product) + 41'sd512) >>> 10);
       end
-      5'd7: begin
+      5'd8: begin
         l21.im <= saturate16((41'(product) + 41'sd512) >>> 10);
       end
-      5'd10: begin
+      5'd11: begin
         square_sum <= 33'(product);
       end
-      5'd11: begin
+      5'd12: begin
         square_sum <= square_sum + 33'(product);
       end
-      5'd12: begin
+      5'd13: begin
         root_argument <= (remainder > 20'sd1) ? 32'(remainder) : 32'd1;
         t_re <= 24'((41'(product) + 41'sd128) >>> 8);
       end
-      5'd13: begin
+      5'd14: begin
         t_im <= 24'((41'(product) + 41'sd128) >>> 8);
       end
-      5'd14: begin
+      5'd16: begin
         w22 <= root_scale(root_table, root_shift);
       end
-      5'd18: begin
+      5'd20: begin
         w21_re <= saturate16(negated >>> 16);
       end
       default: begin
