@@ -1,48 +1,57 @@
-stage,run,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
-synth,2026-12-20-first-placement-a,115013f,,,,,,17299.2,127751
-place,2026-12-20-first-placement-a,115013f,-1073.5,-7468688.2,,,,,
-synth,2026-12-20-first-placement-b,5afb223,,,,,,16119.6,117412
-place,2026-12-20-first-placement-b,5afb223,-205.9,-197059.6,,,,20716.0,136089
-synth,2026-12-20-first-placement-c,25fbd67,,,,,,16122.6,117412
-place,2026-12-20-first-placement-c,25fbd67,-201.3,-141350.0,,0.0999,,20723.5,136159
-place,2026-12-20-first-placement-d,68e829d,-104.4,-86837.5,,0.0999,,20694.2,136046
-synth,2026-12-20-abc-mapping-e,ca45d29,,,,,,18413.4,142492
-place,2026-12-20-abc-mapping-e,ca45d29,-184.1,-77942.6,,,,23200.1,160261
-synth,2026-12-20-rebuffer-f,5c368db,,,,,,18435.7,142385
-place,2026-12-20-rebuffer-f,5c368db,-135.5,-26061.8,,,,23191.8,160190
-cts,2026-12-20-clock-tree-a,,-237.1,-349751.7,-3533.9,,,,
-cts,2026-12-20-clock-tree-b,969faa6,-237.1,-349430.8,-58.4,,,,
-cts,2026-12-20-clock-tree-c,3068ce3,-133.9,-123380.7,2.1,,,22424.0,151171
-cts,2026-12-20-clock-tree-f,3068ce3,-106.5,-9046.4,2.4,,,24774.3,172955
-grt,2026-12-20-global-route-a,3068ce3,,,,0,,,
-grt,2026-12-20-global-route-f,3068ce3,-1174.5,-849758.4,-162.4,0,,,
-synth,2026-12-21-placement-g,558af4b+7138b71,,,,,,18435.7,142385
-place,2026-12-21-placement-g,558af4b+7138b71,-10.5,-237.9,,,,23180.2,159915
-synth,2026-12-21-placement-h,7138b71,,,,,,18426.2,142452
-place,2026-12-21-placement-h,7138b71,-84.1,-300.1,,,,23176.8,160057
-synth,2026-12-21-placement-i,3f80e49,,,,,,18422.7,142339
-place,2026-12-21-placement-i,3f80e49,-3.8,-64.1,,,,23144.5,159738
-cts,2026-12-21-placement-g,558af4b+7138b71,-6.4,-82.0,2.5,,,24719.5,172503
-grt,2026-12-20-global-route-g-adjustment,,-638.0,-208665.2,-186.3,0,,,
-grt,2026-12-20-global-route-g-resistance,,-145.4,-22517.9,-5.9,0,,,
-grt,2026-12-20-global-route-g-no-pin-access,,-132.6,-22207.9,-5.2,0,,,
-grt,2026-12-20-global-route-g,5483be7,-126.5,-19833.1,-2.6,0,,,
-cts,2026-12-21-backend-trial-i,3f80e49+5483be7,-39.6,-106.6,3.3,,,24654.9,172022
-grt,2026-12-21-backend-trial-i,3f80e49+5483be7,-22.4,-2090.0,-3.0,0,,,
-synth,2026-12-21-signoff-j,edf206a,,,,,,18422.7,142339
-place,2026-12-21-signoff-j,edf206a,-3.8,-64.1,,,,23144.5,159738
-cts,2026-12-21-signoff-j,edf206a,-39.6,-106.6,3.3,,,24654.9,172022
-grt,2026-12-21-signoff-j,edf206a,-10.9,-28.4,5.5,0,,24717.8,172768
-synth,2026-12-21-signoff-k,8146927,,,,,,18422.7,142339
-place,2026-12-21-signoff-k,8146927,0.1,0.0,,,,23152.4,159758
-cts,2026-12-21-signoff-k,8146927,-12.3,-37.9,0.6,,,24697.7,172953
-grt,2026-12-21-signoff-k,d619ca4,-28.1,-3156.3,-25.2,0,,24721.1,173249
-synth,2026-12-21-signoff-l,7df6bbc,,,,,,18422.7,142339
-place,2026-12-21-signoff-l,7df6bbc,0.1,0.0,,,,23152.4,159758
-cts,2026-12-21-signoff-l,7df6bbc,-12.3,-37.9,0.6,,,24697.7,172953
-grt,2026-12-21-signoff-l,7df6bbc,-28.1,-3156.3,-25.2,0,,24721.1,173249
-route,2026-12-21-signoff-l,d53d2e1,,,,,56852,24721.1,173249
-final,2026-12-21-signoff-l,d53d2e1,-102.3,-26798.8,-25.5,,56852,24721.1,173249
-place,2026-12-22-placement-density-m,d0f043a+place_density0.50,-5.0,-6.2,,,,23281.6,160221
-cts,2026-12-22-placement-density-m,d0f043a+place_density0.50,-87.9,-69283.5,3.5,,,24785.9,172651
-grt,2026-12-22-placement-density-m,d0f043a+place_density0.50+skip_buffer_removal,-89.7,-31196.0,-30.8,0,,24843.1,173256
+stage,run,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,peak_mem_mb,time_s
+synth,2026-12-20-first-placement-a,115013f,,,,,,17299.2,127751,,
+place,2026-12-20-first-placement-a,115013f,-1073.5,-7468688.2,,,,,,,
+synth,2026-12-20-first-placement-b,5afb223,,,,,,16119.6,117412,,
+place,2026-12-20-first-placement-b,5afb223,-205.9,-197059.6,,,,20716.0,136089,,
+synth,2026-12-20-first-placement-c,25fbd67,,,,,,16122.6,117412,,
+place,2026-12-20-first-placement-c,25fbd67,-201.3,-141350.0,,0.0999,,20723.5,136159,,
+place,2026-12-20-first-placement-d,68e829d,-104.4,-86837.5,,0.0999,,20694.2,136046,,
+synth,2026-12-20-abc-mapping-e,ca45d29,,,,,,18413.4,142492,,
+place,2026-12-20-abc-mapping-e,ca45d29,-184.1,-77942.6,,,,23200.1,160261,,
+synth,2026-12-20-rebuffer-f,5c368db,,,,,,18435.7,142385,,
+place,2026-12-20-rebuffer-f,5c368db,-135.5,-26061.8,,,,23191.8,160190,,
+cts,2026-12-20-clock-tree-a,,-237.1,-349751.7,-3533.9,,,,,,
+cts,2026-12-20-clock-tree-b,969faa6,-237.1,-349430.8,-58.4,,,,,,
+cts,2026-12-20-clock-tree-c,3068ce3,-133.9,-123380.7,2.1,,,22424.0,151171,,
+cts,2026-12-20-clock-tree-f,3068ce3,-106.5,-9046.4,2.4,,,24774.3,172955,,
+grt,2026-12-20-global-route-a,3068ce3,,,,0,,,,,
+grt,2026-12-20-global-route-f,3068ce3,-1174.5,-849758.4,-162.4,0,,,,,
+synth,2026-12-21-placement-g,558af4b+7138b71,,,,,,18435.7,142385,,
+place,2026-12-21-placement-g,558af4b+7138b71,-10.5,-237.9,,,,23180.2,159915,,
+synth,2026-12-21-placement-h,7138b71,,,,,,18426.2,142452,,
+place,2026-12-21-placement-h,7138b71,-84.1,-300.1,,,,23176.8,160057,,
+synth,2026-12-21-placement-i,3f80e49,,,,,,18422.7,142339,,
+place,2026-12-21-placement-i,3f80e49,-3.8,-64.1,,,,23144.5,159738,,
+cts,2026-12-21-placement-g,558af4b+7138b71,-6.4,-82.0,2.5,,,24719.5,172503,,
+grt,2026-12-20-global-route-g-adjustment,,-638.0,-208665.2,-186.3,0,,,,,
+grt,2026-12-20-global-route-g-resistance,,-145.4,-22517.9,-5.9,0,,,,,
+grt,2026-12-20-global-route-g-no-pin-access,,-132.6,-22207.9,-5.2,0,,,,,
+grt,2026-12-20-global-route-g,5483be7,-126.5,-19833.1,-2.6,0,,,,,
+cts,2026-12-21-backend-trial-i,3f80e49+5483be7,-39.6,-106.6,3.3,,,24654.9,172022,,
+grt,2026-12-21-backend-trial-i,3f80e49+5483be7,-22.4,-2090.0,-3.0,0,,,,,
+synth,2026-12-21-signoff-j,edf206a,,,,,,18422.7,142339,,
+place,2026-12-21-signoff-j,edf206a,-3.8,-64.1,,,,23144.5,159738,,
+cts,2026-12-21-signoff-j,edf206a,-39.6,-106.6,3.3,,,24654.9,172022,,
+grt,2026-12-21-signoff-j,edf206a,-10.9,-28.4,5.5,0,,24717.8,172768,,
+synth,2026-12-21-signoff-k,8146927,,,,,,18422.7,142339,,
+place,2026-12-21-signoff-k,8146927,0.1,0.0,,,,23152.4,159758,,
+cts,2026-12-21-signoff-k,8146927,-12.3,-37.9,0.6,,,24697.7,172953,,
+grt,2026-12-21-signoff-k,d619ca4,-28.1,-3156.3,-25.2,0,,24721.1,173249,,
+synth,2026-12-21-signoff-l,7df6bbc,,,,,,18422.7,142339,,
+place,2026-12-21-signoff-l,7df6bbc,0.1,0.0,,,,23152.4,159758,,
+cts,2026-12-21-signoff-l,7df6bbc,-12.3,-37.9,0.6,,,24697.7,172953,,
+grt,2026-12-21-signoff-l,7df6bbc,-28.1,-3156.3,-25.2,0,,24721.1,173249,,
+route,2026-12-21-signoff-l,d53d2e1,,,,,56852,24721.1,173249,,
+final,2026-12-21-signoff-l,d53d2e1,-102.3,-26798.8,-25.5,,56852,24721.1,173249,,
+place,2026-12-22-placement-density-m,d0f043a+place_density0.50,-5.0,-6.2,,,,23281.6,160221,,
+cts,2026-12-22-placement-density-m,d0f043a+place_density0.50,-87.9,-69283.5,3.5,,,24785.9,172651,,
+grt,2026-12-22-placement-density-m,d0f043a+place_density0.50+skip_buffer_removal,-89.7,-31196.0,-30.8,0,,24843.1,173256,,
+place,2026-12-22-band-density-n-base,8ec8089,0.1,0.0,,,,23152.4,159758,,1103
+cts,2026-12-22-clock-tree-scan-order-0,8ec8089,-12.3,-37.9,0.6,,,24697.7,172953,,1104
+cts,2026-12-22-clock-tree-scan-order-4,8ec8089+cts_trial4,-24.6,-547.8,7.1,,,23989.1,164493,,1096
+place,2026-12-22-band-density-n1,df71b9c+fifo_tracking_flanks,-0.6,-0.6,,,,23147.9,159711,,947
+cts,2026-12-22-band-density-n1,df71b9c+fifo_tracking_flanks,-27.6,-4427.8,4.7,,,24678.3,172600,,1097
+grt,2026-12-22-band-density-n1,df71b9c+fifo_tracking_flanks,-29.6,-2769.0,-18.0,0,,24727.7,173109,,2118
+place,2026-12-22-band-density-n1r,df71b9c+fifo_tracking_flanks+routability_driven,1.5,0.0,,,,23144.0,159710,,
+place,2026-12-22-band-density-n2a,df71b9c+fifo_flanks+screen_x80_45,-140.0,-1756.1,,,,23330.7,160599,,
+place,2026-12-22-band-density-n2b,df71b9c+fifo_flanks+screen_band_45,-104.7,-119142.2,,,,23461.5,160901,,
