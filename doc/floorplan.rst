@@ -341,3 +341,22 @@ on the routed database, after the repair and after the ECO route, with the cells
 removed and moved and the nets routed again. After the OpenROAD sessions the stage runs
 ``make check-slices`` and ``make check-m7-routes`` on ``8_eco.odb``. If either fails, the database is
 renamed ``8_eco_failed.odb`` and the stage fails.
+
+The stage has so far run without its detailed route. On a copy of run n1's globally routed database
+(``runs/2026-12-22-band-density-n.rst``), with the global route's parasitic estimate written as SPEF in
+place of the extraction, it took
+9 minutes at 4 threads and 7.9 GB, and both checks passed:
+
+=========================  ===============  ===============  ===============
+figure                     global route     after repair     after the ECO
+                                                             global route
+=========================  ===============  ===============  ===============
+setup WNS at SS            -21.3 ps         +0.2 ps          -13.8 ps
+hold WNS at SS             -18.6 ps         +13.0 ps         +13.0 ps
+hold WNS at FF             -14.7 ps         +10.0 ps         +10.0 ps
+slew and load violations   0                0                0
+=========================  ===============  ===============  ===============
+
+The repair added 952 cells (896 of them hold buffers), resized 292 (12 to other pin shapes) and removed
+13, and 1,989 nets were left to route again. The extraction of a routed database, the ECO's detailed
+route and its DRT-1231 retry have not yet run on this block.

@@ -13,7 +13,9 @@ MODE_SDC := constraints/uleq_func.sdc constraints/uleq_shift.sdc
 CTS_INPUTS := $(PLACED_DB) $(BACKEND_TCL) $(FLOW_SDC) flow/cts.tcl flow/scan_restitch.tcl
 GRT_INPUTS := $(BACKEND)/6_cts.odb $(BACKEND_TCL) $(FLOW_SDC) flow/global_route.tcl
 ROUTE_INPUTS := $(BACKEND)/7_grt.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) flow/detail_route.tcl
-FINAL_INPUTS := $(BACKEND)/8_route.odb $(BACKEND_TCL) $(FLOW_SDC) $(MODE_SDC) flow/final.tcl
+ECO_INPUTS := $(BACKEND)/8_route.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) $(FLOW_SDC) flow/eco.tcl \
+	$(SLICE_SITES) scripts/check_slices.tcl scripts/check_m7_routes.tcl
+FINAL_INPUTS := $(BACKEND)/8_eco.odb $(BACKEND_TCL) $(FLOW_SDC) $(MODE_SDC) flow/final.tcl
 
 # GDS STREAM
 # The platform's layout technology names its LEF files relative to the DEF, so a run-time copy names
@@ -30,10 +32,11 @@ VIEWS_INPUTS := $(BACKEND)/9_final.odb $(BACKEND)/9_final.spef $(BACKEND)/9_fina
 	$(BACKEND)/route_iterations.txt \
 	$(FLOW_SDC) $(MODE_SDC) flow/views.tcl flow/slices.tcl flow/slice_rules.tcl $(SLICE_SITES)
 
-.PHONY: cts grt route final gds views signoff
+.PHONY: cts grt route eco final gds views signoff
 cts: $(BACKEND)/6_cts.odb
 grt: $(BACKEND)/7_grt.odb
 route: $(BACKEND)/8_route.odb
+eco: $(BACKEND)/8_eco.odb
 final: $(BACKEND)/9_final.odb $(BACKEND)/9_final.gds
 gds: $(BACKEND)/9_final.gds
 views: $(VIEWS)/views.done
@@ -54,6 +57,7 @@ $(BACKEND)/route_iterations.txt: FORCE
 	@mkdir -p $(BACKEND)
 	@echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call backend_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call backend_stamp,final,$(FINAL_INPUTS)))
 $(eval $(call backend_stamp,gds,$(GDS_INPUTS)))
 $(eval $(call backend_stamp,views,$(VIEWS_INPUTS)))
@@ -78,6 +82,15 @@ $(BACKEND)/7_grt.odb: $(BACKEND)/grt.hash
 
 $(BACKEND)/8_route.odb: $(BACKEND)/route.hash
 	$(call backend_stage,8_route,$(BACKEND_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/detail_route.tcl)
+
+# The ECO extracts the routed database in a session of its own, then repairs and routes again. A
+# database with a slice register off its site or a wire in an M7 bundle is set aside as
+# 8_eco_failed.odb, and the stage fails.
+$(BACKEND)/8_eco.odb: $(BACKEND)/eco.hash
+	$(call backend_stage,8_eco_extract,$(BACKEND_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call backend_stage,8_eco,$(BACKEND_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl)
+	@$(MAKE) --no-print-directory -k check-slices check-m7-routes CHECK_DB=$@ CHECK_SITES=$(SLICE_SITES) \
+	  CHECKS=$(BACKEND)/checks/8_eco || { mv $@ $(BACKEND)/8_eco_failed.odb; exit 1; }
 
 $(BACKEND)/9_final.odb $(BACKEND)/9_final.def $(BACKEND)/9_final.v $(BACKEND)/9_final.spef &: $(BACKEND)/final.hash
 	$(call backend_stage,9_final,$(BACKEND_ENV) $(OPENROAD) flow/final.tcl)
@@ -110,7 +123,7 @@ $(VIEWS)/views.done: $(BACKEND)/views.hash
 # Every check runs even after one fails, and the target fails if any did. The physical checks hold
 # the final database and netlist.
 SIGNOFF_CHECKS := check-floorplan four-state four-state-fault bench-assertions bench-assertions-fault
-FINAL_CHECKS := scan-flush check-slices check-vt check-scan check-clocks check-m7-routes
+FINAL_CHECKS := scan-flush check-slices check-vt check-scan check-clocks check-m7-routes check-views
 
 signoff: views
 	@rm -f $(BACKEND)/signoff.failed

@@ -64,3 +64,11 @@ set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # values are the extraction rules'.
 set extraction_rules $platform_dir/rcx_patterns.rules
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# ECO
+# Nets that the ECO buffers are repaired on placement estimates and only then routed, so the slew and
+# load limits keep a margin of 10% there.
+set eco_slew_margin 10
+set eco_cap_margin 10
+# Each DRT-1231 stop costs the router's setup again, so the ECO route gives up after three.
+set eco_route_attempts 3
