@@ -21,6 +21,11 @@ n1r    n1 with ``-routability_driven`` global placement, to placement
 n2a    only the FIFO entry columns in the flanks, and a density screen of 45% over the middle of
        the band (core x 80 to 273.24 um, y 60 to 140 um) during global placement, 6 threads
 n2b    n2a with the screen over the whole band height (y 42 to 167.5 um), 6 threads
+n2d    n2a's screen from x = 110.6 um with a global placement density of 0.56, 6 threads; stopped
+       in its last repair at -65.7 ps with 1,270 failing endpoints, to free the machine
+n3     ``make grt`` on a clean clone of 8b50bd9: the FIFO entries in the flanks, the screen of 45%
+       from the SRAMs' east edge (x = 110.6 um), the retimed pilot generator and the new clock tree
+       stage; stopped after the tree for run n5
 =====  ========================================================================================
 
 Why the band is dense
@@ -58,6 +63,8 @@ n2a    66.6%, 2           -140.0 /
                           -1,756 ps
 n2b    69.1%, 1           -104.7 /
                           -119,142 ps
+n3     65.2%, 1           -86.8 /          68.6%, 4, 1,713
+                          -1,048 ps
 =====  =================  ===============  ========================  =========================
 
 - n1 thinned the band's east third (the square of base's densest went from 77.8% to 65.1% at
@@ -72,6 +79,30 @@ n2b    69.1%, 1           -104.7 /
 - An independent review of n1's change (``doc/design_review.rst``, rows 16 to 19) found that the
   tracking file in the flanks cut the slack of the correction loop's read index from 293.8 to 62.2 ps
   at placement. The tracking file therefore stays in the band from n2a on.
+
+- n3 brought the densest square after the tree from 84.6% to 68.6%, with 1,713 hold buffers against
+  9,083. Its worst setup after the tree is again the whitening unit's root lookup (-94.4 ps, TNS
+  -7,170 ps), now as a path of the RTL: the lookup had 54 ps to spare without wires. The lookup
+  was retimed in the RTL (bf60851) with this report as the reason. ``make check-clocks`` passes
+  (clk_core skew 79.0 ps at SS, 72.9 ps at FF; clk_cfg +4.1 ps). The cell area by square after the
+  tree shows the 45% screen overshooting: the middle of the band east of the SRAMs holds 39 to 55%
+  and its east end 5 to 20%, while the north flank and the top of the band reach 64% and the west
+  part of the band, where the screen pushed logic, 69%::
+
+      y\x      5     25     45     65     85    105    125    145    165    185    205    225    245
+        182      -      -      -      -  26.3%  57.2%  58.8%  54.0%  56.6%  59.4%  62.9%  63.3%  51.6%
+        162  27.0%  30.8%      -  33.6%  41.2%  61.5%  61.7%  56.4%  58.0%  60.4%  63.1%  63.9%  56.8%
+        142  53.3%  54.0%  57.4%  57.4%  58.1%  62.8%  62.4%  59.3%  59.2%  61.6%  64.5%  63.2%  54.9%
+        122  62.1%  62.2%  60.5%  63.4%  61.3%  56.7%  54.0%  49.2%  49.0%  53.1%  54.3%  47.4%  32.6%
+        102  59.8%  61.5%  59.4%  66.9%  63.8%  52.2%  48.2%  40.8%  42.7%  46.6%  46.3%  38.9%  18.6%
+         82  49.7%  58.9%  58.8%  68.6%  66.6%  54.4%  51.1%  44.4%  47.0%  49.9%  49.5%  42.5%  20.2%
+         62  51.0%  60.4%  58.4%  65.0%  63.1%  51.4%  45.8%  41.2%  42.1%  44.9%  44.7%  31.7%  11.4%
+         42  56.3%  59.5%  57.0%  60.9%  60.8%  56.4%  53.8%  49.9%  50.1%  52.8%  48.9%  26.4%   5.6%
+         22  44.0%  51.5%  55.7%  49.5%  52.2%  61.9%  60.5%  56.8%  55.1%  53.5%  52.7%  34.9%  10.9%
+          2      -  29.5%  40.4%  20.4%  31.3%  52.1%  50.8%  45.1%  33.1%  26.8%  38.7%  38.0%  16.1%
+
+  (lower left corner of each square in die um; a dash where rows cover less than a quarter of the
+  square).
 
 Decision
 --------

@@ -55,3 +55,5 @@ grt,2026-12-22-band-density-n1,df71b9c+fifo_tracking_flanks,-29.6,-2769.0,-18.0,
 place,2026-12-22-band-density-n1r,df71b9c+fifo_tracking_flanks+routability_driven,1.5,0.0,,,,23144.0,159710,,
 place,2026-12-22-band-density-n2a,df71b9c+fifo_flanks+screen_x80_45,-140.0,-1756.1,,,,23330.7,160599,,
 place,2026-12-22-band-density-n2b,df71b9c+fifo_flanks+screen_band_45,-104.7,-119142.2,,,,23461.5,160901,,
+place,2026-12-22-band-density-n3,8b50bd9,-86.8,-1048.3,,,,23358.3,160565,3511,1732
+cts,2026-12-22-band-density-n3,8b50bd9,-94.4,-7170.3,2.6,,,24244.4,165693,,

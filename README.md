@@ -123,7 +123,7 @@ This is above the 20-minute aim because `make place` alone took 26 minutes.
 
     make signoff
 
-builds every stage (`make cts`, `grt`, `route`, `final`, `gds`, `views`), then runs `signoff run
+builds every stage (`make cts`, `grt`, `route`, `eco`, `final`, `gds`, `views`), then runs `signoff run
 signoff/uleq.toml` whole and the project's own checks on the final database, and fails if any of them
 fails. It takes hours: run l reached detailed routing after 2 hours 5 minutes, its route stage took
 2 hours 14 minutes for one pass, and on the routed design the sign-off run took 2 hours 30 minutes and the
@@ -132,6 +132,7 @@ ROUTE_ITERATIONS=N` stops the detailed router after N passes. Every stage adds a
 time and peak resident memory to `build/flow/reports/runtime.txt` (`1_synth 159 s 657 MB`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make four-state`,
-`make bench-assertions`, `make check-clocks` (on a database with a clock tree) and `make check-m7-routes`
-(on a routed one), each own check with a `-fault` target that must fail. `python3 model/gen_cases.py`
+`make bench-assertions`, `make check-clocks` and `make check-density` (on a database with a clock
+tree), `make check-m7-routes` (on a routed one) and `make check-views` (on the hand-off views), each own
+check with a `-fault` target that must fail. `python3 model/gen_cases.py`
 rewrites the vectors and `python3 scripts/gen_tables.py` the tables.
