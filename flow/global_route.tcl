@@ -50,11 +50,13 @@ global_route -end_incremental -congestion_report_file $report_dir/7_grt_congesti
 # the router's 3D maze: run k's setup repair ran 70 minutes at 172,000 nets without finishing its first
 # 79 endpoints, where the tree stage's repair on placement parasitics takes minutes. The slack on the
 # routed parasitics is reported below, and what is left stands in sign-off; a repair on extracted
-# parasitics after detailed routing is not yet a stage. The incremental route starts ahead of the
-# repair, so that it routes every net that the repair and the legalization change.
+# parasitics after detailed routing is the ECO stage. The incremental route starts ahead of the
+# repair, so that it routes every net that the repair and the legalization change. Buffer removal is
+# left out: it merges two nets, and on the placements of runs m and n4 the incremental router stopped
+# with GRT-0013 on a merged net it did not hold.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_timing.rpt \
