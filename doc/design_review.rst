@@ -158,7 +158,8 @@ multiplier moved), in the edge pins (unchanged) or in the rows (no fixed cells o
        The 5.6 points of fixed cells that this puts back into the square of row 17 are left to the
        density screens of row 17. Copying the read index register would change the frozen RTL for a
        path that the band keeps short.
-     - Placement and tree timing of this path in the next full run, judged by the timing reports.
+     - Runs n3 to n5 (``runs/2026-12-22-band-density-n.rst``) keep the tracking file in the band; the
+       path is not among the worst after their trees. Routed timing is still to come.
    * - 17
      - The change thins the east third, but the limit applies to every 40 um square. At placement the
        square at x = 204.6 to 244.6 um, y = 82.2 to 122.2 um fell from 77.8% to 65.1%, while 20 of 124
@@ -171,7 +172,8 @@ multiplier moved), in the edge pins (unchanged) or in the rows (no fixed cells o
        ``flow/settings.tcl``) holds global placement to a lower density in the middle of the band east
        of the lane's head, and is removed before repair and legalization. A lower density over the
        whole core cost 75 ps of setup in run m.
-     - Global route of the next full run, judged by ``make check-density`` and the timing reports.
+     - ``make check-density`` on runs n3 to n5: the densest square after the tree fell from 84.6% to
+       68.3 to 68.6%, with 4 squares above 65%, now in the band west of the SRAMs' east edge. Not met.
    * - 18
      - Each entry's clock gate drives flops in both flanks. At placement the 24 tracking gates sit in
        the band at y = 153 to 156 um, and their farthest flop is now 151 um away on average (109 um
@@ -183,8 +185,8 @@ multiplier moved), in the edge pins (unchanged) or in the rows (no fixed cells o
      - Partly made: the tracking file stays in the band (row 16), so only the FIFO gates reach into
        the flanks. If the tree report names the FIFO flops, give each entry one gate per flank with
        the same enable.
-     - Clock tree of the next full run, judged by ``make check-clocks`` and the sign-off ``clocks``
-       check.
+     - ``make check-clocks`` on runs n3 and n4 passes after the tree (skew 79.0 and 91.5 ps at SS); the
+       sign-off ``clocks`` check needs a routed database.
    * - 19
      - ``doc/floorplan.rst`` says that a flank slice lies 42 to 62 um from the same bit's band slice
        and that the paths gain at most that much wire. Between the registers it is up to 67.2 um

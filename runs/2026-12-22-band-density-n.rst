@@ -26,6 +26,10 @@ n2d    n2a's screen from x = 110.6 um with a global placement density of 0.56, 6
 n3     ``make grt`` on a clean clone of 8b50bd9: the FIFO entries in the flanks, the screen of 45%
        from the SRAMs' east edge (x = 110.6 um), the retimed pilot generator and the new clock tree
        stage; stopped after the tree for run n5
+n4     ``make grt`` on a clean clone of bf60851 (n3 with the whitening lookup retimed); its global
+       route stage stopped with GRT-0013 and ran again by hand with 3b4f872's script on the same
+       tree database (the tree stage's inputs differ only in the unused ECO settings)
+n5     n4 with the screen at 55% instead of 45% (2d32a6c, changed by hand, not committed)
 =====  ========================================================================================
 
 Why the band is dense
@@ -65,6 +69,10 @@ n2b    69.1%, 1           -104.7 /
                           -119,142 ps
 n3     65.2%, 1           -86.8 /          68.6%, 4, 1,713
                           -1,048 ps
+n4     66.0%, 1           +0.4 / 0 ps      68.6%, 4, 1,736           -45.7 / -10,639 ps,
+                                                                     +24.2 / -17.6 ps, none
+n5     65.6%, 1           -5.6 / -69 ps    68.3%, 4, 2,166           -39.5 / -4,560 ps,
+                                                                     +0.3 / -33.7 ps, none
 =====  =================  ===============  ========================  =========================
 
 - n1 thinned the band's east third (the square of base's densest went from 77.8% to 65.1% at
@@ -104,8 +112,45 @@ n3     65.2%, 1           -86.8 /          68.6%, 4, 1,713
   (lower left corner of each square in die um; a dash where rows cover less than a quarter of the
   square).
 
+- n4's global route stage stopped in its setup repair, inside the incremental route, as run m's did::
+
+      [ERROR GRT-0013] Net net54748 is not present in FastRouteCore structures when trying to merge with net net52787
+      Error: global_route.tcl, 57 GRT-0013
+
+  With buffer removal left out of that repair (3b4f872, as run m2 did by hand) the stage ended. n5's
+  placement passed the same line without the change.
+- Both global routes ended without overflow, but after 11 (n4) and 9 (n5) extra iterations, against 1
+  for n1; M3 is the fullest layer at 50% (n4). Wire length rose from n1's 1,639,269 um to 1,746,840
+  um (n4) and 1,697,567 um (n5): the screen moves logic away from the lane's registers.
+- Setup after global route is -45.7 ps at SS in n4 (worst ``u_frontend.residual_e[1]`` to
+  ``u_frontend.product_sum_q[87]``, then ``u_covariance.front_bank_q[5]`` to
+  ``u_frontend.cov_write_data[26]``) and -39.5 ps in n5 (the Doppler unit's own root lookup,
+  ``u_doppler.u_datapath.rsqrt_input_q[25]`` to ``u_rsqrt.table_value[0]``, which kept one stage).
+  Run l had -28.1 ps here. Hold at FF is -17.6 ps (n4) and -33.7 ps (n5); the ECO stage is where it
+  is to be closed on extracted parasitics.
+- The global route stage peaked at 5.9 GB and took 2,332 s (n4) and 2,362 s (n5); placement 916 to
+  1,334 s and the tree 1,223 to 1,279 s, with other runs sharing the machine.
+- After the tree the densest squares (68.3 to 68.6%) lie in the band west of the SRAMs' east edge (x
+  64.6 to 124.6 um), where the lane's head, the whitening unit and the front end's SRAM side meet and
+  the screen pushes from the east; the middle of the band east of the SRAMs is at 39 to 55%. The
+  65% measure is not met.
+
+Next
+----
+
+- The screen overshoots: the next trial should spread the screened logic east (the band's east end
+  and the south flank east of x = 215 um are nearly empty) rather than west, for example by a screen
+  only over the busiest columns or by moving the eastern columns apart, and it should judge the west
+  band's 68%.
+- Retime the Doppler unit's root lookup as the whitening unit's was (run n5's report line), and look
+  at the front end's residual product sum (run n4's).
+- Detailed routing has not been run on any database of this flow.
+
 Decision
 --------
 
 The flow takes n2a's arrangement with the screen starting at the SRAMs' east edge (x = 110.6 um), so
-that nothing west of it is pushed: ``density_screens`` in ``flow/settings.tcl`` (d44e16c).
+that nothing east of the SRAMs' west part is pushed into it: ``density_screens`` in
+``flow/settings.tcl`` (d44e16c), at 45%. n5's 55% gave 6 ps better setup after global route but 16 ps
+worse hold at FF and the same density; the setting stays at 45% until a trial of the next list
+decides.

@@ -57,3 +57,9 @@ place,2026-12-22-band-density-n2a,df71b9c+fifo_flanks+screen_x80_45,-140.0,-1756
 place,2026-12-22-band-density-n2b,df71b9c+fifo_flanks+screen_band_45,-104.7,-119142.2,,,,23461.5,160901,,
 place,2026-12-22-band-density-n3,8b50bd9,-86.8,-1048.3,,,,23358.3,160565,3511,1732
 cts,2026-12-22-band-density-n3,8b50bd9,-94.4,-7170.3,2.6,,,24244.4,165693,,
+place,2026-12-22-band-density-n4,bf60851,0.4,0.0,,,,23350.4,160475,3512,1334
+cts,2026-12-22-band-density-n4,bf60851,-47.1,-4228.7,8.6,,,24227.4,165452,3621,1279
+grt,2026-12-22-band-density-n4,bf60851+grt_3b4f872,-45.7,-10638.7,-17.6,0,,24283.3,165874,5873,2332
+place,2026-12-22-band-density-n5,2d32a6c+screen55,-5.6,-69.2,,,,23299.6,160293,3513,916
+cts,2026-12-22-band-density-n5,2d32a6c+screen55,-36.5,-5362.9,6.0,,,24187.1,165538,3573,1223
+grt,2026-12-22-band-density-n5,2d32a6c+screen55,-39.5,-4560.3,-33.7,0,,24224.0,165828,5874,2362

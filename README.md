@@ -7,13 +7,13 @@ whitens and combines the two receive antennas, tracks the residual phase per sub
 equalized symbols with a gain to the demapper. It is built as one flat ASAP7 macro, `uleq`, for
 1.0625 GHz, with nine 256x64 SRAMs. The chip carries four instances.
 
-The block is **not signed off**. It is placed within the clock's margin, has its clock trees, is
-globally routed with no overflow, and run l took it through one pass of the detailed router, the final
-stage, the GDS, the views and a whole sign-off run: `make signoff ROUTE_ITERATIONS=1` ran to its end
-with `SIGNOFF OPEN` (22 checks pass; routing, DRC, LVS, slack, clocks and electrical fail, each under a
-row of `signoff/pending`) and two of its own checks failing (clock skew, M7 bundles). The route is dirty
-(41,017 rule violations and 8,035 shorts after the one pass), and setup and hold are not met (see the
-table, `runs/2026-12-21-signoff-l.rst` and `signoff/pending`).
+The block is **not signed off**. The last routed database is run l's (`runs/2026-12-21-signoff-l.rst`):
+`make signoff ROUTE_ITERATIONS=1` ran to its end with `SIGNOFF OPEN` (22 checks pass; routing, DRC,
+LVS, slack, clocks and electrical fail, each under a row of `signoff/pending`), a dirty one-pass route
+(41,017 rule violations and 8,035 shorts) and two own checks failing (clock skew, M7 bundles). Since
+then the floorplan, the clock tree stage, the scan order and two RTL paths were reworked to remove the
+causes, and a post-route ECO stage was added; the present flow has been run to global route (runs n3
+to n5 in `runs/2026-12-22-band-density-n.rst`), not yet through detailed routing and sign-off.
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
@@ -23,11 +23,14 @@ edges of the west part, the lane's bit-sliced register columns running west to e
 between the SRAM rows, element inputs on the west edge, outputs on the east edge, register access and
 clocks on the north edge, scan on the south edge. The south-east part of the core holds no cells, only
 the wires to the scan ports. The route is dirty: one pass of the detailed router.
-`runs/uleq_placement.png` is run k's database after the clock tree, without routes.
+`runs/uleq_placement.png` is run n4's database after the clock tree (bf60851), without routes:
+the output FIFO's entry columns stand in the flanks north and south of the band, and the middle of the
+band east of the SRAMs is thinner than in run l.
 
 ## Targets and results
 
-Runs d to m are recorded in `runs/`. Run j is `make signoff` on a clean checkout of edf206a (detailed
+Runs d to n are recorded in `runs/`. Run n4 is `make grt` on a clean clone of bf60851, the present RTL,
+floorplan and clock tree stage; its global route stage ran with 3b4f872's script. Run j is `make signoff` on a clean checkout of edf206a (detailed
 route from 66fcb03) on the first core. Run k is `make signoff ROUTE_ITERATIONS=1` on a clean checkout
 of 8146927 (global route from d619ca4) on the derived outline. Run l is `make signoff
 ROUTE_ITERATIONS=1` on a clean checkout of 7df6bbc (route from d53d2e1, views and sign-off from
@@ -36,24 +39,24 @@ run k's.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS +0.1 ps | run k |
-| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -12.3 ps, TNS -37.9 ps after the tree; -28.1 ps, TNS -3,156.3 ps after global route and repair; -102.3 ps, TNS -26,798.8 ps on the final stage's extraction of the one-pass route | runs k and l |
-| hold at SS and FF | not negative | +11.2 and +0.6 ps after the tree; -17.8 and -25.2 ps after global route and repair; -16.2 and -25.5 ps (TNS -1,003.3 ps at FF) on the final extraction | runs k and l |
-| global route | no overflow | none, after 3 extra iterations, 1,633,143 um | run k |
+| clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS +0.4 ps | run n4 |
+| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -47.1 ps, TNS -4,228.7 ps after the tree; -45.7 ps, TNS -10,638.7 ps after global route and repair (run n4); run l: -102.3 ps, TNS -26,798.8 ps on the final stage's extraction of the one-pass route | runs n4 and l |
+| hold at SS and FF | not negative | +25.7 and +8.6 ps after the tree with 1,736 hold buffers (run l: 9,083); +24.2 and -17.6 ps after global route and repair (run n4); run l: -16.2 and -25.5 ps on the final extraction | runs n4 and l |
+| global route | no overflow | none, after 11 extra iterations, 1,746,840 um, 5.9 GB peak | run n4 |
 | detailed route | no violation | 56,852 violations by the router's count after one pass (1 h 54 min, 47.7 GB at its peak), most in the east third of the lane band, where cells fill up to 84% of the area; sign-off's routing check: 41,017 rule violations, 8,035 shorts, no open net | run l (run k the same; run j: 57,878) |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
-| size | about 52,000 placed cells | 142,339 synthesized, 159,758 placed, 173,249 after global route and in the final database (and 894,162 fillers) | run l |
-| utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run k |
+| size | about 145,000 synthesized cells, about 175,000 after the tree and hold repair (corrected at RTL freeze from the first estimate of 52,000) | 142,553 synthesized, 160,475 placed, 165,452 after the tree (run n4); run l: 173,249 in the final database | run n4, run l |
+| utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run n4 |
 | outline | 54% at about 1.3:1 for the measured area | 273.24 x 209.52 um (1.30:1, 54.1% for run j's area) from run k on; runs to j built 261.36 x 205.2 um (57.8%) | `flow/settings.tcl`, `doc/floorplan.rst` |
-| SLVT share | at most 25% of cells | 1.6% after placement, 2.4% after global route | run k |
+| SLVT share | at most 25% of cells | 3.0% after placement, 4.7% after the tree | run n4 |
 | correction loop | within 24 cycles (12 by design) | 11 cycles at half rate | `doc/lane.rst`, bench assertions |
 | bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
-| coverage | 90% of lines and branches | 99.1% lines, 97.9% branches | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` |
+| coverage | 90% of lines and branches | 99.07% lines, 97.65% branches | `signoff --only coverage` (bf60851) |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` (bf60851) |
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; the one-pass route leaves 279 signal shapes in the bundles (`make check-m7-routes` fails) | `make check-floorplan`, `make check-m7-routes` on run l |
-| slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on the 19:50 placement |
-| scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,160 flops flush the pattern | `make scan-flush`, `make check-scan` |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after the tree: `clk_core` skew 74.0 ps at SS and 60.4 ps at FF, `make check-clocks` passes (run k); on the final database: skew 110.3 ps at SS and 82.5 ps at FF, `clk_cfg` +11.7 and +4.9 ps from `clk_core` against bounds of 12.6 and 7.3 ps, `make check-clocks` fails on the SS skew | runs k and l |
+| slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
+| scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after the tree: `clk_core` insertion 395.0 ps mean at SS, skew 91.5 ps at SS and 68.9 ps at FF, `clk_cfg` +13.2 and +4.8 ps (bounds 13.6 and 7.7 ps), `make check-clocks` passes with little margin (run n4; run n3: skew 79.0 ps); run l's final database: skew 110.3 ps at SS, `make check-clocks` fails | runs n4, n3 and l |
 | IR drop | 2% per rail | passes | run l, `signoff run` |
 | DRC, LVS, antennas | clean | DRC: 24 of 27 items fail on the one-pass route's GDS (M4.S.2 648, M5.S.2 491, ...); LVS: 1,638 shorts, one between VDD and VSS; antennas not applicable (the kit has no antenna rules) | run l, `signoff run` |
 
@@ -68,8 +71,14 @@ constraints for `func` and `shift`, and the flow through global placement and re
 floorplan within the clock's margin (run i, -3.8 ps), with its own checks of the floorplan, scan chains,
 slices and Vt share.
 
-Open: the cell count against the estimate, timing after routing, a clean detailed route, and every
-check that needs one. `make signoff` builds every stage from a clean checkout. Run l
+Since run l: the lane's output FIFO entries stand in the flanks and a density screen thins the
+band during global placement (densest square after the tree 84.6% -> 68.6%, runs n), the scan chains
+are stitched again in clock tree order (hold buffers 9,083 -> 1,736), the tree is kept off M7, two RTL
+paths were retimed (pilot generator, whitening lookup), a post-route ECO stage exists (not yet run
+with its detailed route), and CI runs its two tracks side by side (28 minutes).
+
+Open: timing after routing (-45.7 ps at SS after global route in run n4), the 65% density measure
+(four squares at up to 68.6%), a clean detailed route, and every check that needs one. `make signoff` builds every stage from a clean checkout. Run l
 (`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` to its end: its figures up to
 global route equal run k's, its one detailed-route pass left 41,017 rule violations and 8,035 shorts
 by sign-off's routing check, most in the east third of the lane band, where cells fill up to 84% of
