@@ -49,7 +49,9 @@ rows, the sign-extension constant and the rounding bias to a sum and a carry wor
 cycle, weighted by 2^16 when asked. The accumulator then either starts a sum from them or adds them to
 the running sum, and the result stage shifts right and limits the sum. A product
 whose operands are selected in cycle ``t`` has its result written at the end of cycle ``t + 3``, and a
-product selected in cycle ``t + 4`` can use it. The schedules below list the work by the slot in which
+product selected in cycle ``t + 4`` can use it. The reciprocal square root lookup registers its table
+index and shift before the table, so ``T`` and ``k`` of a result written into it can be used two cycles
+later, by a product selected in cycle ``t + 6``. The schedules below list the work by the slot in which
 it is decoded, one cycle before it is carried out.
 
 Every rounding is ``rnd(v, s)``. The sum's first product brings the bias ``2^(s - 1)`` into the carry-save
@@ -81,14 +83,15 @@ slot   product                                         result
 7, 8   the same for ``r.im``                           ``rho.im``, rnd ``31 - 2k``, saturated
 10     ``2^30 - c * c``; arccosine index of ``c``      reciprocal square root input; ``theta``
 12     ``theta * LAG_TABLE[rs2 - rs1]``, rnd 16        ``omega_m``
-15     ``rho.im * T'``, rnd ``16 - k'``, clamped       ``alpha_m``
-16,17  ``omega_m * a + omega * b``, rnd 2              ``omega`` of the carrier
-19,20  ``alpha_m * a + alpha * b``, rnd 2              ``alpha`` of the carrier, valid set
+16     ``rho.im * T'``, rnd ``16 - k'``, clamped       ``alpha_m``
+17,18  ``omega_m * a + omega * b``, rnd 2              ``omega`` of the carrier
+19,20  ``alpha * b + alpha_m * a``, rnd 2              ``alpha`` of the carrier, valid set
 =====  ==============================================  ===================================
 
 The filter is ``omega + rnd(omega_m - omega, 2) = rnd(3 omega + omega_m, 2)``, so ``a = 1`` and
-``b = 3``. With the valid bit clear, ``a = 4`` and ``b = 0`` give ``omega_m`` itself. The fit ends at
-slot 24.
+``b = 3``. With the valid bit clear, ``a = 4`` and ``b = 0`` give ``omega_m`` itself. ``T'`` of slot 10's
+input can be read from slot 16 on, and ``alpha_m`` from slot 20 on. The alpha sum therefore starts with
+the old state and adds ``alpha_m`` last, and the fit still ends at slot 24.
 
 Weights
 -------
@@ -107,8 +110,9 @@ slot   work
 14-17  tables and ``R.im`` of data symbol 0, as in every period
 =====  ==========================================================================================
 
-Periods 0 to 12 follow, 18 slots each. Period ``n`` finishes the weights of data symbol ``n - 1``,
-sums the numerators of symbol ``n`` and prepares symbol ``n + 1``:
+The reciprocal square root input of slot 12 is read by period 0's ``T * T`` in its slot 0, the first
+slot that the lookup allows. Periods 0 to 12 follow, 18 slots each. Period ``n`` finishes the weights
+of data symbol ``n - 1``, sums the numerators of symbol ``n`` and prepares symbol ``n + 1``:
 
 =====  ==========================================================================================
 slot   work

@@ -173,7 +173,7 @@ The job latches the covariance and the carrier's loading, then runs a fixed sche
 multiplier (24 x 16 bits: operands registered, carry-save words, product) and the reciprocal square root
 lookup. A product issued in step ``n`` is ready in step ``n + 3``. The engine's lookup registers its table
 index and shift before the table, so an argument written in step ``n`` gives ``T`` and ``k`` in step
-``n + 3``. The Doppler unit's lookup keeps one stage.
+``n + 3``. The Doppler unit's lookup has the same two stages.
 
 ======  =====================================================================
 step    work

@@ -97,7 +97,9 @@ module uleq_doppler_datapath
   // RECIPROCAL SQUARE ROOT
   logic [15:0] rsqrt_value;
 
-  uleq_rsqrt_lookup u_rsqrt (
+  uleq_rsqrt_lookup #(
+    .STAGES(2)
+  ) u_rsqrt (
     .clk(clk),
     .x(rsqrt_input_q),
     .table_value(rsqrt_value),

@@ -126,33 +126,35 @@ module uleq_doppler_sequencer
       end
 
       // omega_m and alpha_m
+      // The lookup takes two cycles, so T and k of the slot 10 input are read from slot 16 on.
       5'd12: begin
         fit_operation = product(NEW_SUM, A_LAG_RECIPROCAL, B_SINE, SHIFT_16);
         fit_operation.destination = DEST_N1_RE;
       end
-      5'd15: begin
+      5'd16: begin
         fit_operation = product(NEW_SUM, A_RD_IM, B_RSQRT, SHIFT_ALPHA);
         fit_operation.mode = MODE_CLAMP;
         fit_operation.destination = DEST_N1_IM;
       end
 
       // Filter as rnd(3 x + x_m, 2), or rnd(4 x_m, 2) with no valid state.
-      5'd16: begin
+      // The alpha sum starts with the old state, since alpha_m can be read only from slot 20 on.
+      5'd17: begin
         fit_operation = product(NEW_SUM, A_N1_RE, B_COEFFICIENT, SHIFT_2);
         fit_operation.coefficient = COEFFICIENT_NEW;
       end
-      5'd17: begin
+      5'd18: begin
         fit_operation = product(ADD, A_OMEGA, B_COEFFICIENT, SHIFT_2);
         fit_operation.coefficient = COEFFICIENT_OLD;
         fit_operation.destination = DEST_OMEGA;
       end
       5'd19: begin
-        fit_operation = product(NEW_SUM, A_N1_IM, B_COEFFICIENT, SHIFT_2);
-        fit_operation.coefficient = COEFFICIENT_NEW;
+        fit_operation = product(NEW_SUM, A_ALPHA, B_COEFFICIENT, SHIFT_2);
+        fit_operation.coefficient = COEFFICIENT_OLD;
       end
       5'd20: begin
-        fit_operation = product(ADD, A_ALPHA, B_COEFFICIENT, SHIFT_2);
-        fit_operation.coefficient = COEFFICIENT_OLD;
+        fit_operation = product(ADD, A_N1_IM, B_COEFFICIENT, SHIFT_2);
+        fit_operation.coefficient = COEFFICIENT_NEW;
         fit_operation.destination = DEST_ALPHA;
       end
       default: ;

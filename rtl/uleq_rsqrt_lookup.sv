@@ -36,7 +36,7 @@ module uleq_rsqrt_lookup
 
   // INDEX
   // With two stages the index and shift are registered before the table, because normalization and
-  // table together do not fit one cycle of the whitening engine.
+  // table together do not fit one cycle at the slow corner.
   if (STAGES == 2) begin : index_register_g
     always_ff @(posedge clk) begin
       table_index <= normalized - 8'd64;
