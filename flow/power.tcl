@@ -19,8 +19,10 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_sp
   -pitch $bundle_period -offset $m7_pair_offset
 
 # VIAS
+# The M1 and M2 rails are joined by one cut every 1.08 um. pdngen's default fills their whole overlap
+# with cuts at 36 nm, 5.5 million of them, which the detailed router holds in every worker's checks.
 # Cut pitches above M6 follow the DRC deck's cut spacing, not pdngen's default arrays.
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch [dict get $via_cut_pitch M1_M2]
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $via_cut_pitch M6_M7]

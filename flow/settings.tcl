@@ -68,7 +68,7 @@ set m7_strap_width 0.544
 set m7_strap_spacing 1.000
 set m8_strap {1.600 1.600 21.600 4.000}
 set m9_strap {1.600 1.600 24.576 11.000}
-set via_cut_pitch {M6_M7 0.078 M7_M8 0.078 M8_M9 0.114}
+set via_cut_pitch {M1_M2 1.08 M6_M7 0.078 M7_M8 0.078 M8_M9 0.114}
 
 # SLICES
 # The band between the SRAM rows is cut into 16 bit slices of whole rows, and rows left over are split
