@@ -296,8 +296,7 @@ cells after the stage                    172,953                 164,493
 The latest clock pins are now SRAMs fed from distant leaves (``COV2`` 37 ps after the mean at SS), and
 the worst port register is ``u_input.transfer_q`` on a late leaf with no earlier leaf in reach. The
 stage's worst setup path runs from ``u_input.in_valid_q`` through its buffered fanout to the input
-elements. ``make check-clocks`` estimates clock wires on M5 alone (``flow/common.tcl``), the stage on
-M4 to M6.
+elements. The stages after it and ``make check-clocks`` estimate clock wires on the same layers.
 
 Flow and checks
 ---------------

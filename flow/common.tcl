@@ -69,8 +69,12 @@ proc check_supplies {} {
 
 proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
-  # The clock nets are estimated on M5, where the tree will be built, not at the platform's average.
-  set_wire_rc -clock -layer M5
+  dict for {layer rc} $::wire_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+  }
+  set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
+  # The clock nets are estimated on the tree's layers, not at the signals' average.
+  set_wire_rc -clock -layers $::clock_wire_layers
 }
 
 proc report_setup {stage} {

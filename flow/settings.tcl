@@ -100,3 +100,21 @@ set place_density 0.62
 # whitening unit's root lookup by 140 ps.
 set density_screens [list [list $band_east 60 $core_width 140 45]]
 set signal_layers {M2 M7}
+
+# WIRE MODEL
+# Resistance (kohm/um) and capacitance (fF/um) of each routing layer, and of the placement estimate
+# with its vias, fitted with scripts/fit_layer_rc.py to the extraction of run o1's detailed route.
+# The platform's values were 15% low in capacitance over the block, and 40% low on M7, where the free
+# tracks between the bundles are full. The platform's via resistances stand, as the fit matched them
+# within 5%.
+set wire_rc {
+  M2 {0.02972 0.1551}
+  M3 {0.03128 0.1503}
+  M4 {0.01803 0.1691}
+  M5 {0.01899 0.2081}
+  M6 {0.01187 0.1918}
+  M7 {0.01251 0.2432}
+}
+set signal_wire_rc {0.03557 0.1925}
+# Clock wires are estimated on the layers of the tree, M4 and M6 across and M5 upright.
+set clock_wire_layers {M4 M5 M6}

@@ -11,10 +11,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # An SRAM's clock pin is 25 fF, five times a leaf buffer's usual load, so its own buffer is the largest.
 set sram_clock_buffer BUFx24_ASAP7_75t_L
-# The clock stays off M7, whose free tracks lie between the reserved bundles, and its wires are
-# estimated on the layers that it uses, M4 and M6 across and M5 upright.
+# The clock stays off M7, whose free tracks lie between the reserved bundles. Its wires are estimated
+# on the layers that it uses (clock_wire_layers in flow/settings.tcl).
 set clock_layers {M4 M6}
-set clock_wire_layers {M4 M5 M6}
 # Leaf clusters of up to 16 flops within 25 um, and a buffer at least every 80 um of trunk. With the
 # builder's own clusters of about 8 flops, a flop sat 12 to 15 cells below its clock pin.
 set clock_cluster_size 16
