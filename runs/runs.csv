@@ -63,3 +63,9 @@ grt,2026-12-22-band-density-n4,bf60851+grt_3b4f872,-45.7,-10638.7,-17.6,0,,24283
 place,2026-12-22-band-density-n5,2d32a6c+screen55,-5.6,-69.2,,,,23299.6,160293,3513,916
 cts,2026-12-22-band-density-n5,2d32a6c+screen55,-36.5,-5362.9,6.0,,,24187.1,165538,3573,1223
 grt,2026-12-22-band-density-n5,2d32a6c+screen55,-39.5,-4560.3,-33.7,0,,24224.0,165828,5874,2362
+place,2026-12-23-route-o,2a43591,0.4,0.0,,,,23350.4,160475,3514,1056
+cts,2026-12-23-route-o,2a43591,-47.1,-4228.7,8.6,,,24227.4,165452,3623,1447
+grt,2026-12-23-route-o,2a43591,-45.7,-10638.7,-17.6,0,,24283.3,165874,5885,2505
+route,2026-12-23-route-o1,2a43591+m1m2_cuts_1.08,-90.5,-24253.5,-12.2,,49246,,,38779,4321
+place,2026-12-22-trials-p,69ad445+density0.58,-39.7,-181.5,,,,23396.6,160747,3518,1830
+cts,2026-12-22-trials-p,69ad445+density0.58,-158.6,-34865.4,3.0,,,24270.4,165691,3496,1596
