@@ -67,5 +67,7 @@ place,2026-12-23-route-o,2a43591,0.4,0.0,,,,23350.4,160475,3514,1056
 cts,2026-12-23-route-o,2a43591,-47.1,-4228.7,8.6,,,24227.4,165452,3623,1447
 grt,2026-12-23-route-o,2a43591,-45.7,-10638.7,-17.6,0,,24283.3,165874,5885,2505
 route,2026-12-23-route-o1,2a43591+m1m2_cuts_1.08,-90.5,-24253.5,-12.2,,49246,,,38779,4321
-place,2026-12-22-trials-p,69ad445+density0.58,-39.7,-181.5,,,,23396.6,160747,3518,1830
-cts,2026-12-22-trials-p,69ad445+density0.58,-158.6,-34865.4,3.0,,,24270.4,165691,3496,1596
+place,2026-12-22-trials-p-q-r-p,69ad445+density0.58,-39.7,-181.5,,,,23396.6,160747,3518,1830
+cts,2026-12-22-trials-p-q-r-p,69ad445+density0.58,-158.6,-34865.4,3.0,,,24270.4,165691,3496,1596
+place,2026-12-22-trials-p-q-r-q,69ad445,1.1,0.0,,,,23355.1,160544,3512,1651
+cts,2026-12-22-trials-p-q-r-q,69ad445,-47.3,-7709.5,7.9,,,24283.2,166221,3446,2109

@@ -1,8 +1,9 @@
-Density and clock tree trials p and r, 2026-12-22
-=================================================
+Density, clock tree and Doppler trials p, q and r, 2026-12-22
+=============================================================
 
-Two changes tried beside run o (``runs/2026-12-23-route-o.rst``), each in a clone changed by hand and
-not committed, 8 threads. Both were stopped after the tree stage and neither is in the flow.
+Three runs beside run o (``runs/2026-12-23-route-o.rst``), 8 threads, each stopped after the tree
+stage. Trials p and r were changed by hand in a clone and are not in the flow; run q is a clean clone
+of 69ad445.
 
 Trial p: global placement density 0.58
 --------------------------------------
@@ -63,3 +64,27 @@ stopped before its hold repair.
 Noticed in run o: the tree stage's leaf balance rounds moved the latest leaves from +33.8 to +55.1 ps
 after the mean while bringing the earliest from -47.2 to -18.0 ps, so the skew fell by 8 ps only.
 Why the late end moves has not been looked into.
+
+Run q: the Doppler lookup retimed
+---------------------------------
+
+Run q is ``make grt`` on a clean clone of 69ad445, whose Doppler unit registers the root lookup's index
+before the table (reason: run n5's global route report, ``rsqrt_input_q[25]`` to
+``u_rsqrt.table_value[0]`` at -39.5 ps). It was stopped in global route to free the machine for run s,
+which holds the same RTL. Endpoints within 60 ps of failing at SS, timed on placement parasitics on
+each tree database with run o's scripts:
+
+=======================================  ==================  ==================
+figure                                   run o (2a43591)     q (69ad445)
+=======================================  ==================  ==================
+setup after placement                    +0.4 ps             +1.1 ps
+setup after the tree, WNS / TNS          -47.1 / -4,228.7    -47.3 / -7,709.5
+hold buffers                             1,736               2,208
+worst into ``u_rsqrt.table_value``       +4.5 ps             more than +60 ps
+worst into ``rsqrt_input_q``             +8.6 ps             -17.4 ps
+``u_engine_gate`` enable                 +31.9 ps            -15.6 ps
+endpoints failing                        432                 761
+=======================================  ==================  ==================
+
+The lookup left the critical list, but the placement moved with the 12 added flops, and other Doppler
+paths and the block's TNS came out worse. The worst path of the block is elsewhere in both runs.
