@@ -114,8 +114,32 @@ between the bundles and run full. From ab7f450 the flow's wire model takes the f
 layer and for the placement estimate (``flow/settings.tcl``), and estimates clock wires on M4 to M6
 in every stage (before, M5 alone outside the tree stage). Run s judges it.
 
+ECO stage on o1
+---------------
+
+The ECO stage's repair session (``flow/eco.tcl`` of 2a43591, ``ROUTE_ITERATIONS=3``) then ran on o1's
+route and its extraction, the first time on a detailed route:
+
+=======================================  ==================  ==================
+figure                                   on the extraction   after repair
+=======================================  ==================  ==================
+setup at SS, WNS / TNS                   -90.5 / -24,253.5   -59.9, 511 endpoints
+hold at FF, WNS                          -12.2 ps            +10.0 ps
+slew violations                          47                  0
+=======================================  ==================  ==================
+
+The figures after repair are the resizer's, on the extraction with the changed nets estimated from
+placement. The repair added 508 cells (224 hold buffers), resized 1,593 (108 to other pin shapes),
+removed 30 and moved 37, and 1,763 nets lost their wires. The incremental detailed route then started
+a first pass over the whole die, not only over the changed nets, on a database that still held o1's
+49,246 violations, and it reached 38.9 GB after a fifth of that pass (10 min 19 s), against 20.2
+GB in o1's own pass. It also named four unchanged flop inputs without an access point (DRT-1231, for
+example ``u_frontend.descramble_position[23]/D``), next to cells that the repair had placed. It was
+stopped there, to keep the machine's memory for CI and run s. The ECO stage was written for a clean route;
+on this one its detailed route cost as much memory as a route stage.
+
 Not run
 -------
 
-- Passes after the first on o1, and a route to zero violations.
+- Passes after the first on o1, a route to zero violations, and the ECO stage's route and extraction.
 - The IR drop on the new rail cuts.
