@@ -12,8 +12,10 @@ The block is **not signed off**. The last routed database is run l's (`runs/2026
 LVS, slack, clocks and electrical fail, each under a row of `signoff/pending`), a dirty one-pass route
 (41,017 rule violations and 8,035 shorts) and two own checks failing (clock skew, M7 bundles). Since
 then the floorplan, the clock tree stage, the scan order and two RTL paths were reworked to remove the
-causes, and a post-route ECO stage was added; the present flow has been run to global route (runs n3
-to n5 in `runs/2026-12-22-band-density-n.rst`), not yet through detailed routing and sign-off.
+causes, and a post-route ECO stage was added. The flow of 2a43591 was run to global route (run o, the
+same figures as run n4) and its global route through one detailed routing pass (run o1, in
+`runs/2026-12-23-route-o.rst`); the power grid's rail cuts and the flow's wire model were changed after
+it, and the present flow has not yet been run past placement.
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
@@ -43,7 +45,7 @@ run k's.
 | clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -47.1 ps, TNS -4,228.7 ps after the tree; -45.7 ps, TNS -10,638.7 ps after global route and repair (run n4); run l: -102.3 ps, TNS -26,798.8 ps on the final stage's extraction of the one-pass route | runs n4 and l |
 | hold at SS and FF | not negative | +25.7 and +8.6 ps after the tree with 1,736 hold buffers (run l: 9,083); +24.2 and -17.6 ps after global route and repair (run n4); run l: -16.2 and -25.5 ps on the final extraction | runs n4 and l |
 | global route | no overflow | none, after 11 extra iterations, 1,746,840 um, 5.9 GB peak | run n4 |
-| detailed route | no violation | 56,852 violations by the router's count after one pass (1 h 54 min, 47.7 GB at its peak), most in the east third of the lane band, where cells fill up to 84% of the area; sign-off's routing check: 41,017 rule violations, 8,035 shorts, no open net | run l (run k the same; run j: 57,878) |
+| detailed route | no violation | 49,246 violations by the router's count after one pass (57 min 42 s, 38.8 GB at its peak with sparse rail cuts), the densest four 40 um squares holding 25% of them (run o1); run l: 56,852 after one pass (1 h 54 min, 47.7 GB), 36% in four squares, and sign-off's routing check found 41,017 rule violations, 8,035 shorts, no open net | runs o1 and l (run k the same as l; run j: 57,878) |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
 | size | about 145,000 synthesized cells, about 175,000 after the tree and hold repair (corrected at RTL freeze from the first estimate of 52,000) | 142,553 synthesized, 160,475 placed, 165,452 after the tree (run n4); run l: 173,249 in the final database | run n4, run l |
 | utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run n4 |
@@ -53,7 +55,7 @@ run k's.
 | bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.07% lines, 97.65% branches | `signoff --only coverage` (bf60851) |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` (bf60851) |
-| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; the one-pass route leaves 279 signal shapes in the bundles (`make check-m7-routes` fails) | `make check-floorplan`, `make check-m7-routes` on run l |
+| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; a one-pass route leaves signal shapes in the bundles, clock nets among them (`make check-m7-routes` fails: 294 on run o1, 279 on run l) | `make check-floorplan`, `make check-m7-routes` on runs o1 and l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
 | clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after the tree: `clk_core` insertion 395.0 ps mean at SS, skew 91.5 ps at SS and 68.9 ps at FF, `clk_cfg` +13.2 and +4.8 ps (bounds 13.6 and 7.7 ps), `make check-clocks` passes with little margin (run n4; run n3: skew 79.0 ps); run l's final database: skew 110.3 ps at SS, `make check-clocks` fails | runs n4, n3 and l |
@@ -74,11 +76,17 @@ slices and Vt share.
 Since run l: the lane's output FIFO entries stand in the flanks and a density screen thins the
 band during global placement (densest square after the tree 84.6% -> 68.6%, runs n), the scan chains
 are stitched again in clock tree order (hold buffers 9,083 -> 1,736), the tree is kept off M7, two RTL
-paths were retimed (pilot generator, whitening lookup), a post-route ECO stage exists (not yet run
-with its detailed route), and CI runs its two tracks side by side (28 minutes).
+paths were retimed (pilot generator, whitening lookup), a post-route ECO stage exists, and CI runs its
+two tracks side by side (28 minutes). Since run o: the power grid joins the M1 and M2 rails with one
+cut every 1.08 um instead of every 36 nm (the router's memory after a fifth of its first pass 31.9 ->
+20.2 GB, runs o and o1), the flow's wire model is fitted to an extraction of o1's route (capacitance
+15% above the platform's over the block, 65% on M7, `scripts/fit_layer_rc.py`), and the Doppler
+unit's root lookup is retimed (run q).
 
-Open: timing after routing (-45.7 ps at SS after global route in run n4), the 65% density measure
-(four squares at up to 68.6%), a clean detailed route, and every check that needs one. `make signoff` builds every stage from a clean checkout. Run l
+Open: timing after routing (-45.7 ps at SS after global route in run n4; -90.5 ps on the extraction of
+o1's one-pass route, -59.9 ps after the ECO stage's repair), the 65% density measure (four squares at
+up to 68.6%), a clean detailed route (49,246 violations after one pass, run o1), the ECO stage's route
+on it, and every check that needs one. `make signoff` builds every stage from a clean checkout. Run l
 (`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` to its end: its figures up to
 global route equal run k's, its one detailed-route pass left 41,017 rule violations and 8,035 shorts
 by sign-off's routing check, most in the east third of the lane band, where cells fill up to 84% of
@@ -109,8 +117,10 @@ item with its figure; `runs/signoff.csv` holds run l's recorded figures.
 The project needs the `signoff` command, which is the project's sign-off; only `SIGNOFF PASS` signs the
 block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `xvfb-run` (Debian's `xvfb`) draws the
-layout picture. Detailed routing of the present design peaked at 47.7 GB (run l), so on a machine of
-47 GB `make signoff` needs swap. `scripts/setup_swap.sh`, run once as root, adds a 40 GB swap file at
+layout picture. The first detailed routing pass peaked at 38.8 GB with the power grid's sparse rail cuts
+(run o1; 47.7 GB in run l with pdngen's dense ones), and the ECO stage's route on a route with
+violations left reached 38.9 GB after a fifth of its pass, so on a machine of 47 GB `make signoff` keeps
+a swap file as margin. `scripts/setup_swap.sh`, run once as root, adds a 40 GB swap file at
 `/var/cache/swapfile` (its two arguments change the size and the path) and does nothing when that much
 swap is on already. A reboot turns the swap off, and running the script again turns it back on.
 
