@@ -71,3 +71,6 @@ place,2026-12-22-trials-p-q-r-p,69ad445+density0.58,-39.7,-181.5,,,,23396.6,1607
 cts,2026-12-22-trials-p-q-r-p,69ad445+density0.58,-158.6,-34865.4,3.0,,,24270.4,165691,3496,1596
 place,2026-12-22-trials-p-q-r-q,69ad445,1.1,0.0,,,,23355.1,160544,3512,1651
 cts,2026-12-22-trials-p-q-r-q,69ad445,-47.3,-7709.5,7.9,,,24283.2,166221,3446,2109
+place,2026-12-23-wire-model-s,ab7f450,-25.7,-261.4,,,,23443.2,160972,2036,2950
+cts,2026-12-23-wire-model-s,ab7f450,-76.0,-35130.0,8.1,,,24314.0,166063,3480,1648
+grt,2026-12-23-wire-model-s,ab7f450,-74.0,-27386.0,-6.9,0,,24365.5,166487,5739,2329
