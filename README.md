@@ -15,7 +15,8 @@ then the floorplan, the clock tree stage, the scan order and two RTL paths were 
 causes, and a post-route ECO stage was added. The flow of 2a43591 was run to global route (run o, the
 same figures as run n4) and its global route through one detailed routing pass (run o1, in
 `runs/2026-12-23-route-o.rst`); the power grid's rail cuts and the flow's wire model were changed after
-it, and the present flow has not yet been run past placement.
+it, and the present flow has been run to global route (run s, `runs/2026-12-23-wire-model-s.rst`:
+-74.0 ps at SS on the fitted estimate, no overflow).
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
@@ -83,7 +84,8 @@ cut every 1.08 um instead of every 36 nm (the router's memory after a fifth of i
 15% above the platform's over the block, 65% on M7, `scripts/fit_layer_rc.py`), and the Doppler
 unit's root lookup is retimed (run q).
 
-Open: timing after routing (-45.7 ps at SS after global route in run n4; -90.5 ps on the extraction of
+Open: timing after routing (-74.0 ps at SS after global route on the fitted wire model in run s, -45.7 ps
+on the platform's in run n4; -90.5 ps on the extraction of
 o1's one-pass route, -59.9 ps after the ECO stage's repair), the 65% density measure (four squares at
 up to 68.6%), a clean detailed route (49,246 violations after one pass, run o1), the ECO stage's route
 on it, and every check that needs one. `make signoff` builds every stage from a clean checkout. Run l
