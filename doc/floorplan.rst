@@ -255,48 +255,57 @@ fifo_output             245       92       26               1               1.35
 Clock trees
 -----------
 
-``clk_core`` enters on the north edge and clocks 17,392 flops, 142 clock gates (one ``ICGx1`` for each
-enable) and the nine SRAMs. ``clk_cfg`` clocks the register bank's 568 flops. The clock tree stage
-(``flow/cts.tcl``) builds both trees on the placed database:
+``clk_core`` enters on the north edge and clocks 17,468 flops and the nine SRAMs, 15,747 of the flops
+behind 142 clock gates (one for each enable in the netlist). ``clk_cfg`` clocks the register bank's
+568 flops. The clock tree stage (``flow/cts.tcl``) builds both trees on the placed database:
 
-- Each clock gate moves to the centroid of its registers, 22 um from where placement left it on
-  average, and is legalized there.
-- The tree builder forms leaf clusters of up to 16 flops within 25 um and puts a buffer at least every
-  80 um of trunk. With its own clusters of about 8 flops, a flop sat 12 to 15 cells below its clock pin.
+- Each clock gate is copied until every copy drives at most 16 of its registers within 25 um
+  (half-perimeter), and each copy, an ``ICGx2``, is placed at its group's centroid and legalized.
+  Copies take the gate's clock, enable and test enable. On run s's placement the 142 gates became
+  1,497.
+- The tree builder takes the gates as sinks like the registers, without insertion delay, and builds
+  trees only from the two clock ports. Gated and free-running registers then share the trunk down to
+  their leaf buffer, and each copy drives its registers without a buffer of its own. Built the other
+  way, as the builder's macros, the gates had a tree of their own beside the register tree, and paths
+  between the two shared only the root buffer.
+- The tree builder forms leaf clusters of up to 16 sinks within 25 um and puts a buffer at least every
+  80 um of trunk.
 - Clock nets are routed on M4 to M6, off M7, whose free tracks lie between the reserved bundles, and
   their wires are estimated on those layers.
 - The SRAMs' clock pins are taken off before the tree and fed afterwards, each through a ``BUFx24`` of
-  its own, from the net above the nearest register leaf.
+  its own, from the nearest register leaf, so that they are clocked level with the gated registers.
 - A leaf whose registers are clocked more than 15 ps ahead of their clock's mean at SS gets a ``BUFx4``
-  ahead of its buffer, in up to three rounds, and a leaf with port registers one at 7.5 ps. A port
-  register still more than 7.5 ps from the mean moves to a leaf of its own clock gate, or of the free
-  tree, within 25 um whose registers lie nearer the mean. Late leaves are left as built.
+  ahead of its buffer, in up to five rounds, and a leaf with port registers one at 7.5 ps. These are
+  mostly leaves of free-running registers, which would otherwise be clocked one gate's delay (40 to
+  60 ps at SS) ahead of the gated ones. A port register still more than 7.5 ps from the mean moves to a
+  leaf of a copy of its own clock gate, or of the free tree, within 25 um whose registers lie nearer
+  the mean. Late leaves are left as built.
 - A chain of LVT and SLVT buffers at ``clk_cfg``'s root brings its mean insertion delay to
   ``clk_core``'s at both corners.
 
-The table compares this tree with the tree builder's stock settings on the same placed database
-(159,758 cells), on placement parasitics. Insertion, skew and balance are read by ``make check-clocks``,
-the rest by the stage itself.
+The table compares the tree with the gates as macros (run s, ab7f450) and with the gate copies (run w)
+on the same placed database (160,972 cells), on placement parasitics, and after global route on its
+estimate. Insertion, skew and balance are read by ``make check-clocks``, the rest by the stages.
+Run record: ``runs/2026-12-23-clock-gates-u-w.rst``.
 
 =======================================  ======================  ======================
-figure                                   stock settings          this tree
+figure                                   gates as macros (s)     gate copies (w)
 =======================================  ======================  ======================
-clk_core insertion at SS, min/mean/max   391.2 / 434.6 / 465.2   382.3 / 404.8 / 442.0
-clk_core insertion at FF, min/mean/max   242.0 / 271.2 / 302.4   236.9 / 254.8 / 295.8
-clk_core skew at SS / FF                 74.0 / 60.4 ps          59.7 / 58.9 ps
-clk_cfg less clk_core at SS / FF         +6.7 / +0.4 ps          +3.2 / +2.9 ps
-cells from clock pin to flop             12 to 15                9 to 13
-port registers, worst offset SS / FF     +26.6 / +15.8 ps        +18.8 / +22.7 ps
-hold buffers                             9,083                   1,747
-hold WNS at SS / FF                      +11.2 / +0.6 ps         +9.9 / +7.1 ps
-setup WNS / TNS at SS                    -12.3 / -37.9 ps        -24.6 / -547.8 ps
-cells after the stage                    172,953                 164,493
+clk_core insertion at SS, min/mean/max   388.2 / 410.4 / 457.2   327.1 / 364.3 / 398.6
+clk_core insertion at FF, min/mean/max   237.9 / 257.3 / 300.0   211.7 / 232.0 / 255.3
+clk_core skew at SS / FF                 69.0 / 62.1 ps          71.6 / 43.6 ps
+clk_cfg less clk_core at SS / FF         +10.4 / +4.0 ps         +7.4 / +0.8 ps
+port registers, worst offset SS / FF     +31.3 / +28.5 ps        +34.4 / +20.6 ps
+hold buffers after the tree              1,869                   854
+tree stage: WNS / TNS at SS              -76.0 / -35,130.0 ps    -53.3 / -5,607.6 ps
+tree stage: hold WNS at SS / FF          +10.6 / +8.1 ps         +19.3 / +8.4 ps
+global route: WNS / TNS at SS            -74.0 / -27,386.0 ps    -53.8 / -6,104.8 ps
+global route: hold WNS at SS / FF        -2.4 / -6.9 ps          -20.0 / -4.5 ps
 =======================================  ======================  ======================
 
-The latest clock pins are now SRAMs fed from distant leaves (``COV2`` 37 ps after the mean at SS), and
-the worst port register is ``u_input.transfer_q`` on a late leaf with no earlier leaf in reach. The
-stage's worst setup path runs from ``u_input.in_valid_q`` through its buffered fanout to the input
-elements. The stages after it and ``make check-clocks`` estimate clock wires on the same layers.
+The earliest clock pins are now two SRAMs of the covariance store (``u_bank_4`` 37 ps before the mean
+at SS) and the latest the output FIFO's port registers (``output_last_q``, +34.4 ps).
+The stages after it and ``make check-clocks`` estimate clock wires on the same layers.
 
 Flow and checks
 ---------------

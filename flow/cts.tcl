@@ -26,40 +26,84 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
-# CLOCK GATES AT THEIR REGISTERS
-# Placement leaves a clock gate between its enable logic and its registers, 22 um from their centroid
-# on average. Each gate goes to that centroid, so that its own tree is short and starts among its
-# registers, and legalization finds it a site there.
-set moved 0
-set distance 0.0
+# CLOCK GATES AMONG THEIR REGISTERS
+# A clock gate is copied until each copy drives one compact group of its registers, and each copy
+# stands at its group's centroid. The gates then sit at the leaves of one tree with the free-running
+# registers, and a path between a gated and a free register shares the trunk down to its last
+# buffers. Built as the tree builder's macros, the gates had a tree of their own beside the register
+# tree, so that such paths shared the root alone (7.6 ps of reconvergence credit on run o's worst).
+
+# Splits {iterm x y} items across their wider side, in proportion to the parts that each side needs,
+# until every part is small enough.
+proc gate_groups {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set limit [expr {$::gate_group_diameter * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $items] <= $::gate_group_size && $width + $height <= $limit} {
+    return [list $items]
+  }
+  set count [llength $items]
+  set parts [expr {max(2, ($count + $::gate_group_size - 1) / $::gate_group_size)}]
+  set split [expr {round($count * ($parts / 2) / double($parts))}]
+  set items [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  return [concat [gate_groups [lrange $items 0 [expr {$split - 1}]]] [gate_groups [lrange $items $split end]]]
+}
+
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set count 0
-  set x 0.0
-  set y 0.0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_master [[ord::get_db] findMaster $gate_group_master]
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
     set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
+    lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {$count == 0} continue
-  set master [$inst getMaster]
-  set x [expr {round($x / $count - [$master getWidth] / 2.0)}]
-  set y [expr {round($y / $count - [$master getHeight] / 2.0)}]
-  lassign [$inst getLocation] old_x old_y
-  set distance [expr {$distance + abs($x - $old_x) + abs($y - $old_y)}]
-  $inst setLocation $x $y
-  incr moved
+  if {[llength $items] == 0} continue
+  $gate swapMaster $gate_master
+  set index 0
+  foreach group [gate_groups $items] {
+    if {$index == 0} {
+      set copy $gate
+      set net $output
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+    $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
 }
 detailed_placement
-puts [format "clock gates: %d moved to their registers' centroid, %.1f um on average" $moved \
-  [expr {$distance / max($moved, 1) / [$block getDbUnitsPerMicron]}]]
+puts "clock gates: [llength $gates] gates, $copies copies added"
 
 # CLOCK TREES
+# The gates are sinks like the registers, without the insertion delay that would make them macros,
+# and only the clock roots get a tree, so that each copy drives its registers directly.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -no_insertion_delay -clk_nets {clk_core clk_cfg} \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 set ::clock_tree_built 1
@@ -91,9 +135,9 @@ proc register_leaves {net} {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own, fed from the net above the register leaf nearest to it, so it
-# stands level with the leaf buffers. Hung on the leaf itself, its 25 fF of pin and the wire to it slowed
-# the leaf's flops and clocked the SRAM up to 150 ps after them.
+# Each SRAM gets a buffer of its own on the register leaf nearest to it, so that it is clocked level
+# with the registers behind the clock gates. Hung on the leaf without a buffer, its 25 fF of pin and
+# the wire to it slowed the leaf's flops and clocked the SRAM up to 150 ps after them.
 set leaves {}
 set feeds {}
 dict for {sram root} $srams {
@@ -123,11 +167,10 @@ dict for {sram root} $srams {
   if {$driver eq ""} {
     fail "register leaf [$best getName] has no buffer"
   }
-  set parent [[$driver findITerm A] getNet]
-  [$sram findITerm clk] connect $parent
+  [$sram findITerm clk] connect $best
   dict set feeds $sram [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMin] / 1000.0}]]
-  puts [format "%s clock from %s, beside the leaf %s of a flop %.1f um away" [$sram getName] [$parent getName] \
-    [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "%s clock from the leaf %s of a flop %.1f um away" [$sram getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
 }
 estimate_parasitics -placement
 set index 0
@@ -228,12 +271,12 @@ proc clock_input {inst} {
 }
 
 # LEAF BALANCE
-# The builder balances gated branches against free ones by whole buffers and leaves some clusters up
-# to 50 ps ahead of the rest. A leaf whose registers' mean lies more than the window ahead of its clock's mean
-# gets a delay buffer in front of its driver, a round at a time. Leaves with port registers keep half
-# the window, since sign-off bounds those registers alone. Where the net also drives buffers or clock
-# gates, the buffer drives its registers alone: delayed as a whole, such a net made the branches below
-# it late.
+# Registers behind a clock gate are clocked one gate's delay, 40 to 60 ps at SS, after the free-running
+# ones on the same leaf. A leaf whose registers' mean lies more than the window ahead of its clock's
+# mean gets a delay buffer in front of its driver, a round at a time. Leaves with port registers keep
+# half the window, since sign-off bounds those registers alone. Where the net also drives buffers or
+# clock gates, the buffer drives its registers alone: delayed as a whole, such a net made the branches
+# below it late.
 set leaf_serial 0
 set dbu [$block getDbUnitsPerMicron]
 for {set round 0} {$round < $leaf_rounds} {incr round} {
@@ -296,7 +339,7 @@ proc clock_domain {net} {
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
+      return [regsub {_copy[0-9]+$} [$inst getName] ""]
     }
     set net [[clock_input $inst] getNet]
   }

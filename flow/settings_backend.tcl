@@ -11,6 +11,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # An SRAM's clock pin is 25 fF, five times a leaf buffer's usual load, so its own buffer is the largest.
 set sram_clock_buffer BUFx24_ASAP7_75t_L
+# Each clock gate is copied until a copy drives at most a leaf cluster's registers.
+set gate_group_size 16
+set gate_group_diameter 25
+set gate_group_master ICGx2_ASAP7_75t_L
 # The clock stays off M7, whose free tracks lie between the reserved bundles. Its wires are estimated
 # on the layers that it uses (clock_wire_layers in flow/settings.tcl).
 set clock_layers {M4 M6}
@@ -23,7 +27,7 @@ set clock_buffer_distance 80
 # corner get a delay buffer after the tree.
 set leaf_window 15.0
 set leaf_delay_buffer BUFx4_ASAP7_75t_L
-set leaf_rounds 3
+set leaf_rounds 5
 # A port register may move to another leaf of its branch whose buffer is this close, in um.
 set port_leaf_reach 25.0
 # clk_cfg's tree is brought to clk_core's mean insertion delay by buffers at its root, to within

@@ -74,3 +74,7 @@ cts,2026-12-22-trials-p-q-r-q,69ad445,-47.3,-7709.5,7.9,,,24283.2,166221,3446,21
 place,2026-12-23-wire-model-s,ab7f450,-25.7,-261.4,,,,23443.2,160972,2036,2950
 cts,2026-12-23-wire-model-s,ab7f450,-76.0,-35130.0,8.1,,,24314.0,166063,3480,1648
 grt,2026-12-23-wire-model-s,ab7f450,-74.0,-27386.0,-6.9,0,,24365.5,166487,5739,2329
+cts,2026-12-23-clock-gates-u-w-u,20ff6c2+gate_copies_median,-57.8,-7941.6,8.4,,,24356.8,165842,3456,1854
+grt,2026-12-23-clock-gates-u-w-u,20ff6c2+gate_copies_median,-61.5,-6659.9,-3.6,0,,24384.4,166051,5652,3267
+cts,2026-12-23-clock-gates-u-w-w,20ff6c2+gate_copies,-53.3,-5607.6,8.4,,,24235.1,165303,3443,2393
+grt,2026-12-23-clock-gates-u-w-w,20ff6c2+gate_copies,-53.8,-6104.8,-4.5,0,,24257.0,165472,5711,2692
