@@ -15,8 +15,10 @@ then the floorplan, the clock tree stage, the scan order and two RTL paths were 
 causes, and a post-route ECO stage was added. The flow of 2a43591 was run to global route (run o, the
 same figures as run n4) and its global route through one detailed routing pass (run o1, in
 `runs/2026-12-23-route-o.rst`); the power grid's rail cuts and the flow's wire model were changed after
-it, and the present flow has been run to global route (run s, `runs/2026-12-23-wire-model-s.rst`:
--74.0 ps at SS on the fitted estimate, no overflow).
+it, and run s (`runs/2026-12-23-wire-model-s.rst`) took that flow to global route (-74.0 ps at SS on
+the fitted estimate, no overflow). The clock tree stage now copies each clock gate to its register
+groups and builds one tree from each clock port; run w took it from run s's placement to global route
+(`runs/2026-12-23-clock-gates-u-w.rst`: -53.8 ps at SS, hold buffers 1,869 to 854).
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
@@ -43,9 +45,9 @@ run k's.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS +0.4 ps | run n4 |
-| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -47.1 ps, TNS -4,228.7 ps after the tree; -45.7 ps, TNS -10,638.7 ps after global route and repair (run n4); run l: -102.3 ps, TNS -26,798.8 ps on the final stage's extraction of the one-pass route | runs n4 and l |
-| hold at SS and FF | not negative | +25.7 and +8.6 ps after the tree with 1,736 hold buffers (run l: 9,083); +24.2 and -17.6 ps after global route and repair (run n4); run l: -16.2 and -25.5 ps on the final extraction | runs n4 and l |
-| global route | no overflow | none, after 11 extra iterations, 1,746,840 um, 5.9 GB peak | run n4 |
+| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -53.3 ps, TNS -5,607.6 ps after the tree; -53.8 ps, TNS -6,104.8 ps after global route and repair, on the fitted wire model (run w); run o1: -90.5 ps on the extraction of a one-pass route of the older tree; run l: -102.3 ps on the final stage's extraction | runs w, o1 and l |
+| hold at SS and FF | not negative | +19.3 and +8.4 ps after the tree with 854 hold buffers (run s: 1,869; run l: 9,083); -20.0 and -4.5 ps after global route and repair, on scan paths (run w); run l: -16.2 and -25.5 ps on the final extraction | runs w, s and l |
+| global route | no overflow | none, after 3 extra iterations, 1,711,711 um, 5.7 GB peak | run w |
 | detailed route | no violation | 49,246 violations by the router's count after one pass (57 min 42 s, 38.8 GB at its peak with sparse rail cuts), the densest four 40 um squares holding 25% of them (run o1); run l: 56,852 after one pass (1 h 54 min, 47.7 GB), 36% in four squares, and sign-off's routing check found 41,017 rule violations, 8,035 shorts, no open net | runs o1 and l (run k the same as l; run j: 57,878) |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
 | size | about 145,000 synthesized cells, about 175,000 after the tree and hold repair (corrected at RTL freeze from the first estimate of 52,000) | 142,553 synthesized, 160,475 placed, 165,452 after the tree (run n4); run l: 173,249 in the final database | run n4, run l |
@@ -59,7 +61,7 @@ run k's.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; a one-pass route leaves signal shapes in the bundles, clock nets among them (`make check-m7-routes` fails: 294 on run o1, 279 on run l) | `make check-floorplan`, `make check-m7-routes` on runs o1 and l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after the tree: `clk_core` insertion 395.0 ps mean at SS, skew 91.5 ps at SS and 68.9 ps at FF, `clk_cfg` +13.2 and +4.8 ps (bounds 13.6 and 7.7 ps), `make check-clocks` passes with little margin (run n4; run n3: skew 79.0 ps); run l's final database: skew 110.3 ps at SS, `make check-clocks` fails | runs n4, n3 and l |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after the tree: `clk_core` insertion 364.3 ps mean at SS, skew 71.6 ps at SS and 43.6 ps at FF, `clk_cfg` +7.4 and +0.8 ps (bounds 13.6 and 7.7 ps), `make check-clocks` passes (run w; run s: 410.4 ps mean, skew 69.0 ps); run l's final database: skew 110.3 ps at SS, `make check-clocks` fails | runs w, s and l |
 | IR drop | 2% per rail | passes | run l, `signoff run` |
 | DRC, LVS, antennas | clean | DRC: 24 of 27 items fail on the one-pass route's GDS (M4.S.2 648, M5.S.2 491, ...); LVS: 1,638 shorts, one between VDD and VSS; antennas not applicable (the kit has no antenna rules) | run l, `signoff run` |
 
@@ -82,7 +84,10 @@ two tracks side by side (28 minutes). Since run o: the power grid joins the M1 a
 cut every 1.08 um instead of every 36 nm (the router's memory after a fifth of its first pass 31.9 ->
 20.2 GB, runs o and o1), the flow's wire model is fitted to an extraction of o1's route (capacitance
 15% above the platform's over the block, 65% on M7, `scripts/fit_layer_rc.py`), and the Doppler
-unit's root lookup is retimed (run q).
+unit's root lookup is retimed (run q). Since run s: each clock gate is copied to groups of at most 16
+of its registers and the copies are leaves of one tree from each clock port, where the tree builder
+had built the gates a tree of their own beside the register tree (run w: mean insertion at SS 410.4
+-> 364.3 ps, TNS after global route -27,386 -> -6,105 ps).
 
 Open: timing after routing (-74.0 ps at SS after global route on the fitted wire model in run s, -45.7 ps
 on the platform's in run n4; -90.5 ps on the extraction of
