@@ -83,16 +83,14 @@ on placement parasitics and read here on the routed estimate.
 
 The worst setup paths after global route in run w are the high bits of the normaliser's shared
 multiplier, ``u_lane.u_normalize.u_scale.term_g[0].slot_g[0]...partial_sum_q[22]`` (-53.8 ps). In run
-u's global route, bit 21's last gate, an ``XNOR2x1`` at y = 48.9 um, drives 20 fF to its flop at
-y = 120.4 um, 115.7 ps with a 245 ps slew: the flops stand on their slice sites up a column from
-y = 50 to 167 um, and the placer keeps the multiplier's logic near the column's low end. Traced back
-from the flops in run w's global route, the logic cones of bits 1 to 36 have their median cell at
-y = 43.5 to 50.2 um, and bit 21's cone holds 304 cells fed by 53 flops: all 16 bits of
-``normalize_refined_q`` (y = 45 to 163 um), 36 bits of one numerator (y = 50 to 167 um) and a valid
-flag. Both
-operands run up the same column, and the cones of every bit meet near its low end; why the placer
-puts them there has not been looked into.
-Then come the front end's product sums (-35.5 ps).
+u's global route, bit 21's last gate, an ``XNOR2x1`` at y = 48.9 um, drives 20 fF to its flop at y =
+120.4 um, 115.7 ps with a 245 ps slew: the flops stand on their slice sites up a column from y = 50
+to 167 um, and the placer keeps the multiplier's logic near the column's low end. Traced back from
+the flops in run w's global route, the logic cones of bits 1 to 36 have their median cell at y = 43.5
+to 50.2 um, and bit 21's cone holds 304 cells fed by 53 flops: all 16 bits of ``normalize_refined_q``
+(y = 45 to 163 um), 36 bits of one numerator (y = 50 to 167 um) and a valid flag. Both operands run
+up the same column, and the cones of every bit meet near its low end; why the placer puts them there
+has not been looked into. Then come the front end's product sums (-35.5 ps).
 
 The densest squares are still in the north-east (x 204 to 264 um, y 162 to 222 um), 69.5% in run w,
 where the output FIFO's 54 gates became copies: 303.5 um2 of FIFO cells in the densest square against

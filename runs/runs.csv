@@ -78,3 +78,4 @@ cts,2026-12-23-clock-gates-u-w-u,20ff6c2+gate_copies_median,-57.8,-7941.6,8.4,,,
 grt,2026-12-23-clock-gates-u-w-u,20ff6c2+gate_copies_median,-61.5,-6659.9,-3.6,0,,24384.4,166051,5652,3267
 cts,2026-12-23-clock-gates-u-w-w,20ff6c2+gate_copies,-53.3,-5607.6,8.4,,,24235.1,165303,3443,2393
 grt,2026-12-23-clock-gates-u-w-w,20ff6c2+gate_copies,-53.8,-6104.8,-4.5,0,,24257.0,165472,5711,2692
+route,2026-12-23-route-t,ab7f450,-78.2,-17953.0,-6.9,,0,,,39776,16705

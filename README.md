@@ -18,7 +18,10 @@ same figures as run n4) and its global route through one detailed routing pass (
 it, and run s (`runs/2026-12-23-wire-model-s.rst`) took that flow to global route (-74.0 ps at SS on
 the fitted estimate, no overflow). The clock tree stage now copies each clock gate to its register
 groups and builds one tree from each clock port; run w took it from run s's placement to global route
-(`runs/2026-12-23-clock-gates-u-w.rst`: -53.8 ps at SS, hold buffers 1,869 to 854).
+(`runs/2026-12-23-clock-gates-u-w.rst`: -53.8 ps at SS, hold buffers 1,869 to 854). Run t routed run
+s's global route database to zero violations in seven passes, with the M7 bundles clear
+(`runs/2026-12-23-route-t.rst`); sign-off's routing check passes its rule items on it, and no other
+sign-off check has been run.
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
@@ -48,7 +51,7 @@ run k's.
 | clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -53.3 ps, TNS -5,607.6 ps after the tree; -53.8 ps, TNS -6,104.8 ps after global route and repair, on the fitted wire model (run w); run o1: -90.5 ps on the extraction of a one-pass route of the older tree; run l: -102.3 ps on the final stage's extraction | runs w, o1 and l |
 | hold at SS and FF | not negative | +19.3 and +8.4 ps after the tree with 854 hold buffers (run s: 1,869; run l: 9,083); -20.0 and -4.5 ps after global route and repair, on scan paths (run w); run l: -16.2 and -25.5 ps on the final extraction | runs w, s and l |
 | global route | no overflow | none, after 3 extra iterations, 1,711,711 um, 5.7 GB peak | run w |
-| detailed route | no violation | 49,246 violations by the router's count after one pass (57 min 42 s, 38.8 GB at its peak with sparse rail cuts), the densest four 40 um squares holding 25% of them (run o1); run l: 56,852 after one pass (1 h 54 min, 47.7 GB), 36% in four squares, and sign-off's routing check found 41,017 rule violations, 8,035 shorts, no open net | runs o1 and l (run k the same as l; run j: 57,878) |
+| detailed route | no violation | 0 violations by the router's count after 7 passes (48,567 after pass 0, 5,414, 3,913, 105, 5, 5, 0), 4 h 38 min for the stage at 8 threads, 39.8 GB at its peak, on run s's global route (run t); `signoff run --only routing` on it passes its six rule items | run t |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
 | size | about 145,000 synthesized cells, about 175,000 after the tree and hold repair (corrected at RTL freeze from the first estimate of 52,000) | 142,553 synthesized, 160,475 placed, 165,452 after the tree (run n4); run l: 173,249 in the final database | run n4, run l |
 | utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run n4 |
@@ -58,7 +61,7 @@ run k's.
 | bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.07% lines, 97.65% branches | `signoff --only coverage` (bf60851) |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` (bf60851) |
-| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; a one-pass route leaves signal shapes in the bundles, clock nets among them (`make check-m7-routes` fails: 294 on run o1, 279 on run l) | `make check-floorplan`, `make check-m7-routes` on runs o1 and l |
+| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; after the full route of run t no signal shape lies in a bundle (`make check-m7-routes` passes; a one-pass route left 294 in run o1, 279 in run l) | `make check-floorplan`, `make check-m7-routes` on runs t, o1 and l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
 | clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after the tree: `clk_core` insertion 364.3 ps mean at SS, skew 71.6 ps at SS and 43.6 ps at FF, `clk_cfg` +7.4 and +0.8 ps (bounds 13.6 and 7.7 ps), `make check-clocks` passes (run w; run s: 410.4 ps mean, skew 69.0 ps); run l's final database: skew 110.3 ps at SS, `make check-clocks` fails | runs w, s and l |
@@ -89,20 +92,20 @@ of its registers and the copies are leaves of one tree from each clock port, whe
 had built the gates a tree of their own beside the register tree (run w: mean insertion at SS 410.4
 -> 364.3 ps, TNS after global route -27,386 -> -6,105 ps).
 
-Open: timing after routing (-74.0 ps at SS after global route on the fitted wire model in run s, -45.7 ps
-on the platform's in run n4; -90.5 ps on the extraction of
-o1's one-pass route, -59.9 ps after the ECO stage's repair), the 65% density measure (four squares at
-up to 68.6%), a clean detailed route (49,246 violations after one pass, run o1), the ECO stage's route
-on it, and every check that needs one. `make signoff` builds every stage from a clean checkout. Run l
-(`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` to its end: its figures up to
-global route equal run k's, its one detailed-route pass left 41,017 rule violations and 8,035 shorts
-by sign-off's routing check, most in the east third of the lane band, where cells fill up to 84% of
-the area, and left signal wires in the M7 bundles; the final extraction reads -102.3 ps of setup at SS
-and -25.5 ps of hold at FF. Run m (`runs/2026-12-22-placement-density-m.rst`) lowered the global
-placement density to 0.50: the band thinned by about nine points but setup after the tree fell by
-75 ps, and the global route stage's repair stopped with GRT-0013 (with `-skip_buffer_removal`, run m2,
-it passed, at -89.7 ps after global route). `signoff/pending` lists each open
-item with its figure; `runs/signoff.csv` holds run l's recorded figures.
+Open: timing after routing (run t, the full route of run s's older tree: -78.2 ps at SS on its
+extraction against -74.0 ps on the global route estimate; run w's tree reads -53.8 ps after global
+route and has not been routed), the 65% density measure (eight squares at up to 69.5% in run w), the
+ECO stage on a clean route, sign-off's checks of a routed database, and a `make signoff` that fits a
+session: the clean route of run t took 4 h 38 min. `make signoff` builds every stage from a clean
+checkout. Run l (`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` to its end: its
+figures up to global route equal run k's, its one detailed-route pass left 41,017 rule violations and
+8,035 shorts by sign-off's routing check, most in the east third of the lane band, where cells fill up
+to 84% of the area, and left signal wires in the M7 bundles; the final extraction reads -102.3 ps of
+setup at SS and -25.5 ps of hold at FF. Run m (`runs/2026-12-22-placement-density-m.rst`) lowered the
+global placement density to 0.50: the band thinned by about nine points but setup after the tree fell
+by 75 ps, and the global route stage's repair stopped with GRT-0013 (with `-skip_buffer_removal`, run
+m2, it passed, at -89.7 ps after global route). `signoff/pending` lists each open item with its figure;
+`runs/signoff.csv` holds run l's recorded figures.
 
 ## Layout of the repository
 
