@@ -92,11 +92,14 @@ dirty route, although this route was clean and only 2,016 nets had lost their wi
     elapsed time = 00:02:30, memory = 22635.66 (MB).
     Completing 20% with 0 violations.
     elapsed time = 00:08:10, memory = 38536.37 (MB).
+    Completing 30% with 3654 violations.
+    elapsed time = 00:14:20, memory = 44016.76 (MB).
 
-At that rate the ECO route costs about as much as a route stage's first pass. It was stopped to close
-the session, so the ECO stage has written no database, and its route, extraction and checks are not
-measured. Why the router works on every region for a few thousand changed nets has not been found;
-the next thing to read is which of its workers find no changed net and still route.
+At that rate the ECO route costs about as much as a route stage's first pass. At 44 GB it was near
+the machine's memory and was stopped there, so the ECO stage has written no database, and its route,
+extraction and checks are not measured. Why the router works on every region for a few thousand
+changed nets has not been found; the next thing to read is which of its workers find no changed net
+and still route.
 
 Sign-off routing check
 ----------------------
