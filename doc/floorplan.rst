@@ -279,7 +279,9 @@ behind 142 clock gates (one for each enable in the netlist). ``clk_cfg`` clocks 
   mostly leaves of free-running registers, which would otherwise be clocked one gate's delay (40 to
   60 ps at SS) ahead of the gated ones. A port register still more than 7.5 ps from the mean moves to a
   leaf of a copy of its own clock gate, or of the free tree, within 25 um whose registers lie nearer
-  the mean. Late leaves are left as built.
+  the mean. A leaf of registers alone clocked more than 12 ps after the mean gets a faster driver,
+  first the SLVT twin of its gate or buffer and then the next size up. The balance runs up to eight
+  rounds.
 - A chain of LVT and SLVT buffers at ``clk_cfg``'s root brings its mean insertion delay to
   ``clk_core``'s at both corners.
 
@@ -307,6 +309,11 @@ The earliest clock pins are now two SRAMs of the covariance store (``u_bank_4`` 
 at SS) and the latest the output FIFO's port registers (``output_last_q``, +34.4 ps).
 The stages after it and ``make check-clocks`` estimate clock wires on the same layers.
 
+Late leaves were left as built in run w, and the balance ended at -19.3 to +30.9 ps from the mean.
+With faster drivers for the late leaves (run x, same placement) it ends at -15.0 to +16.6 ps: skew
+59.7 ps at SS and 37.2 ps at FF, 790 hold buffers, and -41.0 ps of setup after global route against
+-53.8 ps. Run record: ``runs/2026-12-23-route-w-balance-x.rst``.
+
 Flow and checks
 ---------------
 
@@ -329,49 +336,53 @@ the bundles in a copy of the settings, and requires the check to fail on each.
 Post-route ECO
 --------------
 
-The clock tree and global route stages repair timing on estimated parasitics, and nothing is repaired
-after the detailed route, where run l's sign-off found setup at -102.3 ps (SS), hold at -25.5 ps (FF,
-on scan hops into SI pins), 28 pins over the slew limit and a few outputs over the load limit. The ECO
-stage (``make eco``, ``flow/eco.tcl``) closes that gap. It reads ``8_route.odb`` and writes
-``8_eco.odb``, which the final stage reads, so ``make signoff`` always includes it. With nothing to
-repair it changes no wire and only checks.
+The clock tree and global route stages repair timing on estimated parasitics. The ECO stage (``make
+eco``) repairs on the extraction of the detailed route. It reads ``8_route.odb`` and writes
+``8_eco.odb``, which the final stage reads, so ``make signoff`` always includes it. It runs three
+OpenROAD sessions:
 
-- The routed database is extracted with the flow's extraction rules in an OpenROAD session of its own,
-  because ``extract_parasitics`` rewrites every wire and drops the router's patches. The repair
-  session reads the SPEF at both corners.
-- ``repair_design`` runs with a margin of 10% on the slew and load limits, then setup and hold repair
-  with the clock tree stage's margins. Nets that the repair changes are estimated from placement until
-  they are routed.
-- During legalization every cell that kept its master is locked, so only new and resized cells move.
-- A net loses its wires when its pins changed or when a cell on it was added, moved or resized to
-  other pin shapes. A threshold voltage swap keeps the pin shapes, so a swapped cell that stays in
-  place keeps the wires on its pins. The incremental global route and the detailed router, with the
-  route stage's options and pass limit, route these nets again. If the router stops with DRT-1231 (a
-  pin without an access point) on a net that was not touched, that net loses its wires too and the
-  router runs again, at most three times in all.
-- Fill goes back in, and the written database is extracted once more for the report.
+- ``flow/eco.tcl`` with ``ECO_STEP=extract`` extracts the routed database with the flow's extraction
+  rules. This session is separate because ``extract_parasitics`` rewrites every wire and drops the
+  router's patches.
+- ``flow/eco.tcl`` reads the SPEF at both corners and runs ``repair_design`` with a margin of 10% on
+  the slew and load limits, then setup and hold repair with the clock tree stage's margins. Nets that
+  the repair changes are estimated from placement. During legalization every cell that kept its
+  master is locked, so only new and resized cells move. A net loses its wires when its pins changed or
+  when a cell on it was added, moved or resized to other pin shapes, and the incremental global route
+  gives these nets new guides. It writes ``8_eco_repaired.odb``.
+- ``flow/eco_route.tcl`` routes the nets without wires and keeps every other wire. A plain
+  ``detailed_route`` starts with a pass that rips up and reroutes every net of each region, a full
+  route in effect. The stage therefore runs the router pass by pass (``-single_step_dr``): three
+  passes that route only nets without wires (rip-up mode 3), then passes that rip up only the nets at
+  a violation (mode 0) until none is left or ``ROUTE_ITERATIONS`` passes have run. The arguments are
+  ``eco_incremental_steps`` and ``eco_repair_steps`` in ``flow/settings_backend.tcl``. If the router
+  stops with DRT-1231 (a pin without an access point) on a net that was not touched, that net loses
+  its wires too and the router runs again, at most three times in all. Fill goes back in, and the
+  written database is extracted once more for the report. This session holds no timing views while
+  the router runs.
 
 ``reports/8_eco.txt`` lists setup and hold at both corners and the slew, load and fanout violations
 on the routed database, after the repair and after the ECO route, with the cells added, resized,
-removed and moved and the nets routed again. After the OpenROAD sessions the stage runs
-``make check-slices`` and ``make check-m7-routes`` on ``8_eco.odb``. If either fails, the database is
-renamed ``8_eco_failed.odb`` and the stage fails.
+removed and moved, the nets routed again and the router's violations. After the OpenROAD sessions the
+stage runs ``make check-slices`` and ``make check-m7-routes`` on ``8_eco.odb``. If either fails, the
+database is renamed ``8_eco_failed.odb`` and the stage fails.
 
-The stage has so far run without its detailed route. On a copy of run n1's globally routed database
-(``runs/2026-12-22-band-density-n.rst``), with the global route's parasitic estimate written as SPEF in
-place of the extraction, it took
-9 minutes at 4 threads and 7.9 GB, and both checks passed:
+On run w's route (``runs/2026-12-23-route-w-balance-x.rst``) the stage added 340 cells, resized 464
+(28 to other pin shapes), removed 12 and moved 14, and 893 nets were routed again. The router went
+from 4,597 violations after its first pass to none after eight, in 47.7 minutes with 6.5 of them for
+pin access, at a peak of 37.7 GB. Both checks passed.
 
 =========================  ===============  ===============  ===============
-figure                     global route     after repair     after the ECO
-                                                             global route
+figure (extraction)        route            after repair     after the ECO
+                                            (estimate)       route
 =========================  ===============  ===============  ===============
-setup WNS at SS            -21.3 ps         +0.2 ps          -13.8 ps
-hold WNS at SS             -18.6 ps         +13.0 ps         +13.0 ps
-hold WNS at FF             -14.7 ps         +10.0 ps         +10.0 ps
-slew and load violations   0                0                0
+setup WNS / TNS at SS      -48.2 / -4,484   -46.3 / -2,876   -59.9 / -2,882
+hold WNS at SS / FF        -18.7 / -7.5     +20.0 / +10.0    +17.6 / +9.0
+slew violations            53               0                92
 =========================  ===============  ===============  ===============
 
-The repair added 952 cells (896 of them hold buffers), resized 292 (12 to other pin shapes) and removed
-13, and 1,989 nets were left to route again. The extraction of a routed database, the ECO's detailed
-route and its DRT-1231 retry have not yet run on this block.
+The repair closes hold, but it reads its new nets on the placement estimate. Routed, the slew limit
+fails again on the test enable of the output FIFO's clock gate copies in the north flank (up to 401
+ps against 320 ps), and setup fell by 11.7 ps. The worst path after the ECO route runs from
+``u_covariance.front_bank_q[5]`` to ``u_frontend.cov_write_data[15]`` through a 69-load inverter and a
+buffer that drives 29.8 fF. Which of its nets the ECO changed has not been traced.

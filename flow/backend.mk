@@ -13,7 +13,7 @@ MODE_SDC := constraints/uleq_func.sdc constraints/uleq_shift.sdc
 CTS_INPUTS := $(PLACED_DB) $(BACKEND_TCL) $(FLOW_SDC) flow/cts.tcl flow/scan_restitch.tcl
 GRT_INPUTS := $(BACKEND)/6_cts.odb $(BACKEND_TCL) $(FLOW_SDC) flow/global_route.tcl
 ROUTE_INPUTS := $(BACKEND)/7_grt.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) flow/detail_route.tcl
-ECO_INPUTS := $(BACKEND)/8_route.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) $(FLOW_SDC) flow/eco.tcl \
+ECO_INPUTS := $(BACKEND)/8_route.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) $(FLOW_SDC) flow/eco.tcl flow/eco_route.tcl \
 	$(SLICE_SITES) scripts/check_slices.tcl scripts/check_m7_routes.tcl
 FINAL_INPUTS := $(BACKEND)/8_eco.odb $(BACKEND_TCL) $(FLOW_SDC) $(MODE_SDC) flow/final.tcl
 
@@ -83,12 +83,13 @@ $(BACKEND)/7_grt.odb: $(BACKEND)/grt.hash
 $(BACKEND)/8_route.odb: $(BACKEND)/route.hash
 	$(call backend_stage,8_route,$(BACKEND_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/detail_route.tcl)
 
-# The ECO extracts the routed database in a session of its own, then repairs and routes again. A
-# database with a slice register off its site or a wire in an M7 bundle is set aside as
-# 8_eco_failed.odb, and the stage fails.
+# The ECO extracts the routed database in a session of its own, repairs in a second one and routes the
+# changed nets in a third. A database with a slice register off its site or a wire in an M7 bundle is
+# set aside as 8_eco_failed.odb, and the stage fails.
 $(BACKEND)/8_eco.odb: $(BACKEND)/eco.hash
 	$(call backend_stage,8_eco_extract,$(BACKEND_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
-	$(call backend_stage,8_eco,$(BACKEND_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl)
+	$(call backend_stage,8_eco_repair,$(BACKEND_ENV) $(OPENROAD) flow/eco.tcl)
+	$(call backend_stage,8_eco,$(BACKEND_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco_route.tcl)
 	@$(MAKE) --no-print-directory -k check-slices check-m7-routes CHECK_DB=$@ CHECK_SITES=$(SLICE_SITES) \
 	  CHECKS=$(BACKEND)/checks/8_eco || { mv $@ $(BACKEND)/8_eco_failed.odb; exit 1; }
 

@@ -96,3 +96,29 @@ proc report_limits {stage} {
   puts $stream $line
   close $stream
 }
+
+# Extracts the loaded database into a SPEF file.
+proc extract_to {spef} {
+  dict for {layer resistance} $::upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+}
+
+# Setup and hold at every corner and the limit violations, for the summary table.
+proc eco_figures {} {
+  set figures {}
+  foreach corner [dict keys $::timing_corners] {
+    set scene [sta::find_scene $corner]
+    lappend figures "$corner setup WNS (ps)" [format_ps [sta::worst_slack_scene $scene max]]
+    lappend figures "$corner setup TNS (ps)" [format_ps [sta::total_negative_slack_scene_cmd $scene max]]
+    lappend figures "$corner hold WNS (ps)" [format_ps [sta::worst_slack_scene $scene min]]
+    lappend figures "$corner hold TNS (ps)" [format_ps [sta::total_negative_slack_scene_cmd $scene min]]
+  }
+  lappend figures "slew violations" [sta::max_slew_violation_count]
+  lappend figures "capacitance violations" [sta::max_capacitance_violation_count]
+  lappend figures "fanout violations" [sta::max_fanout_violation_count]
+  return $figures
+}

@@ -277,11 +277,30 @@ proc clock_input {inst} {
 # half the window, since sign-off bounds those registers alone. Where the net also drives buffers or
 # clock gates, the buffer drives its registers alone: delayed as a whole, such a net made the branches
 # below it late.
+# A leaf of registers alone that lies more than the late window behind the mean gets a faster driver,
+# first the SLVT twin and then the next size up. Left as built, late leaves held clk_core at +31 ps
+# from its mean in run w, and the worst setup paths launched there.
+proc faster_master {name} {
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  if {![regexp {^(ICG|BUF)x([0-9]+f?)_ASAP7_75t_SL$} $name -> kind size]} {
+    return ""
+  }
+  set sizes [dict get $::leaf_driver_sizes $kind]
+  set next [lsearch -exact $sizes $size]
+  if {$next < 0 || $next + 1 >= [llength $sizes]} {
+    return ""
+  }
+  return ${kind}x[lindex $sizes [expr {$next + 1}]]_ASAP7_75t_SL
+}
+
 set leaf_serial 0
 set dbu [$block getDbUnitsPerMicron]
 for {set round 0} {$round < $leaf_rounds} {incr round} {
   set leaves [leaf_arrivals $balance_corner]
   set early {}
+  set late {}
   set spans {}
   dict for {clock nets} $leaves {
     set mean [dict get $clock_means $clock]
@@ -300,7 +319,15 @@ for {set round 0} {$round < $leaf_rounds} {incr round} {
         }
       }
       set driver [net_driver $net]
-      if {$offset >= -$window || $driver eq ""} continue
+      if {$driver eq ""} continue
+      if {$offset > $leaf_late_window && [register_leaf $net]} {
+        set faster [faster_master [[[$driver getInst] getMaster] getName]]
+        if {$faster ne ""} {
+          lappend late [list [$driver getInst] $faster]
+        }
+        continue
+      }
+      if {$offset >= -$window} continue
       if {[register_leaf $net]} {
         lappend early [list [clock_input [$driver getInst]]]
       } else {
@@ -315,8 +342,14 @@ for {set round 0} {$round < $leaf_rounds} {incr round} {
     }
     lappend spans [format "%s %+.1f to %+.1f ps" $clock $earliest $latest]
   }
-  puts "leaf balance $round at $balance_corner: [join $spans {, }] from the mean, [llength $early] leaves delayed"
-  if {[llength $early] == 0} break
+  puts "leaf balance $round at $balance_corner: [join $spans {, }] from the mean, [llength $early] leaves delayed, [llength $late] sped up"
+  if {[llength $early] == 0 && [llength $late] == 0} break
+  foreach change $late {
+    lassign $change inst master
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $master] 0]
+  }
+  # Without a new estimate after the swaps, insert_buffer stopped with EST-0104.
+  estimate_parasitics -placement
   foreach loads $early {
     lassign [[[lindex $loads 0] getInst] getLocation] x y
     set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
@@ -328,9 +361,9 @@ for {set round 0} {$round < $leaf_rounds} {incr round} {
 }
 
 # PORT REGISTERS ON NEARBY LEAVES
-# Late leaves are left as built. A port register clocked more than half the window from its clock's
-# mean moves to the leaf of the same clock gate, or of the free tree, whose registers lie nearest the
-# mean, among the leaves whose buffer stands within reach of it.
+# Late leaves that also drive buffers or gates are left as built. A port register clocked more than
+# half the window from its clock's mean moves to the leaf of the same clock gate, or of the free tree,
+# whose registers lie nearest the mean, among the leaves whose buffer stands within reach of it.
 proc clock_domain {net} {
   while {1} {
     set driver [net_driver $net]

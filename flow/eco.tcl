@@ -3,16 +3,6 @@ source flow/backend.tcl
 set routed_db $backend_dir/8_route.odb
 set routed_spef $backend_dir/8_route.spef
 
-# Extracts the loaded database into a SPEF file.
-proc extract_to {spef} {
-  dict for {layer resistance} $::upper_layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $spef
-}
-
 # EXTRACTION
 # extract_parasitics rewrites every wire in the database and drops the router's patches, so the routed
 # database is extracted in a session of its own. The repair session reads the SPEF into a database with
@@ -22,15 +12,6 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
   read_db $routed_db
   extract_to $routed_spef
   exit
-}
-
-# PASSES
-set end_iteration 64
-if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-  set end_iteration $::env(ROUTE_ITERATIONS)
-}
-if {![string is integer -strict $end_iteration] || $end_iteration < 1 || $end_iteration > 64} {
-  fail "ROUTE_ITERATIONS must be a whole number from 1 to 64, not '$end_iteration'"
 }
 
 read_physical_views
@@ -65,22 +46,6 @@ if {![file exists $routed_spef]} {
 estimate_parasitics -placement
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $routed_spef
-}
-
-# Setup and hold at every corner and the limit violations, for the summary table.
-proc eco_figures {} {
-  set figures {}
-  foreach corner [dict keys $::timing_corners] {
-    set scene [sta::find_scene $corner]
-    lappend figures "$corner setup WNS (ps)" [format_ps [sta::worst_slack_scene $scene max]]
-    lappend figures "$corner setup TNS (ps)" [format_ps [sta::total_negative_slack_scene_cmd $scene max]]
-    lappend figures "$corner hold WNS (ps)" [format_ps [sta::worst_slack_scene $scene min]]
-    lappend figures "$corner hold TNS (ps)" [format_ps [sta::total_negative_slack_scene_cmd $scene min]]
-  }
-  lappend figures "slew violations" [sta::max_slew_violation_count]
-  lappend figures "capacitance violations" [sta::max_capacitance_violation_count]
-  lappend figures "fanout violations" [sta::max_fanout_violation_count]
-  return $figures
 }
 
 # Sorted pin names of a net, ports included.
@@ -209,101 +174,21 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
+# The guides of the changed nets may leave some overflow, since the rest of the die keeps its routes.
+# The detailed router takes the guides as a preference and resolves it; on run w's route the
+# incremental route stopped on it with GRT-0116.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/8_eco_congestion.rpt
 set changes [format "%d cells added, %d resized (%d to other pin shapes), %d removed, %d moved; %d nets routed again" \
   $added $resized $reshaped $removed $moved $rerouted]
 puts "8_eco: $changes"
 
-# Returns the nets on the pins that the router named in DRT-1231 messages.
-proc unreachable_nets {messages} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach line [split $messages "\n"] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach token [regexp -all -inline {[^\s()]+} $line] {
-      set token [string trimright $token .,:;]
-      set net [$block findNet $token]
-      set split [string last / $token]
-      if {$net eq "NULL" && $split > 0} {
-        set inst [$block findInst [string range $token 0 [expr {$split - 1}]]]
-        if {$inst ne "NULL"} {
-          set iterm [$inst findITerm [string range $token [expr {$split + 1}] end]]
-          if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
-          }
-        }
-      }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-# DETAILED ROUTE
-# The route stage's options and pass limit. The router can stop with DRT-1231 (a pin without an access
-# point) on a net that the repair did not touch. That net then loses its wires too, and the router runs
-# again.
-if {$rerouted > 0} {
-  set attempt 1
-  while {[catch {tee -variable route_messages [list detailed_route -output_drc $report_dir/8_eco_drc.rpt \
-      -drc_report_iter_step 10 -droute_end_iter [expr {$end_iteration - 1}] -verbose 1]} message]} {
-    set nets [unreachable_nets $route_messages]
-    if {$message ne "DRT-1231" || [llength $nets] == 0 || $attempt >= $eco_route_attempts} {
-      fail "detailed route stopped with $message after $attempt attempts"
-    }
-    foreach net $nets {
-      puts "8_eco: [$net getName] loses its wires, its pin has no access point"
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    incr attempt
-  }
-  puts "8_eco: [drt::detailed_route_num_drvs] routing violations"
-} else {
-  puts "8_eco: no net to route again"
-}
-
-if {[check_antennas -report_file $report_dir/8_eco_antennas.txt] > 0} {
-  fail "antenna violations after the ECO route"
-}
-
-# FILL
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
-check_supplies
-
-# CHECKS
-if {![design_is_routed -verbose]} {
-  if {$end_iteration == 64} {
-    fail "nets left unrouted"
-  }
-  puts "8_eco: nets left unrouted after $end_iteration passes; the database is written for sign-off"
-}
-count_cells 8_eco
-write_db $backend_dir/8_eco.odb
-
-# AFTER THE ROUTE
-# Extraction follows write_db, so the written database keeps the router's patches.
-extract_to $backend_dir/8_eco.spef
-foreach corner [dict keys $timing_corners] {
-  read_spef -corner $corner $backend_dir/8_eco.spef
-}
-report_corners 8_eco
-report_limits 8_eco
-set after [eco_figures]
-
-# SUMMARY
-set stream [open $report_dir/8_eco.txt w]
-puts $stream [format "%-26s %14s %14s %14s" "" "routed" "repaired" "ECO routed"]
-foreach {name value} $before {
-  puts $stream [format "%-26s %14s %14s %14s" $name $value [dict get $repaired $name] [dict get $after $name]]
-}
-puts $stream ""
-puts $stream "The repaired column is timed on the extraction with the changed nets estimated from placement."
-puts $stream $changes
+# HAND-OFF TO THE ROUTE SESSION
+# The detailed route runs in a session of its own without the timing views and parasitics, which held
+# 6 GB beside the router here.
+set stream [open $report_dir/8_eco_repair.tcl w]
+puts $stream [list set before $before]
+puts $stream [list set repaired $repaired]
+puts $stream [list set changes $changes]
 close $stream
+write_db $backend_dir/8_eco_repaired.odb
+

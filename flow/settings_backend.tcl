@@ -27,7 +27,11 @@ set clock_buffer_distance 80
 # corner get a delay buffer after the tree.
 set leaf_window 15.0
 set leaf_delay_buffer BUFx4_ASAP7_75t_L
-set leaf_rounds 5
+set leaf_rounds 8
+# Leaves of registers alone that are clocked more than this behind the mean get a faster driver, from
+# these sizes.
+set leaf_late_window 12.0
+set leaf_driver_sizes {ICG {1 2 3 4 5} BUF {2 3 4 5 6f 8 10 12f 16f 24}}
 # A port register may move to another leaf of its branch whose buffer is this close, in um.
 set port_leaf_reach 25.0
 # clk_cfg's tree is brought to clk_core's mean insertion delay by buffers at its root, to within
@@ -75,3 +79,17 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 # Each DRT-1231 stop costs the router's setup again, so the ECO route gives up after three.
 set eco_route_attempts 3
+# Router passes of the ECO route, as drt::step_dr arguments: region size in gcells, offset, maze
+# iterations, DRC, marker and fixed-shape costs, marker decay, rip-up mode and guide following. Mode 3
+# routes only nets without wires, mode 0 rips up only nets at a violation. The last repair pass repeats.
+set eco_incremental_steps {
+  {7 0 3 8 0 8 0.95 3 1}
+  {7 -2 8 8 32 8 0.95 3 1}
+  {7 -5 8 8 32 8 0.95 3 1}
+}
+set eco_repair_steps {
+  {7 0 8 8 32 8 0.95 0 1}
+  {7 -2 8 8 64 8 0.95 0 1}
+  {7 -5 8 16 128 16 0.95 0 1}
+  {7 -3 8 32 256 32 0.95 0 1}
+}
