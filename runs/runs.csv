@@ -79,3 +79,9 @@ grt,2026-12-23-clock-gates-u-w-u,20ff6c2+gate_copies_median,-61.5,-6659.9,-3.6,0
 cts,2026-12-23-clock-gates-u-w-w,20ff6c2+gate_copies,-53.3,-5607.6,8.4,,,24235.1,165303,3443,2393
 grt,2026-12-23-clock-gates-u-w-w,20ff6c2+gate_copies,-53.8,-6104.8,-4.5,0,,24257.0,165472,5711,2692
 route,2026-12-23-route-t,ab7f450,-78.2,-17953.0,-6.9,,0,,,39776,16705
+route,2026-12-23-route-w-balance-x-w,3eae3e2,-48.2,-4483.9,-18.7,,0,,,37849,4913
+eco,2026-12-23-route-w-balance-x-w,c0d7395,-59.9,-2882.0,9.0,,0,,1076116,37740,3332
+cts,2026-12-23-route-w-balance-x-x,c0d7395,-53.9,-6365.4,8.4,,,24218.9,165140,3592,2023
+grt,2026-12-23-route-w-balance-x-x,c0d7395,-41.0,-6351.5,-17.2,0,,24238.7,165292,5839,2680
+cts,2026-12-23-route-w-balance-x-y,c0d7395+repair_tns_100,-53.9,-6365.4,8.4,,,24218.9,165140,3585,2016
+grt,2026-12-23-route-w-balance-x-y,c0d7395+repair_tns_100,-43.5,-4215.7,-18.4,0,,24260.4,165475,5834,2826

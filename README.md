@@ -20,8 +20,12 @@ the fitted estimate, no overflow). The clock tree stage now copies each clock ga
 groups and builds one tree from each clock port; run w took it from run s's placement to global route
 (`runs/2026-12-23-clock-gates-u-w.rst`: -53.8 ps at SS, hold buffers 1,869 to 854). Run t routed run
 s's global route database to zero violations in seven passes, with the M7 bundles clear
-(`runs/2026-12-23-route-t.rst`); sign-off's routing check passes its rule items on it, and no other
-sign-off check has been run.
+(`runs/2026-12-23-route-t.rst`). Run w's own global route then routed clean in 1 h 22 min, and the ECO
+stage, which now routes only the nets it changed, repaired hold on its extraction and routed again to
+zero violations in 48 minutes; sign-off's routing check passes its rule items on that database
+(`runs/2026-12-23-route-w-balance-x.rst`). Faster drivers for the tree's late leaves (c0d7395, run x)
+brought setup after global route to -41.0 ps. No other sign-off check has been run on these
+databases.
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
@@ -48,10 +52,10 @@ run k's.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS +0.4 ps | run n4 |
-| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -53.3 ps, TNS -5,607.6 ps after the tree; -53.8 ps, TNS -6,104.8 ps after global route and repair, on the fitted wire model (run w); run o1: -90.5 ps on the extraction of a one-pass route of the older tree; run l: -102.3 ps on the final stage's extraction | runs w, o1 and l |
-| hold at SS and FF | not negative | +19.3 and +8.4 ps after the tree with 854 hold buffers (run s: 1,869; run l: 9,083); -20.0 and -4.5 ps after global route and repair, on scan paths (run w); run l: -16.2 and -25.5 ps on the final extraction | runs w, s and l |
-| global route | no overflow | none, after 3 extra iterations, 1,711,711 um, 5.7 GB peak | run w |
-| detailed route | no violation | 0 violations by the router's count after 7 passes (48,567 after pass 0, 5,414, 3,913, 105, 5, 5, 0), 4 h 38 min for the stage at 8 threads, 39.8 GB at its peak, on run s's global route (run t); `signoff run --only routing` on it passes its six rule items | run t |
+| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -53.9 ps after the tree and -41.0 ps, TNS -6,351.5 ps, after global route and repair (run x, c0d7395); run w (3eae3e2): -53.8 ps after global route, -48.2 ps on its route's extraction, -59.9 ps after the ECO stage; run l: -102.3 ps on the final stage's extraction | runs x, w and l |
+| hold at SS and FF | not negative | +11.5 and +8.4 ps after the tree with 790 hold buffers (run x; run s: 1,869; run l: 9,083); run w: -18.7 and -7.5 ps on its route's extraction, +17.6 and +9.0 ps after the ECO stage; run l: -16.2 and -25.5 ps on the final extraction | runs x, w and l |
+| global route | no overflow | none, after 2 extra iterations, 1,710,922 um, 5.8 GB peak | run x |
+| detailed route | no violation | 0 violations after 7 passes (34,711 after pass 0), 1 h 22 min for the stage at 8 threads, 37.8 GB at its peak (run w); the ECO stage's route of 893 changed nets: 0 after 8 passes, 48 min, 37.7 GB; `signoff run --only routing` on the ECO database passes its six rule items; run t (run s's tree): 0 after 7 passes in 4 h 38 min | runs w and t |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
 | size | about 145,000 synthesized cells, about 175,000 after the tree and hold repair (corrected at RTL freeze from the first estimate of 52,000) | 142,553 synthesized, 160,475 placed, 165,452 after the tree (run n4); run l: 173,249 in the final database | run n4, run l |
 | utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run n4 |
@@ -64,7 +68,7 @@ run k's.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; after the full route of run t no signal shape lies in a bundle (`make check-m7-routes` passes; a one-pass route left 294 in run o1, 279 in run l) | `make check-floorplan`, `make check-m7-routes` on runs t, o1 and l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after the tree: `clk_core` insertion 364.3 ps mean at SS, skew 71.6 ps at SS and 43.6 ps at FF, `clk_cfg` +7.4 and +0.8 ps (bounds 13.6 and 7.7 ps), `make check-clocks` passes (run w; run s: 410.4 ps mean, skew 69.0 ps); run l's final database: skew 110.3 ps at SS, `make check-clocks` fails | runs w, s and l |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after global route: skew 58.5 ps at SS and 36.1 ps at FF, `make check-clocks` passes (run x; run w: 71.6 and 43.6 ps); on run w's ECO database with its extraction skew passes (66.9 ps at SS) but `clk_cfg` is +37.8 ps from `clk_core` at SS and +19.7 ps at FF, and the check fails; run l's final database: skew 110.3 ps at SS | runs x, w and l |
 | IR drop | 2% per rail | passes | run l, `signoff run` |
 | DRC, LVS, antennas | clean | DRC: 24 of 27 items fail on the one-pass route's GDS (M4.S.2 648, M5.S.2 491, ...); LVS: 1,638 shorts, one between VDD and VSS; antennas not applicable (the kit has no antenna rules) | run l, `signoff run` |
 
@@ -92,11 +96,13 @@ of its registers and the copies are leaves of one tree from each clock port, whe
 had built the gates a tree of their own beside the register tree (run w: mean insertion at SS 410.4
 -> 364.3 ps, TNS after global route -27,386 -> -6,105 ps).
 
-Open: timing after routing (run t, the full route of run s's older tree: -78.2 ps at SS on its
-extraction against -74.0 ps on the global route estimate; run w's tree reads -53.8 ps after global
-route and has not been routed), the 65% density measure (eight squares at up to 69.5% in run w), the
-ECO stage on a clean route, sign-off's checks of a routed database, and a `make signoff` that fits a
-session: the clean route of run t took 4 h 38 min. `make signoff` builds every stage from a clean
+Open: setup after routing (-59.9 ps at SS after run w's ECO stage; -41.0 ps after global route with
+c0d7395's tree, not yet routed), the balance of `clk_cfg` against `clk_core` on the extraction (the
+clock wire estimate puts `clk_core`'s mean 35 ps late), slew on the output FIFO's clock gate test
+enables after the ECO route, the 65% density measure (seven squares at up to 69.3% in run x),
+sign-off's checks other than routing on a routed database, and a `make signoff` on a clean checkout:
+the stages from placement to the ECO took 4.4 hours in runs s, x and w (route 1 h 22 min, ECO 56
+min), before synthesis, the final stage and the sign-off run. `make signoff` builds every stage from a clean
 checkout. Run l (`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` to its end: its
 figures up to global route equal run k's, its one detailed-route pass left 41,017 rule violations and
 8,035 shorts by sign-off's routing check, most in the east third of the lane band, where cells fill up
