@@ -133,10 +133,9 @@ m2, it passed, at -89.7 ps after global route). `signoff/pending` lists each ope
 The project needs the `signoff` command, which is the project's sign-off; only `SIGNOFF PASS` signs the
 block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `xvfb-run` (Debian's `xvfb`) draws the
-layout picture. The first detailed routing pass peaked at 38.8 GB with the power grid's sparse rail cuts
-(run o1; 47.7 GB in run l with pdngen's dense ones), and the ECO stage's route on a route with
-violations left reached 38.9 GB after a fifth of its pass, so on a machine of 47 GB `make signoff` keeps
-a swap file as margin. `scripts/setup_swap.sh`, run once as root, adds a 40 GB swap file at
+layout picture. The detailed route peaked at 37.8 GB with the power grid's sparse rail cuts (run w;
+47.7 GB in run l with pdngen's dense ones), and the ECO stage's route at 37.7 GB, so on a machine of
+47 GB `make signoff` keeps a swap file as margin. `scripts/setup_swap.sh`, run once as root, adds a 40 GB swap file at
 `/var/cache/swapfile` (its two arguments change the size and the path) and does nothing when that much
 swap is on already. A reboot turns the swap off, and running the script again turns it back on.
 
