@@ -344,9 +344,18 @@ OpenROAD sessions:
 - ``flow/eco.tcl`` with ``ECO_STEP=extract`` extracts the routed database with the flow's extraction
   rules. This session is separate because ``extract_parasitics`` rewrites every wire and drops the
   router's patches.
-- ``flow/eco.tcl`` reads the SPEF at both corners and runs ``repair_design`` with a margin of 10% on
-  the slew and load limits, then setup and hold repair with the clock tree stage's margins. Nets that
-  the repair changes are estimated from placement. During legalization every cell that kept its
+- ``flow/eco.tcl`` reads the SPEF at both corners and first balances ``clk_cfg``'s root chain again.
+  The tree stage balances it on the clock wire estimate, and on run w's route the extraction put
+  ``clk_core``'s mean insertion 35 ps below that estimate while the chain kept its delay, so
+  ``clk_cfg`` came 37.5 ps late at SS and 19.5 ps at FF. The stage reads each chain buffer's delay
+  from the clock's arrival at its pins, and takes out or adds LVT buffers at the chain's pin end and
+  SLVT ones at its tree end, choosing the counts that leave the smaller part of half an LVT buffer at
+  the worse corner, the bound of ``make check-clocks``. It then runs ``repair_design`` with a margin
+  of 10% on the slew and load limits, then setup and hold repair with the clock tree stage's margins.
+  Nets that the repair changes are estimated from placement. That estimate read 36 ps of wire delay on
+  a net from one buffer to 110 clock gate test enables that the repair of run w built, and its route's
+  extraction 123 ps. The flow's constraints therefore limit a net to 64 loads (``set_max_fanout`` in
+  ``constraints/uleq_flow.sdc``), which every repair of the flow obeys. During legalization every cell that kept its
   master is locked, so only new and resized cells move. A net loses its wires when its pins changed or
   when a cell on it was added, moved or resized to other pin shapes, and the incremental global route
   gives these nets new guides. It writes ``8_eco_repaired.odb``.

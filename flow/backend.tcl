@@ -116,6 +116,8 @@ proc eco_figures {} {
     lappend figures "$corner setup TNS (ps)" [format_ps [sta::total_negative_slack_scene_cmd $scene max]]
     lappend figures "$corner hold WNS (ps)" [format_ps [sta::worst_slack_scene $scene min]]
     lappend figures "$corner hold TNS (ps)" [format_ps [sta::total_negative_slack_scene_cmd $scene min]]
+    lappend figures "$corner clk_cfg-clk_core (ps)" \
+      [format %+.1f [expr {[mean_clock_arrival clk_cfg $corner] - [mean_clock_arrival clk_core $corner]}]]
   }
   lappend figures "slew violations" [sta::max_slew_violation_count]
   lappend figures "capacitance violations" [sta::max_capacitance_violation_count]

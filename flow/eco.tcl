@@ -76,6 +76,146 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
+# CONFIGURATION CLOCK BALANCE
+# The tree stage balances clk_cfg's root chain against clk_core on the clock wire estimate. On run w's
+# route the extraction put clk_core's mean insertion 35 ps below that estimate, while the chain, whose
+# buffers stand together at one spot, kept its delay: clk_cfg came 37.8 ps late at SS and 19.7 ps at
+# FF. The chain is balanced again here on the extraction. Each buffer's delay is read from the clock's
+# arrival at its pins, and LVT buffers are taken out or added at the chain's pin end, SLVT ones at its
+# tree end, for the counts that bring both means closest at the worse corner, in halves of an LVT
+# buffer, the bound of make check-clocks.
+
+# The chain's buffers, from the pin onward.
+proc cfg_chain {} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[$block findBTerm clk_cfg] getNet]
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^clk_cfg_(delay|trim)_} [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $chain
+}
+
+# clk_cfg's arrival at an instance's pin at a corner, in ps.
+proc cfg_arrival {inst pin corner} {
+  set sta_pin [sta::get_port_pin_error pin "[$inst getName]/$pin"]
+  set times [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
+  if {![dict exists $times clk_cfg $corner]} {
+    fail "no clk_cfg arrival at [$inst getName]/$pin at $corner"
+  }
+  return [sta::time_sta_ui [dict get $times clk_cfg $corner]]
+}
+
+proc cfg_gaps {} {
+  set gaps {}
+  foreach corner [dict keys $::timing_corners] {
+    dict set gaps $corner [expr {[mean_clock_arrival clk_core $corner] - [mean_clock_arrival clk_cfg $corner]}]
+  }
+  return $gaps
+}
+
+set cfg_gaps_before [cfg_gaps]
+set chain [cfg_chain]
+if {[llength $chain] == 0} {
+  fail "clk_cfg has no root chain"
+}
+# Each buffer's delay runs from its input to the next one's, and to its own output for the last.
+set steps {base {} trim {}}
+set members {base {} trim {}}
+for {set index 0} {$index < [llength $chain]} {incr index} {
+  set inst [lindex $chain $index]
+  set kind [expr {[string match clk_cfg_delay_* [$inst getName]] ? "base" : "trim"}]
+  dict lappend members $kind $inst
+  foreach corner [dict keys $timing_corners] {
+    if {$index + 1 < [llength $chain]} {
+      set end [cfg_arrival [lindex $chain [expr {$index + 1}]] A $corner]
+    } else {
+      set end [cfg_arrival $inst Y $corner]
+    }
+    dict lappend steps $kind $corner [expr {$end - [cfg_arrival $inst A $corner]}]
+  }
+}
+set step {}
+foreach kind {base trim} {
+  set by_corner {}
+  foreach {corner delay} [dict get $steps $kind] {
+    dict lappend by_corner $corner $delay
+  }
+  dict for {corner delays} $by_corner {
+    dict set step $kind $corner [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+}
+if {![dict exists $step base [lindex [dict keys $timing_corners] 0]]} {
+  fail "clk_cfg's root chain has no $cfg_delay_buffer, whose delay is the balance bound"
+}
+set base_count [llength [dict get $members base]]
+set trim_count [llength [dict get $members trim]]
+foreach corner [dict keys $timing_corners] {
+  puts [format "8_eco clk_cfg chain at %s: %d buffers of %.1f ps and %d of %s ps, %+.1f ps from clk_core's mean" \
+    $corner $base_count [dict get $step base $corner] $trim_count \
+    [expr {$trim_count ? [format %.1f [dict get $step trim $corner]] : "-"}] [expr {-[dict get $cfg_gaps_before $corner]}]]
+}
+set best {0 0}
+set best_score ""
+for {set base_delta [expr {-$base_count}]} {$base_delta <= $cfg_delay_limit - $base_count} {incr base_delta} {
+  for {set trim_delta [expr {-$trim_count}]} {$trim_delta <= $cfg_delay_limit - $trim_count} {incr trim_delta} {
+    if {$trim_count == 0 && $trim_delta != 0} continue
+    set score 0.0
+    foreach corner [dict keys $timing_corners] {
+      set predicted [expr {[dict get $cfg_gaps_before $corner] - $base_delta * [dict get $step base $corner] \
+        - ($trim_delta ? $trim_delta * [dict get $step trim $corner] : 0)}]
+      set score [expr {max($score, 2 * abs($predicted) / [dict get $step base $corner])}]
+    }
+    set changes [expr {abs($base_delta) + abs($trim_delta)}]
+    if {$best_score eq "" || $score < $best_score - 1e-6 ||
+        (abs($score - $best_score) <= 1e-6 && $changes < abs([lindex $best 0]) + abs([lindex $best 1]))} {
+      set best [list $base_delta $trim_delta]
+      set best_score $score
+    }
+  }
+}
+lassign $best base_delta trim_delta
+set cfg_removed {}
+if {$base_delta < 0} {
+  lappend cfg_removed {*}[lrange [dict get $members base] 0 [expr {-$base_delta - 1}]]
+}
+if {$trim_delta < 0} {
+  lappend cfg_removed {*}[lrange [dict get $members trim] end-[expr {-$trim_delta - 1}] end]
+}
+if {[llength $cfg_removed] > 0} {
+  # remove_buffers with no name strips every buffer, the clock trees too.
+  remove_buffers {*}[lmap inst $cfg_removed {$inst getName}]
+}
+set cfg_serial 0
+foreach {kind delta cell} [list base $base_delta $cfg_delay_buffer trim $trim_delta $cfg_trim_buffer] {
+  for {set index 0} {$index < $delta} {incr index} {
+    set chain [cfg_chain]
+    if {$kind eq "base"} {
+      set net [[$block findBTerm clk_cfg] getNet]
+      set spot [lindex $chain 0]
+      set prefix clk_cfg_delay_eco
+    } else {
+      set spot [lindex $chain end]
+      set net [[$spot findITerm Y] getNet]
+      set prefix clk_cfg_trim_eco
+    }
+    lassign [$spot getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell $cell -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name $prefix$cfg_serial
+    incr cfg_serial
+  }
+}
+puts [format "8_eco clk_cfg chain: %+d %s, %+d %s, predicted within %.2f of half a %s at the worse corner" \
+  $base_delta $cfg_delay_buffer $trim_delta $cfg_trim_buffer $best_score $cfg_delay_buffer]
+
 # REPAIR
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
