@@ -355,9 +355,10 @@ OpenROAD sessions:
   Nets that the repair changes are estimated from placement. That estimate read 36 ps of wire delay on
   a net from one buffer to 110 clock gate test enables that the repair of run w built, and its route's
   extraction 123 ps (370 ps of slew against the 320 ps limit); this stays open. A limit of 64 loads a
-  net in the flow's constraints was tried in run ab and taken out: the tree stage's design repair then
-  split the enable nets of the clock gate copies into chains of ten buffers, and setup at SS fell to
-  -138.2 ps after the tree, against -53.9 ps without it (run x). During legalization every cell that kept its
+  net in the flow's constraints was tried in run ab and taken out: placement's repair split 198 nets
+  and its setup fell from -25.7 ps (run s) to -48.8 ps, and after the tree -138.2 ps (run x without
+  it: -53.9 ps), on the whitening gate's enable through a chain of ten slew and wire repair buffers to
+  its 48 gate copies. During legalization every cell that kept its
   master is locked, so only new and resized cells move. A net loses its wires when its pins changed or
   when a cell on it was added, moved or resized to other pin shapes, and the incremental global route
   gives these nets new guides. It writes ``8_eco_repaired.odb``.
