@@ -44,3 +44,60 @@ Run ac: d5e6d68 to the ECO
 
 d5e6d68's ``constraints/uleq_flow.sdc`` is byte for byte run s's, so its placement is expected to
 repeat run s's and its tree run x's.
+CI passed on d5e6d68 (10 of 10 steps, 2,917 s; ``make place`` 2,595 s, with the function checks beside
+it). The placement repeats run s's to the digit, and the tree stage run x's:
+
+==========================  =====================  =============================  ===========  ============
+stage                       time, peak             setup WNS / TNS at SS          hold SS/FF   cells
+==========================  =====================  =============================  ===========  ============
+5_place                     2,595 s, 2.0 GB        -25.7 / -261.4 ps                           160,972
+6_cts                       2,384 s, 3.5 GB        -53.9 / -6,365.4 ps            +11.5 / +8.4 165,140
+7_grt before repair                                -47.1 / -4,210.0 ps            -10.5 / -2.1
+7_grt                       2,104 s, 5.7 GB        -40.7 / -6,793.8 ps            -18.1 / -4.1 165,298
+==========================  =====================  =============================  ===========  ============
+
+The global route has no overflow (1,711,106 um; run x: 1,710,922 um). Its figures differ from run x's
+in the last digits (-40.7 against -41.0 ps, TNS -6,793.8 against -6,351.5 ps), although the tree
+stage's database is the same to the digit; the global route stage is not repeatable to the last
+digit at 8 threads. After the repair 58 pins break the slew limit on the global route's parasitics,
+``clk_core``'s mean insertion is 370.7 ps at SS and 237.2 ps at FF, and ``clk_cfg``'s 374.8 and
+237.2 ps.
+
+The two worst paths after global route:
+
+- ``u_frontend.lag_h1[18]`` to ``u_frontend.lag_product_sum_q[85]``, -40.7 ps: the launch register's
+  clock arrives at 401.9 ps through a gate copy (``u_cell_copy101``, ICGx2) that drives 16 registers
+  and 16.2 fF with 102.5 ps of slew (68.7 ps for the copy), and the capture register's at 334.4 ps
+  through a copy that drives 9.7 fF (47.5 ps). The clock reconvergence credit is 22.5 ps. The 67.5 ps
+  between the two clock arrivals costs more than the miss; the data path is a chain of twelve
+  XNOR2 cells of the sum's carry.
+- ``u_lane.u_combine.u_control.valid_q[1]`` to a partial sum of the combining multiplier, -40.6 ps.
+
+Trial ad: setup repair on longer wires
+--------------------------------------
+
+Run t's comparison found the placement estimate 9 to 13% low on nets of 10 fF and more, where the
+global route estimate is within 2%, and the global route stage repairs setup on the placement
+estimate. Trial ad ran ``flow/global_route.tcl`` on run ac's tree stage database at 8 threads, beside
+run ac's own global route stage, with every signal wire 12% longer (resistance and capacitance of
+the layers and of the signal estimate) during the setup repair only, and the plain estimate for hold
+repair and every report.
+
+=======================================  ===================  ===================
+figure after global route                ac                   ad (wires x 1.12)
+=======================================  ===================  ===================
+setup repair on its own estimate         -47.1 ps at the end  -113.4 ps at the end
+cells resized / buffers by setup repair  814 / 120            1,266 / 217
+setup WNS / TNS at SS                    -40.7 / -6,793.8     -46.7 / -9,336.4
+hold WNS at SS / FF                      -18.1 / -4.1         -19.3 / -6.0
+clk_core mean insertion at SS            370.7 ps             361.1 ps
+clk_cfg from clk_core at SS              +4.1 ps              +13.7 ps
+cells, area                              165,298, 24,239.6    165,422, 24,260.2
+stage                                    2,104 s, 5.7 GB      2,119 s, 5.8 GB
+=======================================  ===================  ===================
+
+On the lengthened wires the repair could not bring the worst endpoints near zero and spent its moves
+on them, and on the global route's parasitics it is 6 ps and 2,543 ps worse. The change is not taken.
+Its repair also moved ``clk_core``'s mean insertion by 9.6 ps, so the setup repair changes cells on
+the clock's path (the clock gate copies are timed as gating checks); which cells it changed was not
+read. Run ac was routed.

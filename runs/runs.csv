@@ -85,3 +85,9 @@ cts,2026-12-23-route-w-balance-x-x,c0d7395,-53.9,-6365.4,8.4,,,24218.9,165140,35
 grt,2026-12-23-route-w-balance-x-x,c0d7395,-41.0,-6351.5,-17.2,0,,24238.7,165292,5839,2680
 cts,2026-12-23-route-w-balance-x-y,c0d7395+repair_tns_100,-53.9,-6365.4,8.4,,,24218.9,165140,3585,2016
 grt,2026-12-23-route-w-balance-x-y,c0d7395+repair_tns_100,-43.5,-4215.7,-18.4,0,,24260.4,165475,5834,2826
+place,2026-12-23-fanout-ab-route-ac-ab,c193eae,-48.8,-1501.2,,,,23447.0,161001,2038,2289
+cts,2026-12-23-fanout-ab-route-ac-ab,c193eae,-138.2,-45831.2,8.5,,,24162.3,164711,3577,1832
+place,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-25.7,-261.4,,,,23443.2,160972,2036,2595
+cts,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-53.9,-6365.4,8.4,,,24218.9,165140,3538,2384
+grt,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-40.7,-6793.8,-18.1,0,,24239.6,165298,5726,2104
+grt,2026-12-23-fanout-ab-route-ac-ad,d5e6d68+repair_wire_scale_1.12,-46.7,-9336.4,-19.3,0,,24260.2,165422,5753,2119
