@@ -101,3 +101,72 @@ on them, and on the global route's parasitics it is 6 ps and 2,543 ps worse. The
 Its repair also moved ``clk_core``'s mean insertion by 9.6 ps, so the setup repair changes cells on
 the clock's path (the clock gate copies are timed as gating checks); which cells it changed was not
 read. Run ac was routed.
+
+Detailed route of run ac
+------------------------
+
+``make views`` took run ac on from its global route, at 8 threads. The route stage
+(``ROUTE_ITERATIONS=64``) took 4,524 s at a peak of 40.2 GB (run w: 4,913 s, 37.8 GB):
+
+=============  ===========  ==========
+pass           time         violations
+=============  ===========  ==========
+pin access     7 min 07 s
+0              22 min 16 s  34,342
+1              26 min 29 s  3,724
+2              11 min 10 s  2,412
+3              3 min 49 s   73
+4 to 7         about 2 min  7, 5, 5, 0
+=============  ===========  ==========
+
+The router's own peak of 40.2 GB came in pass 1 (run w: 37.0 GB), and pass 0 peaked at 37.8 GB;
+what made pass 1 larger than run w's was not traced. The route has 1,966,336 vias.
+On its extraction (the ECO stage's first session, 72 s, 1.2 GB) setup is -40.3 ps at SS (TNS
+-3,014.9 ps), the same WNS as after global route (-40.7 ps), hold -10.6 ps at SS and -0.4 ps at FF,
+and 169 pins break the slew limit and one output the load limit.
+
+ECO stage of run ac
+-------------------
+
+The repair session took 714 s at 6.6 GB. It read the ``clk_cfg`` chain at 29.3 ps for its one LVT
+buffer and 19.8 ps for each of its eleven SLVT ones at SS (16.3 and 12.8 ps at FF), and the chain
++37.2 ps at SS and +20.5 ps at FF from ``clk_core``'s mean, as in run w (+37.5 and +19.5 ps). It chose
+one LVT buffer more and three SLVT buffers fewer, predicted at +7.1 ps at SS and -1.6 ps at FF.
+
+===========================  ===================  ===================
+figure                       route (extraction)   after repair
+===========================  ===================  ===================
+setup WNS / TNS at SS        -40.3 / -3,014.9     -42.5 / -2,179.5
+hold WNS at SS / FF          -10.6 / -0.4         +10.2 / +10.0
+clk_cfg - clk_core SS / FF   +37.2 / +20.5        +5.9 / -2.1
+slew / load violations       169 / 1              0 / 0
+===========================  ===================  ===================
+
+The setup repair cut TNS by 28% but made the worst path 2.2 ps worse on its own figures: the worst
+endpoint is a partial sum of the combining multiplier. 311 cells were added, 426 resized (25 to
+other pin shapes), 20 removed and 16 moved, and 899 nets lose their wires for the ECO route.
+
+Clock wire estimate against the extraction
+------------------------------------------
+
+``scripts/fit_clock_wire.tcl`` read run ac's routed database with its extraction at both corners
+(485 s, 4.7 GB, beside the ECO stage's repair session). The clock nets' wire capacitance on the
+placement estimate (the average of M4 to M6, 0.1897 fF/um) is 7,672 fF against 7,676 fF extracted,
+so the capacitance is right. The resistance is not:
+
+======================================  ===========  ===========  ===========  ===========
+clock estimate (kohm/um)                clk_core SS  clk_core FF  clk_cfg SS   clk_cfg FF
+======================================  ===========  ===========  ===========  ===========
+extraction                              326.6        210.0        363.8        230.6
+0.01630 (M4 to M6 average, the flow's)  356.2        226.5        367.0        231.5
+0.01304 (80%)                           344.1        214.1        365.7        230.2
+0.01141 (70%)                           338.1        207.9        365.1        229.6
+0.00978 (60%)                           332.1        201.8        364.4        228.9
+0.00815 (50%)                           326.2        195.7        363.8        228.3
+======================================  ===========  ===========  ===========  ===========
+
+(Mean insertion delays in ps.) ``clk_cfg``'s tree is mostly its root chain of cells and hardly moves;
+``clk_core``'s long trunk carries the error. No single resistance fits both corners: SS wants about
+50% of the average and FF about 72%, so part of the difference is not in the wire's resistance.
+About 65% (0.0106 kohm/um) leaves ``clk_cfg`` against ``clk_core`` within the check's bounds at both
+corners (about 7.6 ps off at SS against 13.4 ps, 3.8 ps at FF against 7.6 ps).
