@@ -68,9 +68,11 @@ The two worst paths after global route:
 - ``u_frontend.lag_h1[18]`` to ``u_frontend.lag_product_sum_q[85]``, -40.7 ps: the launch register's
   clock arrives at 401.9 ps through a gate copy (``u_cell_copy101``, ICGx2) that drives 16 registers
   and 16.2 fF with 102.5 ps of slew (68.7 ps for the copy), and the capture register's at 334.4 ps
-  through a copy that drives 9.7 fF (47.5 ps). The clock reconvergence credit is 22.5 ps. The 67.5 ps
-  between the two clock arrivals costs more than the miss; the data path is a chain of twelve
-  XNOR2 cells of the sum's carry.
+  through a copy that drives 9.7 fF (47.5 ps). The clock reconvergence credit is 22.5 ps. Read
+  midway between early and late (``::clock_arrival::at_vertex``, global route parasitics) the two
+  registers are clocked at 373.9 and 361.8 ps, 12.1 ps apart, against a mean of 370.7 ps; late
+  launch and early capture on the branches below ``clkbuf_2_1_0_clk_core``, where they part (5%
+  derate each way), add 55.4 ps, or 32.9 ps after the credit. The data path is a chain of twelve XNOR2 cells of the sum's carry.
 - ``u_lane.u_combine.u_control.valid_q[1]`` to a partial sum of the combining multiplier, -40.6 ps.
 
 Trial ad: setup repair on longer wires

@@ -7,25 +7,19 @@ whitens and combines the two receive antennas, tracks the residual phase per sub
 equalized symbols with a gain to the demapper. It is built as one flat ASAP7 macro, `uleq`, for
 1.0625 GHz, with nine 256x64 SRAMs. The chip carries four instances.
 
-The block is **not signed off**. The last routed database is run l's (`runs/2026-12-21-signoff-l.rst`):
-`make signoff ROUTE_ITERATIONS=1` ran to its end with `SIGNOFF OPEN` (22 checks pass; routing, DRC,
-LVS, slack, clocks and electrical fail, each under a row of `signoff/pending`), a dirty one-pass route
-(41,017 rule violations and 8,035 shorts) and two own checks failing (clock skew, M7 bundles). Since
-then the floorplan, the clock tree stage, the scan order and two RTL paths were reworked to remove the
-causes, and a post-route ECO stage was added. The flow of 2a43591 was run to global route (run o, the
-same figures as run n4) and its global route through one detailed routing pass (run o1, in
-`runs/2026-12-23-route-o.rst`); the power grid's rail cuts and the flow's wire model were changed after
-it, and run s (`runs/2026-12-23-wire-model-s.rst`) took that flow to global route (-74.0 ps at SS on
-the fitted estimate, no overflow). The clock tree stage now copies each clock gate to its register
-groups and builds one tree from each clock port; run w took it from run s's placement to global route
-(`runs/2026-12-23-clock-gates-u-w.rst`: -53.8 ps at SS, hold buffers 1,869 to 854). Run t routed run
-s's global route database to zero violations in seven passes, with the M7 bundles clear
-(`runs/2026-12-23-route-t.rst`). Run w's own global route then routed clean in 1 h 22 min, and the ECO
-stage, which now routes only the nets it changed, repaired hold on its extraction and routed again to
-zero violations in 48 minutes; sign-off's routing check passes its rule items on that database
-(`runs/2026-12-23-route-w-balance-x.rst`). Faster drivers for the tree's late leaves (c0d7395, run x)
-brought setup after global route to -41.0 ps. No other sign-off check has been run on these
-databases.
+The block is **not signed off**. The last full back end is run ac
+(`runs/2026-12-23-fanout-ab-route-ac.rst`): `make place` in a clean clone of d5e6d68, run by CI, then
+the tree, global route, detailed route and ECO stages at 8 threads. It repeats run s's placement and
+run x's tree to the digit, reaches -40.7 ps at SS after global route with no overflow, routes to zero
+violations in eight passes (4,524 s, 40.2 GB), and reads -40.3 ps of setup at SS on its extraction.
+The ECO stage balances `clk_cfg` on the extraction again (+37.2 ps to +5.9 ps from `clk_core` at SS)
+and repairs hold (+10.2 ps at SS, +10.0 ps at FF on its estimate). Setup after routing is the main
+open item: on the worst path after global route (-40.7 ps) the clock branches of launch and capture
+part below the root's second level, and late launch against early capture on their unshared parts
+(5% derate each way) costs about 33 ps net of the reconvergence credit, against 12 ps between their
+mean arrivals. The last database that went
+through a whole sign-off run is run l's (`runs/2026-12-21-signoff-l.rst`, `SIGNOFF OPEN` on a dirty
+one-pass route); the earlier runs are in `runs/`.
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
