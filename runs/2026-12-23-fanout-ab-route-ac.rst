@@ -148,6 +148,30 @@ The setup repair cut TNS by 28% but made the worst path 2.2 ps worse on its own 
 endpoint is a partial sum of the combining multiplier. 311 cells were added, 426 resized (25 to
 other pin shapes), 20 removed and 16 moved, and 899 nets lose their wires for the ECO route.
 
+The route session (``flow/eco_route.tcl``) took 2,899 s at a peak of 40.0 GB: pass 1 (incremental)
+4,562 violations, pass 2 100, pass 3 54, passes 4 to 7 one each, pass 8 none. ``make check-slices`` and
+``make check-m7-routes`` pass on ``8_eco.odb`` (166,109 nets with wires, 119,829 shapes on M7, none
+inside a bundle). The final stage (323 s, 6.4 GB) extracts it again:
+
+===========================  ===================
+figure (final extraction)    run ac
+===========================  ===================
+setup WNS / TNS at SS        -33.7 / -1,556.2 ps
+setup WNS at FF              +205.3 ps
+hold WNS at SS / FF          +9.1 / +9.0 ps
+clk_core mean SS / FF        326.5 / 209.9 ps
+clk_cfg - clk_core SS / FF   +3.4 / -3.2 ps
+slew violations              75
+load violations              0
+===========================  ===================
+
+This is the best routed figure so far (run w after its ECO: -59.9 ps, hold +17.6 / +9.0 ps,
+``clk_cfg`` +37.8 / +19.7 ps). The worst path is again from ``u_lane.u_combine.u_control.valid_q[1]``
+to a partial sum of the combining multiplier. All 75 slew misses are test-enable (SE) pins of clock
+gates, up to 380.8 ps against 320 ps: the Doppler state gate's 16 copies (359 to 381 ps) and engine
+gate copies, and the output FIFO's entry gates (about 352 ps). The ECO's repair had cleared them on
+its estimate of the changed nets.
+
 Clock wire estimate against the extraction
 ------------------------------------------
 
@@ -172,3 +196,30 @@ extraction                              326.6        210.0        363.8        2
 50% of the average and FF about 72%, so part of the difference is not in the wire's resistance.
 About 65% (0.0106 kohm/um) leaves ``clk_cfg`` against ``clk_core`` within the check's bounds at both
 corners (about 7.6 ps off at SS against 13.4 ps, 3.8 ps at FF against 7.6 ps).
+
+Trial ae: the fitted clock wire estimate
+----------------------------------------
+
+Trial ae ran ``flow/cts.tcl`` and ``flow/global_route.tcl`` at 8 threads on run ac's placement, with
+the clock nets estimated at 0.0106 kohm/um and 0.1897 fF/um (``clock_wire_rc`` in
+``flow/settings.tcl``, used by ``set_wire_parasitics`` and the tree builder) in place of the M4 to M6
+average. Its tree stage ran beside run ac's ECO route; a 16 GB swap file (``scripts/setup_swap.sh
+16G``) was turned on during it as margin, when 4 GB were left.
+
+=======================================  ===================  ===================
+figure after the tree stage (estimate)   ac                   ae (fitted clock)
+=======================================  ===================  ===================
+clk_core mean insertion SS / FF          360.8 / 230.5 ps     327.6 / 198.2 ps
+clk_cfg mean insertion SS / FF           366.9 / 231.4 ps     326.6 / 201.7 ps
+clk_cfg root chain                       1 LVT, 11 SLVT       2 LVT, 8 SLVT
+leaf balance, clk_core from the mean     -15.0 / +16.6 ps     -15.9 / +16.7 ps
+setup WNS / TNS at SS                    -53.9 / -6,365.4     -48.6 / -6,224.3
+hold WNS at SS / FF                      +11.5 / +8.4         +15.2 / +8.8
+hold buffers                             790                  679
+cells, area                              165,140, 24,218.9    164,948, 24,198.2
+stage                                    2,384 s, 3.5 GB      1,950 s, 3.5 GB
+=======================================  ===================  ===================
+
+With the fitted estimate the tree stage puts ``clk_core``'s mean at 327.6 ps at SS, where run ac's
+extraction read 326.6 ps, and 198.2 ps at FF against 210.0 ps, the residual that the fit left. Its
+``clk_cfg`` chain has three buffers fewer.

@@ -91,3 +91,6 @@ place,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-25.7,-261.4,,,,23443.2,160972,20
 cts,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-53.9,-6365.4,8.4,,,24218.9,165140,3538,2384
 grt,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-40.7,-6793.8,-18.1,0,,24239.6,165298,5726,2104
 grt,2026-12-23-fanout-ab-route-ac-ad,d5e6d68+repair_wire_scale_1.12,-46.7,-9336.4,-19.3,0,,24260.2,165422,5753,2119
+route,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-40.3,-3014.9,-10.6,,0,,,40209,4524
+eco,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-33.7,-1556.2,9.0,,0,,1076640,40011,3685
+cts,2026-12-23-fanout-ab-route-ac-ae,d5e6d68+clock_wire_rc,-48.6,-6224.3,8.8,,,24198.2,164948,3540,1950

@@ -46,10 +46,10 @@ run k's.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS +0.4 ps | run n4 |
-| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -53.9 ps after the tree and -41.0 ps, TNS -6,351.5 ps, after global route and repair (run x, c0d7395); run w (3eae3e2): -53.8 ps after global route, -48.2 ps on its route's extraction, -59.9 ps after the ECO stage; run l: -102.3 ps on the final stage's extraction | runs x, w and l |
-| hold at SS and FF | not negative | +11.5 and +8.4 ps after the tree with 790 hold buffers (run x; run s: 1,869; run l: 9,083); run w: -18.7 and -7.5 ps on its route's extraction, +17.6 and +9.0 ps after the ECO stage; run l: -16.2 and -25.5 ps on the final extraction | runs x, w and l |
-| global route | no overflow | none, after 2 extra iterations, 1,710,922 um, 5.8 GB peak | run x |
-| detailed route | no violation | 0 violations after 7 passes (34,711 after pass 0), 1 h 22 min for the stage at 8 threads, 37.8 GB at its peak (run w); the ECO stage's route of 893 changed nets: 0 after 8 passes, 48 min, 37.7 GB; `signoff run --only routing` on the ECO database passes its six rule items; run t (run s's tree): 0 after 7 passes in 4 h 38 min | runs w and t |
+| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -53.9 ps after the tree, -40.7 ps after global route, -40.3 ps on the route's extraction, -33.7 ps (TNS -1,556.2 ps) on the final extraction after the ECO stage (run ac, d5e6d68); run w: -59.9 ps after its ECO stage; run l: -102.3 ps | runs ac, w and l |
+| hold at SS and FF | not negative | +9.1 and +9.0 ps on the final extraction after the ECO stage, with 790 hold buffers from the tree stage (run ac; run l: 9,083 buffers, -25.5 ps at FF) | runs ac and l |
+| global route | no overflow | none, 1,711,106 um, 5.7 GB peak | run ac |
+| detailed route | no violation | 0 violations after 8 passes (34,342 after pass 0), 4,524 s at 8 threads, 40.2 GB at its peak; the ECO stage's route of 899 changed nets: 0 after 8 passes, 2,899 s, 40.0 GB (run ac); `signoff run --only routing` passed its six rule items on run w's ECO database | runs ac and w |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
 | size | about 145,000 synthesized cells, about 175,000 after the tree and hold repair (corrected at RTL freeze from the first estimate of 52,000) | 142,553 synthesized, 160,475 placed, 165,452 after the tree (run n4); run l: 173,249 in the final database | run n4, run l |
 | utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run n4 |
@@ -62,7 +62,7 @@ run k's.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; after the full route of run t no signal shape lies in a bundle (`make check-m7-routes` passes; a one-pass route left 294 in run o1, 279 in run l) | `make check-floorplan`, `make check-m7-routes` on runs t, o1 and l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | after global route: skew 58.5 ps at SS and 36.1 ps at FF, `make check-clocks` passes (run x; run w: 71.6 and 43.6 ps); on run w's ECO database with its extraction skew passes (66.9 ps at SS) but `clk_cfg` is +37.8 ps from `clk_core` at SS and +19.7 ps at FF, and the check fails; run l's final database: skew 110.3 ps at SS | runs x, w and l |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | on the final extraction `clk_cfg` is +3.4 ps from `clk_core` at SS and -3.2 ps at FF after the ECO stage's balance (+37.2 and +20.5 ps before it); run x after global route: skew 58.5 ps at SS and 36.1 ps at FF; run l: skew 110.3 ps at SS | runs ac, x and l |
 | IR drop | 2% per rail | passes | run l, `signoff run` |
 | DRC, LVS, antennas | clean | DRC: 24 of 27 items fail on the one-pass route's GDS (M4.S.2 648, M5.S.2 491, ...); LVS: 1,638 shorts, one between VDD and VSS; antennas not applicable (the kit has no antenna rules) | run l, `signoff run` |
 
