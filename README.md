@@ -23,12 +23,12 @@ one-pass route); the earlier runs are in `runs/`.
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
-Run t's database after its clean detailed route (`runs/2026-12-23-route-t.rst`), drawn by
-`scripts/layout_picture.tcl` and reduced to 16 colours: SRAMs along the north and south edges of the
-west part, the lane's bit-sliced register columns running west to east through the band between the
-SRAM rows, element inputs on the west edge, outputs on the east edge, register access and clocks on the
-north edge, scan on the south edge. At this scale the cells hide the wires. The output FIFO's columns
-stand north and south of the band's east end, and the south-east corner of the core is almost empty.
+Run ac's final database after its ECO stage (`runs/2026-12-23-fanout-ab-route-ac.rst`), drawn by
+`scripts/layout_picture.tcl` under `xvfb-run` and reduced to 16 colours with ImageMagick: SRAMs along
+the north and south edges of the west part, the lane's bit-sliced register columns running west to
+east through the band between the SRAM rows, element inputs on the west edge, outputs on the east
+edge, register access and clocks on the north edge, scan on the south edge. At this scale the wires
+hide the cells. The south-east corner of the core is almost empty.
 `runs/uleq_placement.png` is run n4's database after the clock tree (bf60851), without routes:
 the output FIFO's entry columns stand in the flanks north and south of the band, and the middle of the
 band east of the SRAMs is thinner than in run l.
