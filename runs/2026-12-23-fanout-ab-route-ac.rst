@@ -223,3 +223,26 @@ stage                                    2,384 s, 3.5 GB      1,950 s, 3.5 GB
 With the fitted estimate the tree stage puts ``clk_core``'s mean at 327.6 ps at SS, where run ac's
 extraction read 326.6 ps, and 198.2 ps at FF against 210.0 ps, the residual that the fit left. Its
 ``clk_cfg`` chain has three buffers fewer.
+
+Its global route stage then ran beside run ac's final stage and views:
+
+=======================================  ===================  ===================
+figure after global route                ac                   ae (fitted clock)
+=======================================  ===================  ===================
+before repair: setup WNS / TNS at SS     -47.1 / -4,210.0     -62.6 / -5,333.2
+before repair: hold WNS at SS / FF       -10.5 / -2.1         -22.1 / -29.7
+setup WNS / TNS at SS                    -40.7 / -6,793.8     -43.5 / -7,527.3
+hold WNS at SS / FF                      -18.1 / -4.1         -26.0 / -16.6
+clk_core mean insertion SS / FF          370.7 / 237.2 ps     369.8 / 236.7 ps
+clk_cfg mean insertion SS / FF           374.8 / 237.2 ps     339.5 / 212.6 ps
+slew violations                          58                   54
+=======================================  ===================  ===================
+
+The global route estimate times the clock nets with the layers' resistance, not with the clock
+estimate, and reads ``clk_core``'s mean at about 370 ps at SS in both runs, where run ac's extraction
+read 326.6 ps. Trial ae's ``clk_cfg`` chain, balanced on the fitted estimate, therefore reads 30 ps
+early against ``clk_core`` on the global route's parasitics, and the hold misses across the two
+clocks grow (-29.7 ps at FF before repair). Its figures at global route are judged on a clock that is
+known to be 43 ps slow, so the trial decides nothing yet: the global route estimate of the clock nets
+needs the same fit (the layers' resistance on the clock routes) before the fitted tree can be judged
+before detailed routing. The change is not taken.

@@ -94,3 +94,4 @@ grt,2026-12-23-fanout-ab-route-ac-ad,d5e6d68+repair_wire_scale_1.12,-46.7,-9336.
 route,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-40.3,-3014.9,-10.6,,0,,,40209,4524
 eco,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-33.7,-1556.2,9.0,,0,,1076640,40011,3685
 cts,2026-12-23-fanout-ab-route-ac-ae,d5e6d68+clock_wire_rc,-48.6,-6224.3,8.8,,,24198.2,164948,3540,1950
+grt,2026-12-23-fanout-ab-route-ac-ae,d5e6d68+clock_wire_rc,-43.5,-7527.3,-26.0,0,,24221.1,165127,5721,1612
