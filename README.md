@@ -90,21 +90,22 @@ of its registers and the copies are leaves of one tree from each clock port, whe
 had built the gates a tree of their own beside the register tree (run w: mean insertion at SS 410.4
 -> 364.3 ps, TNS after global route -27,386 -> -6,105 ps).
 
-Open: setup after routing (-59.9 ps at SS after run w's ECO stage; -41.0 ps after global route with
-c0d7395's tree, not yet routed), the balance of `clk_cfg` against `clk_core` on the extraction (the
-clock wire estimate puts `clk_core`'s mean 35 ps late), slew on the output FIFO's clock gate test
-enables after the ECO route, the 65% density measure (seven squares at up to 69.3% in run x),
-sign-off's checks other than routing on a routed database, and a `make signoff` on a clean checkout:
-the stages from placement to the ECO took 4.4 hours in runs s, x and w (route 1 h 22 min, ECO 56
-min), before synthesis, the final stage and the sign-off run. `make signoff` builds every stage from a clean
-checkout. Run l (`runs/2026-12-21-signoff-l.rst`) ran it with `ROUTE_ITERATIONS=1` to its end: its
-figures up to global route equal run k's, its one detailed-route pass left 41,017 rule violations and
-8,035 shorts by sign-off's routing check, most in the east third of the lane band, where cells fill up
-to 84% of the area, and left signal wires in the M7 bundles; the final extraction reads -102.3 ps of
-setup at SS and -25.5 ps of hold at FF. Run m (`runs/2026-12-22-placement-density-m.rst`) lowered the
-global placement density to 0.50: the band thinned by about nine points but setup after the tree fell
-by 75 ps, and the global route stage's repair stopped with GRT-0013 (with `-skip_buffer_removal`, run
-m2, it passed, at -89.7 ps after global route). `signoff/pending` lists each open item with its figure;
+Since run w: the ECO stage balances `clk_cfg`'s root chain again on the extraction (run ac: +37.2 ps
+-> +3.4 ps from `clk_core` at SS on the final extraction), and run ac took d5e6d68 from placement
+through the ECO stage to -33.7 ps of setup at SS on its final extraction, with every hold item of
+sign-off's slack check passing.
+
+Open: setup after routing (-33.7 ps at SS in run ac; the worst paths pay for late launch against early
+capture on clock branches that part high in the tree), slew on clock gates' test enables after the ECO
+route (75 pins at FF, up to 380.8 ps against 320 ps), the global route estimate of the clock nets (it
+reads `clk_core` 44 ps slower than the extraction, so a tree balanced on the fitted clock estimate,
+trial ae, cannot yet be judged before detailed routing), the 65% density measure, DRC and LVS on a
+clean route, and a `make signoff` on a clean checkout, which at about 7 hours (run ac: synthesis to
+placement 46 min, tree 40, global route 35, route 75, ECO 61, final stage, GDS and views 10; run l's
+sign-off run 2.5 hours) is longer than one working session on this machine. A limit of 64 loads a net (run ab) and setup repair
+on lengthened wires (trial ad) were tried and not taken. Run l (`runs/2026-12-21-signoff-l.rst`) ran
+`make signoff ROUTE_ITERATIONS=1` to its end on an older floorplan and tree.
+`signoff/pending` lists each open item with its figure;
 `runs/signoff.csv` holds run l's recorded figures.
 
 ## Layout of the repository
@@ -127,9 +128,10 @@ m2, it passed, at -89.7 ps after global route). `signoff/pending` lists each ope
 The project needs the `signoff` command, which is the project's sign-off; only `SIGNOFF PASS` signs the
 block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `xvfb-run` (Debian's `xvfb`) draws the
-layout picture. The detailed route peaked at 37.8 GB with the power grid's sparse rail cuts (run w;
-47.7 GB in run l with pdngen's dense ones), and the ECO stage's route at 37.7 GB, so on a machine of
-47 GB `make signoff` keeps a swap file as margin. `scripts/setup_swap.sh`, run once as root, adds a 40 GB swap file at
+layout picture. The detailed route peaked at 40.2 GB with the power grid's sparse rail cuts (run ac;
+run w 37.8 GB, run l 47.7 GB with pdngen's dense ones), and the ECO stage's route at 40.0 GB (run ac),
+so on a machine of 47 GB `make signoff` keeps a swap file as margin; run ac turned on 16 GB of it
+during its ECO route, when a trial shared the machine. `scripts/setup_swap.sh`, run once as root, adds a 40 GB swap file at
 `/var/cache/swapfile` (its two arguments change the size and the path) and does nothing when that much
 swap is on already. A reboot turns the swap off, and running the script again turns it back on.
 
@@ -145,17 +147,18 @@ through placement (`make place`), `signoff run --early` on the placed database, 
 the checks of scan, slices, Vt share, M7 routes and the scan flush, each with its planted fault where it
 is the project's own. It ends with a line `N passed, N failed`. The RTL checks run beside the flow,
 and the checks of the placed database beside each other, each step with its log in `build/ci/`. CI
-thus takes about as long as `make place` and the early run together. On a clean clone, with other
-jobs sharing this machine, it took 29 minutes, against about 38 for the same steps one after another.
-This is above the 20-minute aim because `make place` alone took 26 minutes.
+thus takes about as long as `make place` and the early run together. On clean clones of c193eae and
+d5e6d68, with empty build folders and nothing else on the machine, it took 2,629 s and 2,917 s
+(`make place` 2,289 s and 2,595 s). This is well above the 20-minute aim because `make place` alone
+takes 38 to 43 minutes here (26 minutes in an earlier session).
 
     make signoff
 
 builds every stage (`make cts`, `grt`, `route`, `eco`, `final`, `gds`, `views`), then runs `signoff run
 signoff/uleq.toml` whole and the project's own checks on the final database, and fails if any of them
-fails. It takes hours: run l reached detailed routing after 2 hours 5 minutes, its route stage took
-2 hours 14 minutes for one pass, and on the routed design the sign-off run took 2 hours 30 minutes and the
-own checks after it 11 minutes (run l). `make signoff
+fails. It takes hours: in run ac the stages from synthesis to the views took 16,044 s (4 h 27 min) at
+8 threads, the longest the detailed route (4,524 s, 40.2 GB) and the ECO stage (3,685 s, its route
+40.0 GB); run l's whole sign-off run took 2 hours 30 minutes and the own checks after it 11 minutes. `make signoff
 ROUTE_ITERATIONS=N` stops the detailed router after N passes. Every stage adds a line with its wall
 time and peak resident memory to `build/flow/reports/runtime.txt` (`1_synth 159 s 657 MB`).
 
