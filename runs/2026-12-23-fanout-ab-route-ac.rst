@@ -246,3 +246,40 @@ clocks grow (-29.7 ps at FF before repair). Its figures at global route are judg
 known to be 43 ps slow, so the trial decides nothing yet: the global route estimate of the clock nets
 needs the same fit (the layers' resistance on the clock routes) before the fitted tree can be judged
 before detailed routing. The change is not taken.
+
+Sign-off checks on run ac's final database
+------------------------------------------
+
+Not a ``make signoff`` run and not a whole sign-off run: ``signoff run signoff/uleq.toml --only
+slack,clocks,electrical,parasitics,corners -j 8`` ran on ``9_final.odb`` (01:11 to 01:49, the clocks
+check 2,254 s), and ``--only lvs,drc,routing -j 6`` beside it, with its own ``--out``. Last line of the
+first::
+
+    SIGNOFF PARTIAL uleq (not signed off): 2 passed; open: slack, clocks, electrical; ...
+
+- slack: 38 of 39 items pass. Setup in ``func`` at SS is -33.691 ps, from
+  ``u_lane.u_combine.u_control.valid_q[1]`` to ``...u_shared.partial_sum_q[22]`` of the combining
+  multiplier, 177 of 38,223 endpoints, 1.556 ns in all. Every hold item passes (worst +8.2 ps), in both
+  modes at every corner.
+- clocks: 14 of 16 pass; the port register and insertion items pass. The clock slew at TT is over the
+  60 ps limit at 147 of 18,036 register clock pins in both modes, worst 68.4 ps at
+  ``u_lane.u_normalize.rank_g[3].numerator_g.normalize_numerator_q[8]/CLK``.
+- electrical: 7 of 13 pass. Slew fails at every corner in both modes (45 pins at SS, 53 at TT, 75 at
+  FF), all SE pins of clock gates, worst 380.8 ps at FF on ``u_doppler.u_state_gate.u_cell_copy11/SE``.
+- parasitics 3 of 3 and corners 11 of 11 pass.
+- lvs: 7 of 8 items pass (249 s); the one failure is that nothing fails under the pending row
+  ``uleq:lvs`` any more, and the row is removed. The kit has no LVS deck: sign-off traces the GDS's
+  metal and vias to the cells' pins, and the SRAMs are black boxes taken as their LEF pins.
+
+The project's own checks on the final database: ``make check-views`` (the hand-off views built by
+``make views``), ``make check-scan`` and ``make scan-flush`` (16 chains flushed on ``9_final.v``) pass,
+``make check-slices`` and ``make check-m7-routes`` pass on the ECO database and on the final one, and
+``make check-vt`` passes (SLVT 5.98% of 165,589 cells). ``make check-clocks`` with the final SPEF
+passes for the first time on a routed database, and the own pending row ``clock_balance`` is removed::
+
+    clk_core ss: 17468 flops and 9 SRAMs, insertion min 294.1, mean 326.5, max 344.6 ps, skew 50.5 ps
+    clk_core ff: 17468 flops and 9 SRAMs, insertion min 192.2, mean 209.9, max 226.3 ps, skew 34.1 ps
+    clk_cfg ss: 568 flops and 0 SRAMs, insertion min 322.4, mean 329.9, max 336.7 ps, skew 14.3 ps
+    balance ss: clk_cfg mean 329.9 ps, clk_core mean 326.5 ps, +3.4 ps, bound 13.3 ps
+    balance ff: clk_cfg mean 206.7 ps, clk_core mean 209.9 ps, -3.3 ps, bound 7.5 ps
+    clock check: PASS, build/checks/clocks/design.odb

@@ -62,9 +62,9 @@ run k's.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; after the full route of run t no signal shape lies in a bundle (`make check-m7-routes` passes; a one-pass route left 294 in run o1, 279 in run l) | `make check-floorplan`, `make check-m7-routes` on runs t, o1 and l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | on the final extraction `clk_cfg` is +3.4 ps from `clk_core` at SS and -3.2 ps at FF after the ECO stage's balance (+37.2 and +20.5 ps before it); run x after global route: skew 58.5 ps at SS and 36.1 ps at FF; run l: skew 110.3 ps at SS | runs ac, x and l |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | `make check-clocks` passes on the final database with its extraction: skew 50.5 ps at SS and 34.1 ps at FF, `clk_cfg` +3.4 ps from `clk_core` at SS and -3.3 ps at FF after the ECO stage's balance (+37.2 and +20.5 ps before it); sign-off's clocks check: port registers pass, clock slew at TT 68.4 ps against 60 ps at 147 register pins; run l: skew 110.3 ps at SS | run ac |
 | IR drop | 2% per rail | passes | run l, `signoff run` |
-| DRC, LVS, antennas | clean | DRC: 24 of 27 items fail on the one-pass route's GDS (M4.S.2 648, M5.S.2 491, ...); LVS: 1,638 shorts, one between VDD and VSS; antennas not applicable (the kit has no antenna rules) | run l, `signoff run` |
+| DRC, LVS, antennas | clean | LVS: sign-off's lvs check passes on run ac's GDS (metal and vias traced to the cells' pins; the kit has no LVS deck); DRC: 24 of 27 items fail on run l's one-pass route, not yet run on a clean route; antennas not applicable (the kit has no antenna rules) | runs ac and l, `signoff run --only` |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
 figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
