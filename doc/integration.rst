@@ -7,9 +7,10 @@ leave on the east edge, the register interface and the clocks come from the nort
 south. These notes give what the chip's top level must provide and what it may rely on. Ports and
 registers are specified in ``interface.rst``.
 
-The block is not signed off. The figures below that need a final database come from run l
-(``runs/2026-12-21-signoff-l.rst``), whose detailed route had one pass and is not clean, and are marked
-as such.
+The block is not signed off. The figures below that need a final database come from run ac
+(``runs/2026-12-23-fanout-ab-route-ac.rst``), whose route is clean, or, where run ac has none, from
+run l (``runs/2026-12-21-signoff-l.rst``), whose detailed route had one pass and is not clean; each
+figure names its run.
 
 Views
 -----
@@ -139,8 +140,8 @@ bundle   x from      x to        M7 tracks
 
 Between the bundles, M7 carries the block's signals and one VDD and VSS strap pair on each period
 boundary. M8 and M9 carry the block's power grid and are closed to the chip's signals over the block.
-Run l's one-pass route left 279 signal shapes in the bundles (``make check-m7-routes``), so its abstract
-does not yet meet this rule.
+On run ac's final database no signal shape lies in a bundle (``make check-m7-routes``), and its
+abstract, written by ``make views``, passes ``make check-views``; run l's one-pass route had left 279.
 
 Power
 -----
@@ -179,20 +180,21 @@ from its pin, and the SRAMs' clock pins are on the ``clk_core`` tree. A chain of
 ``clk_cfg`` brings its mean insertion delay to that of ``clk_core`` within half a buffer at SS and at
 FF, so the chip must deliver both edges at the block's pins together.
 
-Insertion delays from each clock pin to the register clock pins, on run l's final database and
-extraction of its one-pass route:
+Insertion delays from each clock pin to the register and SRAM clock pins, from ``make check-clocks`` on
+run ac's final database and its extraction (``runs/2026-12-23-fanout-ab-route-ac.rst``; clean route,
+not yet signed off):
 
 ============  ======  ========  =========  ========
 clock         corner  min (ps)  mean (ps)  max (ps)
 ============  ======  ========  =========  ========
-``clk_core``  SS      383.7     430.9      494.0
-``clk_core``  FF      235.2     267.7      317.7
-``clk_cfg``   SS                442.6
-``clk_cfg``   FF                272.5
+``clk_core``  SS      294.1     326.5      344.6
+``clk_core``  FF      192.2     209.9      226.3
+``clk_cfg``   SS      322.4     329.9      336.7
+``clk_cfg``   FF      201.4     206.7      212.3
 ============  ======  ========  =========  ========
 
-The earliest and latest ``clk_cfg`` registers were not recorded. The top balances its clock pins to the
-mean. Both clocks run at 200 MHz during scan shift.
+Run l's one-pass route read 430.9 ps (SS) and 267.7 ps (FF) for ``clk_core``'s mean. The top balances
+its clock pins to the mean. Both clocks run at 200 MHz during scan shift.
 
 Resets
 ------
@@ -290,21 +292,24 @@ in the block and in its timing models, is therefore an estimate.
 What is not signed off
 ----------------------
 
-``signoff/pending`` holds each open item with its figure. At run l:
+``signoff/pending`` holds each open item with its figure. On run ac's final database
+(``runs/2026-12-23-fanout-ab-route-ac.rst``), which sign-off judged with ``--only`` for the checks
+named below and not in a whole run:
 
 ==================  =================================================================================
 item                state
 ==================  =================================================================================
-routing             one detailed-route pass: 41,017 rule violations and 8,035 shorts, most in the east
-                    third of the lane band, and 279 signal shapes in the M7 bundles
-DRC                 24 of 27 rule items fail on that route's GDS
-LVS                 1,638 shorts between nets, among them ``VDD`` to ``VSS``
-setup and hold      setup -102.3 ps at SS in ``func``, and hold -25.5 ps at FF on scan-chain paths
-                    into scan data pins in both modes
-clocks              one port register 47.1 ps from its tree's mean at SS, over the 47.05 ps bound,
-                    and ``clk_core`` skew 110.3 ps at SS against the 94.1 ps budget
-electrical          28 pins over the slew limit and 3 outputs over the load limit
-IR drop and power   measured only on that route (above)
+routing             the route and the ECO route have no violation left by the router, and the M7
+                    bundles hold no signal shape (``make check-m7-routes``); sign-off's routing check
+                    passed its rule items on run w's route
+DRC                 not yet run on a clean route; run l's one-pass route failed 24 of 27 rule items
+LVS                 passes (the kit has no LVS deck: metal and vias traced to the cells' pins)
+setup and hold      setup -33.7 ps at SS in ``func`` (177 endpoints); every hold item passes, worst
+                    +8.2 ps
+clocks              port registers and insertion pass; clock slew at TT is 68.4 ps against 60 ps at
+                    147 register clock pins
+electrical          slew over 320 ps at up to 75 clock gate test-enable (SE) pins, worst 380.8 ps at FF
+IR drop and power   measured only on run l's one-pass route (above)
 ==================  =================================================================================
 
 Until these close, every view here comes from a database that is not signed off.

@@ -99,7 +99,7 @@ Open: setup after routing (-33.7 ps at SS in run ac; the worst paths pay for lat
 capture on clock branches that part high in the tree), slew on clock gates' test enables after the ECO
 route (75 pins at FF, up to 380.8 ps against 320 ps), the global route estimate of the clock nets (it
 reads `clk_core` 44 ps slower than the extraction, so a tree balanced on the fitted clock estimate,
-trial ae, cannot yet be judged before detailed routing), the 65% density measure, DRC and LVS on a
+trial ae, cannot yet be judged before detailed routing), the 65% density measure, DRC on a
 clean route, and a `make signoff` on a clean checkout, which at about 7 hours (run ac: synthesis to
 placement 46 min, tree 40, global route 35, route 75, ECO 61, final stage, GDS and views 10; run l's
 sign-off run 2.5 hours) is longer than one working session on this machine. A limit of 64 loads a net (run ab) and setup repair
