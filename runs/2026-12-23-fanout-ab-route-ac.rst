@@ -283,3 +283,17 @@ passes for the first time on a routed database, and the own pending row ``clock_
     balance ss: clk_cfg mean 329.9 ps, clk_core mean 326.5 ps, +3.4 ps, bound 13.3 ps
     balance ff: clk_cfg mean 206.7 ps, clk_core mean 209.9 ps, -3.3 ps, bound 7.5 ps
     clock check: PASS, build/checks/clocks/design.odb
+
+``make check-density`` on the final database fails as after run x's global route: 8 squares of 40 um
+above 65% of the row area, the densest 69.4% at x 204.6, y 162.2 um,
+48.7% over the core. The route was clean all the same.
+
+Not run
+-------
+
+- ``make signoff`` and a whole sign-off run on run ac; of sign-off's checks only those named above.
+- A detailed route of trial ae's tree, and a global route estimate of the clock nets fitted like the
+  placement estimate.
+- A fix for the setup paths (lag product sums, combining multiplier partial sums), the clock slew at
+  TT, and the test-enable slew after the ECO route.
+
