@@ -299,10 +299,9 @@ named below and not in a whole run:
 ==================  =================================================================================
 item                state
 ==================  =================================================================================
-routing             the route and the ECO route have no violation left by the router, and the M7
-                    bundles hold no signal shape (``make check-m7-routes``); sign-off's routing check
-                    passed its rule items on run w's route
-DRC                 not yet run on a clean route; run l's one-pass route failed 24 of 27 rule items
+routing             passes (6 of 6 rule items), and the M7 bundles hold no signal shape
+                    (``make check-m7-routes``)
+DRC                 passes (the kit's deck on 128 of the die's 638 windows, sign-off's draw)
 LVS                 passes (the kit has no LVS deck: metal and vias traced to the cells' pins)
 setup and hold      setup -33.7 ps at SS in ``func`` (177 endpoints); every hold item passes, worst
                     +8.2 ps

@@ -252,7 +252,8 @@ Sign-off checks on run ac's final database
 
 Not a ``make signoff`` run and not a whole sign-off run: ``signoff run signoff/uleq.toml --only
 slack,clocks,electrical,parasitics,corners -j 8`` ran on ``9_final.odb`` (01:11 to 01:49, the clocks
-check 2,254 s), and ``--only lvs,drc,routing -j 6`` beside it, with its own ``--out``. Last line of the
+check 2,254 s), and ``--only lvs,drc,routing -j 6`` on it and ``9_final.gds`` from 01:46 to 02:04, with
+its own ``--out``. Last line of the
 first::
 
     SIGNOFF PARTIAL uleq (not signed off): 2 passed; open: slack, clocks, electrical; ...
@@ -270,6 +271,13 @@ first::
 - lvs: 7 of 8 items pass (249 s); the one failure is that nothing fails under the pending row
   ``uleq:lvs`` any more, and the row is removed. The kit has no LVS deck: sign-off traces the GDS's
   metal and vias to the cells' pins, and the SRAMs are black boxes taken as their LEF pins.
+- routing: 6 of 6 items pass (863 s); it reads 1.4465e6 um of wire.
+- drc: 3 of 4 items pass (991 s); the one failure is that nothing fails under the pending row
+  ``uleq:drc`` any more, and the row is removed. Sign-off ran the kit's deck on 128 of the die's 638
+  windows (its own draw; ``--seed`` draws others) and left out 114,237 markers in 15 rules that stock
+  blocks break too. Last line of that run, before the two rows were removed::
+
+      SIGNOFF FAIL uleq (not signed off): 1 passed; failed: drc, lvs; not run: ...
 
 The project's own checks on the final database: ``make check-views`` (the hand-off views built by
 ``make views``), ``make check-scan`` and ``make scan-flush`` (16 chains flushed on ``9_final.v``) pass,
@@ -291,7 +299,8 @@ above 65% of the row area, the densest 69.4% at x 204.6, y 162.2 um,
 Not run
 -------
 
-- ``make signoff`` and a whole sign-off run on run ac; of sign-off's checks only those named above.
+- ``make signoff`` and a whole sign-off run on run ac; of sign-off's checks only those named above
+  (not power, ir, the logic checks on the final netlist, sdc, constrained, exceptions or record).
 - A detailed route of trial ae's tree, and a global route estimate of the clock nets fitted like the
   placement estimate.
 - A fix for the setup paths (lag product sums, combining multiplier partial sums), the clock slew at

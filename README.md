@@ -64,7 +64,7 @@ run k's.
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
 | clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | `make check-clocks` passes on the final database with its extraction: skew 50.5 ps at SS and 34.1 ps at FF, `clk_cfg` +3.4 ps from `clk_core` at SS and -3.3 ps at FF after the ECO stage's balance (+37.2 and +20.5 ps before it); sign-off's clocks check: port registers pass, clock slew at TT 68.4 ps against 60 ps at 147 register pins; run l: skew 110.3 ps at SS | run ac |
 | IR drop | 2% per rail | passes | run l, `signoff run` |
-| DRC, LVS, antennas | clean | LVS: sign-off's lvs check passes on run ac's GDS (metal and vias traced to the cells' pins; the kit has no LVS deck); DRC: 24 of 27 items fail on run l's one-pass route, not yet run on a clean route; antennas not applicable (the kit has no antenna rules) | runs ac and l, `signoff run --only` |
+| DRC, LVS, antennas | clean | on run ac's final database and GDS sign-off's drc (the kit's deck on 128 of 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | run ac, `signoff run --only` |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
 figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
@@ -99,8 +99,8 @@ Open: setup after routing (-33.7 ps at SS in run ac; the worst paths pay for lat
 capture on clock branches that part high in the tree), slew on clock gates' test enables after the ECO
 route (75 pins at FF, up to 380.8 ps against 320 ps), the global route estimate of the clock nets (it
 reads `clk_core` 44 ps slower than the extraction, so a tree balanced on the fitted clock estimate,
-trial ae, cannot yet be judged before detailed routing), the 65% density measure, DRC on a
-clean route, and a `make signoff` on a clean checkout, which at about 7 hours (run ac: synthesis to
+trial ae, cannot yet be judged before detailed routing), the 65% density measure (8 squares up to
+69.4% on run ac's final database), power and IR drop on a clean route, and a `make signoff` on a clean checkout, which at about 7 hours (run ac: synthesis to
 placement 46 min, tree 40, global route 35, route 75, ECO 61, final stage, GDS and views 10; run l's
 sign-off run 2.5 hours) is longer than one working session on this machine. A limit of 64 loads a net (run ab) and setup repair
 on lengthened wires (trial ad) were tried and not taken. Run l (`runs/2026-12-21-signoff-l.rst`) ran
