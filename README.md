@@ -12,8 +12,10 @@ The block is **not signed off**. The last full back end is run ac
 the tree, global route, detailed route and ECO stages at 8 threads. It repeats run s's placement and
 run x's tree to the digit, reaches -40.7 ps at SS after global route with no overflow, routes to zero
 violations in eight passes (4,524 s, 40.2 GB), and reads -40.3 ps of setup at SS on its extraction.
-The ECO stage balances `clk_cfg` on the extraction again (+37.2 ps to +5.9 ps from `clk_core` at SS)
-and repairs hold (+10.2 ps at SS, +10.0 ps at FF on its estimate). Setup after routing is the main
+The ECO stage balances `clk_cfg` on the extraction again and repairs hold; on the final extraction
+setup is -33.7 ps at SS, every hold item of sign-off's slack check passes, `make check-clocks` passes
+(`clk_cfg` +3.4 ps from `clk_core` at SS), and sign-off's routing, drc and lvs checks pass
+(`signoff run --only`, not a whole run). Setup after routing is the main
 open item: on the worst path after global route (-40.7 ps) the clock branches of launch and capture
 part below the root's second level, and late launch against early capture on their unshared parts
 (5% derate each way) costs about 33 ps net of the reconvergence credit, against 12 ps between their
