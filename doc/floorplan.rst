@@ -350,11 +350,35 @@ OpenROAD sessions:
   ``clk_cfg`` came 37.5 ps late at SS and 19.5 ps at FF. The stage reads each chain buffer's delay
   from the clock's arrival at its pins, and takes out or adds LVT buffers at the chain's pin end and
   SLVT ones at its tree end, choosing the counts that leave the smaller part of half an LVT buffer at
-  the worse corner, the bound of ``make check-clocks``. It then runs ``repair_design`` with a margin
-  of 10% on the slew and load limits, then setup and hold repair with the clock tree stage's margins.
-  Nets that the repair changes are estimated from placement. That estimate read 36 ps of wire delay on
-  a net from one buffer to 110 clock gate test enables that the repair of run w built, and its route's
-  extraction 123 ps (370 ps of slew against the 320 ps limit); this stays open. A limit of 64 loads a
+  the worse corner, the bound of ``make check-clocks``.
+
+  Then come two steps on the clock tree's last level, both run first in run ah on run ac's route:
+
+  - Clock gate sizes. Sign-off's clock slew check (60 ps at TT) failed on run ac's final database at
+    147 register clock pins, every one behind an ICGx2 gate copy driving 14 to 17 registers. The SS
+    slew of a clock pin was 1.36 to 1.51 times its TT slew there (median 1.46). Every copy whose
+    registers see more than ``gate_slew_bound`` (80 ps) at SS on the extraction takes the next size
+    of its threshold voltage, twice at most. Run ah sized 44 copies up (``8_eco_gates.txt``). The tree
+    stage still builds ICGx2 copies: trials af and ag built ICGx3 copies in the tree stage, and their
+    setup after global route came out 12 to 18 ps worse than run ac's (see the record of run ah).
+  - Capture clock delay (useful skew). On run ac's final extraction the ten worst setup paths ran from
+    a register that its leaf's delay buffer clocked late to a register behind an early clock gate copy,
+    and setup repair had nothing left to size on them. For each failing endpoint's leaf, worst first, a
+    ``BUFx2`` goes in front of the leaf's driver (the gate copy or the leaf buffer; in front of the
+    registers where the leaf also drives other clock cells). It stays only if, timed on the
+    extraction, the delayed registers keep 10 ps of setup slack on every path that they launch, hold at
+    their inputs stays above -10 ps at every corner (hold repair then clears it), their clock comes no
+    later than 40 ps after the clock's mean at SS (``make check-clocks`` bounds skew to 94 ps), and no
+    register of the leaf is on a port path (sign-off bounds those to a window around the mean).
+    Otherwise it is taken out again. Run ah kept 97 of 118 (``8_eco_skew.txt``).
+
+  It then runs ``repair_design`` with a margin of 20% on the slew and load limits (run ac's 10% left
+  the test-enable nets it had repaired up to 19% over the limit after the ECO route), then setup and
+  hold repair with the clock tree stage's margins. Nets that the repair changes are estimated from
+  placement. On run ac's route the capture clock delay and the sizes took the repaired figures from
+  -42.5 ps / -2,179.5 ps (run ac) to -17.9 ps / -217.4 ps (run ah) at SS, both with hold at +10.0 ps.
+  The ECO stage's settings are in ``flow/settings_eco.tcl``, which no earlier stage reads, so that a
+  change there repeats the ECO stage alone. A limit of 64 loads a
   net in the flow's constraints was tried in run ab and taken out: placement's repair split 198 nets
   and its setup fell from -25.7 ps (run s) to -48.8 ps, and after the tree -138.2 ps (run x without
   it: -53.9 ps), on the whitening gate's enable through a chain of ten slew and wire repair buffers to
@@ -367,7 +391,7 @@ OpenROAD sessions:
   route in effect. The stage therefore runs the router pass by pass (``-single_step_dr``): three
   passes that route only nets without wires (rip-up mode 3), then passes that rip up only the nets at
   a violation (mode 0) until none is left or ``ROUTE_ITERATIONS`` passes have run. The arguments are
-  ``eco_incremental_steps`` and ``eco_repair_steps`` in ``flow/settings_backend.tcl``. If the router
+  ``eco_incremental_steps`` and ``eco_repair_steps`` in ``flow/settings_eco.tcl``. If the router
   stops with DRT-1231 (a pin without an access point) on a net that was not touched, that net loses
   its wires too and the router runs again, at most three times in all. Fill goes back in, and the
   written database is extracted once more for the report. This session holds no timing views while

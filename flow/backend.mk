@@ -13,7 +13,8 @@ MODE_SDC := constraints/uleq_func.sdc constraints/uleq_shift.sdc
 CTS_INPUTS := $(PLACED_DB) $(BACKEND_TCL) $(FLOW_SDC) flow/cts.tcl flow/scan_restitch.tcl
 GRT_INPUTS := $(BACKEND)/6_cts.odb $(BACKEND_TCL) $(FLOW_SDC) flow/global_route.tcl
 ROUTE_INPUTS := $(BACKEND)/7_grt.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) flow/detail_route.tcl
-ECO_INPUTS := $(BACKEND)/8_route.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) $(FLOW_SDC) flow/eco.tcl flow/eco_route.tcl \
+ECO_INPUTS := $(BACKEND)/8_route.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) $(FLOW_SDC) flow/settings_eco.tcl \
+	flow/eco.tcl flow/eco_route.tcl \
 	$(SLICE_SITES) scripts/check_slices.tcl scripts/check_m7_routes.tcl
 FINAL_INPUTS := $(BACKEND)/8_eco.odb $(BACKEND_TCL) $(FLOW_SDC) $(MODE_SDC) flow/final.tcl
 

@@ -1,4 +1,5 @@
 source flow/backend.tcl
+source flow/settings_eco.tcl
 
 set routed_db $backend_dir/8_route.odb
 set routed_spef $backend_dir/8_route.spef
@@ -215,6 +216,206 @@ foreach {kind delta cell} [list base $base_delta $cfg_delay_buffer trim $trim_de
 }
 puts [format "8_eco clk_cfg chain: %+d %s, %+d %s, predicted within %.2f of half a %s at the worse corner" \
   $base_delta $cfg_delay_buffer $trim_delta $cfg_trim_buffer $best_score $cfg_delay_buffer]
+
+# CLOCK GATE SIZES
+# Sign-off's clock slew check failed on run ac's final database at 147 register clock pins, each behind
+# an ICGx2 copy driving 14 to 17 registers. Each copy whose registers see more than the bound at the
+# balance corner on the extraction takes the next size up, twice at most. The capture clock delay below
+# then works on the arrivals that the new sizes give.
+proc gate_slew {gate} {
+  set worst 0.0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+  }
+  return $worst
+}
+set gates_sized 0
+set gate_lines {}
+foreach gate [$block getInsts] {
+  if {![regexp {^ICGx([0-9]+)_ASAP7_75t_(L|SL)$} [[$gate getMaster] getName] -> size vt]} continue
+  if {[[$gate findITerm GCLK] getNet] eq "NULL"} continue
+  set before [gate_slew $gate]
+  if {$before <= $gate_slew_bound} continue
+  set from [[$gate getMaster] getName]
+  for {set step 0} {$step < 2} {incr step} {
+    set next [lsearch -exact $gate_sizes $size]
+    if {$next < 0 || $next + 1 >= [llength $gate_sizes]} break
+    set size [lindex $gate_sizes [expr {$next + 1}]]
+    replace_cell [get_cells [$gate getName]] [lindex [get_lib_cells ICGx${size}_ASAP7_75t_$vt] 0]
+    if {[gate_slew $gate] <= $gate_slew_bound} break
+  }
+  incr gates_sized
+  lappend gate_lines [format "%s %s to %s: clock slew %.1f to %.1f ps" [$gate getName] $from \
+    [[$gate getMaster] getName] $before [gate_slew $gate]]
+}
+set stream [open $report_dir/8_eco_gates.txt w]
+puts $stream [join $gate_lines "\n"]
+close $stream
+puts "8_eco clock gate sizes: $gates_sized copies over $gate_slew_bound ps of clock slew at their registers sized up"
+
+# CAPTURE CLOCK DELAY
+# On run ac's final extraction the ten worst setup paths ran from a register that its leaf's delay
+# buffer clocked late to a register behind an early clock gate copy, while setup repair had nothing left
+# to size on them. Here the leaf of each failing endpoint, worst first, takes a buffer in front of its
+# driver, the clock gate copy or the leaf buffer, or in front of its registers where the leaf also
+# drives other clock cells. The buffer stays only where, with it timed on the extraction, the registers
+# that it delays keep the launch margin on every path that they launch, hold at their inputs stays
+# above the hold floor at every corner, for the hold repair below to clear, and their clock comes no
+# later than the late bound after the clock's mean at the balance corner; otherwise it is taken out
+# again.
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Worst setup slack of the paths that the registers launch, worst hold slack at their data inputs and
+# their mean clock arrival at the balance corner, in ps.
+proc leaf_margins {registers} {
+  set launch 1e30
+  set hold 1e30
+  set arrival 0.0
+  foreach clock_pin $registers {
+    set inst [$clock_pin getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      if {[$iterm isOutputSignal]} {
+        set launch [expr {min($launch, [get_property [pin_of $iterm] slack_max])}]
+      } elseif {$iterm ne $clock_pin} {
+        set hold [expr {min($hold, [get_property [pin_of $iterm] slack_min])}]
+      }
+    }
+    set arrival [expr {$arrival + [get_property [pin_of $clock_pin] arrival_max_rise]}]
+  }
+  return [list $launch $hold [expr {$arrival / max(1, [llength $registers])}]]
+}
+
+set skew_leaves {}
+foreach end [find_timing_paths -path_delay max -scenes $balance_corner -group_path_count $skew_endpoints \
+    -endpoint_path_count 1 -slack_max 0.0] {
+  set clock [get_property $end endpoint_clock]
+  if {$clock eq "" || [get_property $clock name] ne "clk_core"} continue
+  set pin [get_property $end endpoint]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set driver [leaf_driver [[$inst findITerm CLK] getNet]]
+  if {$driver eq "" || [dict exists $skew_leaves [[$driver getInst] getName]]} continue
+  dict set skew_leaves [[$driver getInst] getName] [get_property $end slack]
+}
+# Registers on port paths, traced from every data port through logic as the tree stage does. Sign-off
+# bounds their clock to a window around the mean, so their leaves are left as they are.
+set skew_port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk_core clk_cfg rst_core_n rst_cfg_n scan_en scan_mode} || [$bterm getNet] eq "NULL"} continue
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set seen {}
+  set pending [list [$bterm getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match ICG* $master_name]} continue
+      if {[regexp {^(SDF|DFF|DHL|DLL)} $master_name]} {
+        dict set skew_port_registers [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
+        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+}
+
+# The clock's mean on the same late arrivals that leaf_margins reads.
+set skew_mean_total 0.0
+set skew_mean_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set pin [get_pins [$inst getName]/CLK]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne "clk_core"} continue
+  set skew_mean_total [expr {$skew_mean_total + [get_property $pin arrival_max_rise]}]
+  incr skew_mean_count
+}
+set skew_mean [expr {$skew_mean_total / max(1, $skew_mean_count)}]
+set skew_serial 0
+set skew_kept 0
+set skew_tried 0
+set skew_lines {}
+dict for {name slack} $skew_leaves {
+  if {$skew_tried >= $skew_leaf_limit} break
+  set driver [$block findInst $name]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(ICG|BUF)} $master]} continue
+  set output [[$driver findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+  set registers {}
+  set others 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    } else {
+      incr others
+    }
+  }
+  if {[llength $registers] == 0} continue
+  set on_ports 0
+  foreach iterm $registers {
+    if {[dict exists $skew_port_registers [[$iterm getInst] getName]]} {
+      set on_ports 1
+    }
+  }
+  if {$on_ports} continue
+  incr skew_tried
+  lassign [leaf_margins $registers] launch_before hold_before arrival_before
+  if {$others == 0} {
+    set load_iterms [list [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]]
+  } else {
+    set load_iterms $registers
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $skew_buffer -load_pins [lmap iterm $load_iterms {pin_of $iterm}] \
+    -buffer_name skew_delay_$skew_serial \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  incr skew_serial
+  # The new buffer is found as the driver of its loads, since remove_buffers without a name would take
+  # out every buffer of the design.
+  set buffer [leaf_driver [[lindex $load_iterms 0] getNet]]
+  if {$buffer eq "" || [[[$buffer getInst] getMaster] getName] ne $skew_buffer} {
+    fail "no $skew_buffer in front of $name after insert_buffer"
+  }
+  set buffer_name [[$buffer getInst] getName]
+  lassign [leaf_margins $registers] launch hold arrival
+  set late [expr {$arrival - $skew_mean}]
+  set keep [expr {$launch >= $skew_launch_margin && $hold >= $skew_hold_floor && $late <= $skew_late_bound}]
+  lappend skew_lines [format "%s %s: endpoint %.1f ps, launch %.1f to %.1f, hold %.1f to %.1f, clock %+.1f ps from the mean, %s" \
+    $name $master $slack $launch_before $launch $hold_before $hold $late [expr {$keep ? "kept" : "taken out"}]]
+  puts "8_eco capture clock delay: [lindex $skew_lines end]"
+  if {$keep} {
+    incr skew_kept
+  } else {
+    remove_buffers $buffer_name
+  }
+}
+set stream [open $report_dir/8_eco_skew.txt w]
+puts $stream [join $skew_lines "\n"]
+close $stream
+puts "8_eco capture clock delay: [dict size $skew_leaves] leaves of failing endpoints, $skew_tried tried, $skew_kept kept"
 
 # REPAIR
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

@@ -1,4 +1,5 @@
 source flow/backend.tcl
+source flow/settings_eco.tcl
 
 set repaired_db $backend_dir/8_eco_repaired.odb
 source $report_dir/8_eco_repair.tcl

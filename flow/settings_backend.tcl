@@ -71,25 +71,3 @@ set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # values are the extraction rules'.
 set extraction_rules $platform_dir/rcx_patterns.rules
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
-
-# ECO
-# Nets that the ECO buffers are repaired on placement estimates and only then routed, so the slew and
-# load limits keep a margin of 10% there.
-set eco_slew_margin 10
-set eco_cap_margin 10
-# Each DRT-1231 stop costs the router's setup again, so the ECO route gives up after three.
-set eco_route_attempts 3
-# Router passes of the ECO route, as drt::step_dr arguments: region size in gcells, offset, maze
-# iterations, DRC, marker and fixed-shape costs, marker decay, rip-up mode and guide following. Mode 3
-# routes only nets without wires, mode 0 rips up only nets at a violation. The last repair pass repeats.
-set eco_incremental_steps {
-  {7 0 3 8 0 8 0.95 3 1}
-  {7 -2 8 8 32 8 0.95 3 1}
-  {7 -5 8 8 32 8 0.95 3 1}
-}
-set eco_repair_steps {
-  {7 0 8 8 32 8 0.95 0 1}
-  {7 -2 8 8 64 8 0.95 0 1}
-  {7 -5 8 16 128 16 0.95 0 1}
-  {7 -3 8 32 256 32 0.95 0 1}
-}
