@@ -260,9 +260,10 @@ behind 142 clock gates (one for each enable in the netlist). ``clk_cfg`` clocks 
 568 flops. The clock tree stage (``flow/cts.tcl``) builds both trees on the placed database:
 
 - Each clock gate is copied until every copy drives at most 16 of its registers within 25 um
-  (half-perimeter), and each copy, an ``ICGx2``, is placed at its group's centroid and legalized.
+  (half-perimeter), and each copy, an ``ICGx3``, is placed at its group's centroid and legalized.
   Copies take the gate's clock, enable and test enable. On run s's placement the 142 gates became
-  1,497.
+  1,497. Up to run ac the copies were ICGx2, and on run ac's final database all 147 register clock
+  pins over sign-off's 60 ps clock slew at TT sat behind ICGx2 copies of 14 to 17 registers.
 - The tree builder takes the gates as sinks like the registers, without insertion delay, and builds
   trees only from the two clock ports. Gated and free-running registers then share the trunk down to
   their leaf buffer, and each copy drives its registers without a buffer of its own. Built the other
@@ -282,6 +283,13 @@ behind 142 clock gates (one for each enable in the netlist). ``clk_cfg`` clocks 
   the mean. A leaf of registers alone clocked more than 12 ps after the mean gets a faster driver,
   first the SLVT twin of its gate or buffer and then the next size up. The balance runs up to eight
   rounds.
+- An early leaf without port registers that lies within 40 ps of the mean is not delayed where the
+  registers that its delay buffer would clock later launch a path with less than 60 ps of setup slack
+  at SS on the tree's placement estimate (``leaf_guard_slack``). On run ac four of the five worst
+  register paths after global route and the ten worst on the final extraction were launched at a
+  register that its leaf's delay buffer (about 50 ps at SS) clocked late. In trial ag the guard held
+  17 to 42 leaves per round, and the leaves' spread at SS became -39.8 to +19.0 ps from the mean
+  against -15.3 to +18.3 ps without it (trial af).
 - A chain of LVT and SLVT buffers at ``clk_cfg``'s root brings its mean insertion delay to
   ``clk_core``'s at both corners.
 
@@ -336,6 +344,13 @@ the bundles in a copy of the settings, and requires the check to fail on each.
 Post-route ECO
 --------------
 
+The clock tree and global route stages repair slew with a margin of 20% under the limit
+(``design_slew_margin``), and the global route stage repairs it a second time on its routed parasitics
+after its timing repair and incremental route. On run ac, without either, 58 pins were over the limit
+after global route, where the design repair before the timing repair had found 7, and 169 after the
+detailed route, all of them enable and test-enable pins of clock gate copies; in trial ag none was left
+after global route.
+
 The clock tree and global route stages repair timing on estimated parasitics. The ECO stage (``make
 eco``) repairs on the extraction of the detailed route. It reads ``8_route.odb`` and writes
 ``8_eco.odb``, which the final stage reads, so ``make signoff`` always includes it. It runs three
@@ -359,8 +374,7 @@ OpenROAD sessions:
     slew of a clock pin was 1.36 to 1.51 times its TT slew there (median 1.46). Every copy whose
     registers see more than ``gate_slew_bound`` (80 ps) at SS on the extraction takes the next size
     of its threshold voltage, twice at most. Run ah sized 44 copies up (``8_eco_gates.txt``). The tree
-    stage still builds ICGx2 copies: trials af and ag built ICGx3 copies in the tree stage, and their
-    setup after global route came out 12 to 18 ps worse than run ac's (see the record of run ah).
+    stage builds ICGx3 copies since trial ag, so on its trees this step sizes fewer copies.
   - Capture clock delay (useful skew). On run ac's final extraction the ten worst setup paths ran from
     a register that its leaf's delay buffer clocked late to a register behind an early clock gate copy,
     and setup repair had nothing left to size on them. For each failing endpoint's leaf, worst first, a

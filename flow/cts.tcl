@@ -187,7 +187,7 @@ estimate_parasitics -placement
 # and are buffered.
 source flow/scan_restitch.tcl
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_slew_margin
 
 # PORT REGISTERS
 # Sign-off holds the registers on port paths to a window around their clock's mean arrival. They are
@@ -295,10 +295,26 @@ proc faster_master {name} {
   return ${kind}x[lindex $sizes [expr {$next + 1}]]_ASAP7_75t_SL
 }
 
+# Worst setup slack, in ps at the balance corner, of the paths that the registers of these clock pins
+# launch.
+proc launch_slack {clock_pins} {
+  set worst 1e30
+  foreach iterm $clock_pins {
+    set inst [$iterm getInst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
 set leaf_serial 0
 set dbu [$block getDbUnitsPerMicron]
 for {set round 0} {$round < $leaf_rounds} {incr round} {
   set leaves [leaf_arrivals $balance_corner]
+  set held 0
   set early {}
   set late {}
   set spans {}
@@ -328,21 +344,26 @@ for {set round 0} {$round < $leaf_rounds} {incr round} {
         continue
       }
       if {$offset >= -$window} continue
+      set registers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend registers $iterm
+        }
+      }
+      if {$leaf_guard_slack ne "" && $offset >= -$leaf_guard_window && $window == $leaf_window &&
+          [launch_slack $registers] < $leaf_guard_slack} {
+        incr held
+        continue
+      }
       if {[register_leaf $net]} {
         lappend early [list [clock_input [$driver getInst]]]
       } else {
-        set clock_pins {}
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-            lappend clock_pins $iterm
-          }
-        }
-        lappend early $clock_pins
+        lappend early $registers
       }
     }
     lappend spans [format "%s %+.1f to %+.1f ps" $clock $earliest $latest]
   }
-  puts "leaf balance $round at $balance_corner: [join $spans {, }] from the mean, [llength $early] leaves delayed, [llength $late] sped up"
+  puts "leaf balance $round at $balance_corner: [join $spans {, }] from the mean, [llength $early] leaves delayed, [llength $late] sped up, $held held for setup"
   if {[llength $early] == 0 && [llength $late] == 0} break
   foreach change $late {
     lassign $change inst master

@@ -42,7 +42,7 @@ report_corners 7_grt_routed
 
 # REPAIR
 # Design repair works on the routed parasitics; moved and new cells are routed again incrementally.
-repair_design
+repair_design -slew_margin $design_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_design.rpt {*}$timing_driven
@@ -61,6 +61,14 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_timing.rpt \
   {*}$timing_driven
+# Timing repair on placement parasitics and its incremental route left 58 pins over the slew limit on
+# the routed parasitics of run ac, where the design repair before it had found 7; design repair runs
+# once more on the routed parasitics.
+estimate_parasitics -global_routing
+repair_design -slew_margin $design_slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_slew.rpt {*}$timing_driven
 check_placement -verbose
 
 # ANTENNAS

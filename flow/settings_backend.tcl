@@ -14,7 +14,9 @@ set sram_clock_buffer BUFx24_ASAP7_75t_L
 # Each clock gate is copied until a copy drives at most a leaf cluster's registers.
 set gate_group_size 16
 set gate_group_diameter 25
-set gate_group_master ICGx2_ASAP7_75t_L
+# On run ac's final database every one of the 147 register clock pins over sign-off's 60 ps clock slew
+# at TT sat behind an ICGx2 copy that drove 14 to 17 registers. A copy is one size up.
+set gate_group_master ICGx3_ASAP7_75t_L
 # The clock stays off M7, whose free tracks lie between the reserved bundles. Its wires are estimated
 # on the layers that it uses (clock_wire_layers in flow/settings.tcl).
 set clock_layers {M4 M6}
@@ -28,6 +30,14 @@ set clock_buffer_distance 80
 set leaf_window 15.0
 set leaf_delay_buffer BUFx4_ASAP7_75t_L
 set leaf_rounds 8
+# An early leaf within the guard window of its clock's mean is not delayed where the registers that
+# the buffer would delay launch a path with less setup slack than the guard, in ps at the balance
+# corner. On run ac four of the five worst register paths after global route and the ten worst on the
+# final extraction were launched at a register that its leaf's delay buffer, about 50 ps at SS,
+# clocked late, and captured behind a clock gate. An empty guard delays every early leaf. Leaves with
+# port registers are always balanced.
+set leaf_guard_slack 60.0
+set leaf_guard_window 40.0
 # Leaves of registers alone that are clocked more than this behind the mean get a faster driver, from
 # these sizes.
 set leaf_late_window 12.0
@@ -44,6 +54,10 @@ set cfg_delay_probe 8
 set cfg_balance_rounds 3
 
 # REPAIR
+# Slew is repaired before detailed routing with a margin of a fifth under the limit. On run ac the nets
+# to the clock gates' enable and test-enable pins, 50 loads over up to 60 by 30 um, came out 19% over
+# the 320 ps limit after routing where the estimate had them under it.
+set design_slew_margin 20
 # The hold margin covers the few picoseconds between the flow's parasitics and extraction, and the
 # block's hold being read flat at the top, which came out 4 to 6 ps worse.
 set setup_margin 0
