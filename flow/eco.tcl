@@ -235,8 +235,8 @@ set gate_lines {}
 foreach gate [$block getInsts] {
   if {![regexp {^ICGx([0-9]+)_ASAP7_75t_(L|SL)$} [[$gate getMaster] getName] -> size vt]} continue
   if {[[$gate findITerm GCLK] getNet] eq "NULL"} continue
-  set before [gate_slew $gate]
-  if {$before <= $gate_slew_bound} continue
+  set slew_before [gate_slew $gate]
+  if {$slew_before <= $gate_slew_bound} continue
   set from [[$gate getMaster] getName]
   for {set step 0} {$step < 2} {incr step} {
     set next [lsearch -exact $gate_sizes $size]
@@ -247,7 +247,7 @@ foreach gate [$block getInsts] {
   }
   incr gates_sized
   lappend gate_lines [format "%s %s to %s: clock slew %.1f to %.1f ps" [$gate getName] $from \
-    [[$gate getMaster] getName] $before [gate_slew $gate]]
+    [[$gate getMaster] getName] $slew_before [gate_slew $gate]]
 }
 set stream [open $report_dir/8_eco_gates.txt w]
 puts $stream [join $gate_lines "\n"]
