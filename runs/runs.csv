@@ -95,3 +95,9 @@ route,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-40.3,-3014.9,-10.6,,0,,,40209,45
 eco,2026-12-23-fanout-ab-route-ac-ac,d5e6d68,-33.7,-1556.2,9.0,,0,,1076640,40011,3685
 cts,2026-12-23-fanout-ab-route-ac-ae,d5e6d68+clock_wire_rc,-48.6,-6224.3,8.8,,,24198.2,164948,3540,1950
 grt,2026-12-23-fanout-ab-route-ac-ae,d5e6d68+clock_wire_rc,-43.5,-7527.3,-26.0,0,,24221.1,165127,5721,1612
+cts,2026-12-24-tree-guard-ag-eco-ah-af,0338c58+icgx3+slew_margin_20,-55.3,-15677.3,8.4,,,24295.1,165330,3540,1870
+grt,2026-12-24-tree-guard-ag-eco-ah-af,0338c58+icgx3+slew_margin_20,-56.6,-12002.9,-0.2,0,,24337.2,165660,5697,2318
+cts,2026-12-24-tree-guard-ag-eco-ah-ag,0338c58+icgx3+slew_margin_20+leaf_guard,-55.3,-9314.1,8.4,,,24267.9,165080,3553,1832
+grt,2026-12-24-tree-guard-ag-eco-ah-ag,0338c58+icgx3+slew_margin_20+leaf_guard,-36.3,-3514.2,-3.3,0,,24285.6,165230,5691,2163
+cts,2026-12-24-tree-guard-ag-eco-ah-ai,0338c58+icgx3,-54.8,-15266.6,8.4,,,24226.6,164998,3530,2098
+eco,2026-12-24-tree-guard-ag-eco-ah-ah,a056e1e,-12.3,-244.0,3.0,,0,,1076065,41188,3758

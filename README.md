@@ -7,25 +7,26 @@ whitens and combines the two receive antennas, tracks the residual phase per sub
 equalized symbols with a gain to the demapper. It is built as one flat ASAP7 macro, `uleq`, for
 1.0625 GHz, with nine 256x64 SRAMs. The chip carries four instances.
 
-The block is **not signed off**. The last full back end is run ac
-(`runs/2026-12-23-fanout-ab-route-ac.rst`): `make place` in a clean clone of d5e6d68, run by CI, then
-the tree, global route, detailed route and ECO stages at 8 threads. It repeats run s's placement and
-run x's tree to the digit, reaches -40.7 ps at SS after global route with no overflow, routes to zero
-violations in eight passes (4,524 s, 40.2 GB), and reads -40.3 ps of setup at SS on its extraction.
-The ECO stage balances `clk_cfg` on the extraction again and repairs hold; on the final extraction
-setup is -33.7 ps at SS, every hold item of sign-off's slack check passes, `make check-clocks` passes
-(`clk_cfg` +3.4 ps from `clk_core` at SS), and sign-off's routing, drc and lvs checks pass
-(`signoff run --only`, not a whole run). Setup after routing is the main
-open item: on the worst path after global route (-40.7 ps) the clock branches of launch and capture
-part below the root's second level, and late launch against early capture on their unshared parts
-(5% derate each way) costs about 33 ps net of the reconvergence credit, against 12 ps between their
-mean arrivals. The last database that went
-through a whole sign-off run is run l's (`runs/2026-12-21-signoff-l.rst`, `SIGNOFF OPEN` on a dirty
-one-pass route); the earlier runs are in `runs/`.
+The block is **not signed off**. The last back end is run ah (`runs/2026-12-24-tree-guard-ag-eco-ah.rst`):
+the ECO stage of a056e1e on run ac's detailed route (`runs/2026-12-23-fanout-ab-route-ac.rst`; `make
+place` of d5e6d68 in a clean clone by CI, then tree, global route and detailed route at 8 threads, -40.3
+ps of setup at SS on the route's extraction). The ECO stage now sizes up the clock gate copies whose
+registers see too much clock slew and delays the clock of failing endpoints' leaves where the
+registers that it delays have launch slack to spare (useful skew). On run ah's final extraction setup
+is -12.3 ps at SS (49 endpoints, TNS -244 ps; run ac: -33.7 ps), every hold item of sign-off's slack
+check passes (worst +5.7 ps), sign-off's clocks check passes every item (clock slew at TT 56.2 ps
+against 60 ps), and 21 test-enable pins stay over the 320 ps slew at FF (worst 332.4 ps). These come
+from `signoff run --only`, not a whole run. The tree stage's settings of d686e4a (ICGx3 gate copies, a
+setup guard on the leaf balance's delay buffers, a 20% slew margin) were judged at global route on run
+ac's placement (trial ag: -36.3 ps against -40.7 ps, no slew violation against 58), and trial ag's
+detailed route was started but is not part of these figures; so the present flow builds trial ag's
+tree, not run ah's (run ac's). The last database that went through a
+whole sign-off run is run l's (`runs/2026-12-21-signoff-l.rst`, `SIGNOFF OPEN` on a dirty one-pass
+route); the earlier runs are in `runs/`.
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
-Run ac's final database after its ECO stage (`runs/2026-12-23-fanout-ab-route-ac.rst`), drawn by
+Run ah's final database after its ECO stage (`runs/2026-12-24-tree-guard-ag-eco-ah.rst`), drawn by
 `scripts/layout_picture.tcl` under `xvfb-run` and reduced to 16 colours with ImageMagick: SRAMs along
 the north and south edges of the west part, the lane's bit-sliced register columns running west to
 east through the band between the SRAM rows, element inputs on the west edge, outputs on the east
@@ -48,10 +49,10 @@ run k's.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS +0.4 ps | run n4 |
-| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -53.9 ps after the tree, -40.7 ps after global route, -40.3 ps on the route's extraction, -33.7 ps (TNS -1,556.2 ps) on the final extraction after the ECO stage (run ac, d5e6d68); run w: -59.9 ps after its ECO stage; run l: -102.3 ps | runs ac, w and l |
-| hold at SS and FF | not negative | +9.1 and +9.0 ps on the final extraction after the ECO stage, with 790 hold buffers from the tree stage (run ac; run l: 9,083 buffers, -25.5 ps at FF) | runs ac and l |
+| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -53.9 ps after the tree, -40.7 ps after global route, -40.3 ps on the route's extraction (run ac, d5e6d68); -12.3 ps (TNS -244.0 ps, 49 endpoints) on the final extraction after a056e1e's ECO stage (run ah; run ac's own ECO: -33.7 ps); trial ag's tree (d686e4a): -55.3 ps after the tree, -36.3 ps after global route; run l: -102.3 ps | runs ah, ac, trial ag, run l |
+| hold at SS and FF | not negative | +3.0 and +5.7 ps on the final extraction of run ah (790 hold buffers from run ac's tree stage, 311 from run ah's ECO); sign-off's hold items pass, worst +5.7 ps; run l: 9,083 buffers, -25.5 ps at FF | runs ah and l |
 | global route | no overflow | none, 1,711,106 um, 5.7 GB peak | run ac |
-| detailed route | no violation | 0 violations after 8 passes (34,342 after pass 0), 4,524 s at 8 threads, 40.2 GB at its peak; the ECO stage's route of 899 changed nets: 0 after 8 passes, 2,899 s, 40.0 GB (run ac); `signoff run --only routing` passed its six rule items on run w's ECO database | runs ac and w |
+| detailed route | no violation | 0 violations after 8 passes (34,342 after pass 0), 4,524 s at 8 threads, 40.2 GB at its peak (run ac); the ECO stage's route of 1,135 changed nets: 0 after 8 passes, 3,200 s, 41.2 GB (run ah) | runs ac and ah |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
 | size | about 145,000 synthesized cells, about 175,000 after the tree and hold repair (corrected at RTL freeze from the first estimate of 52,000) | 142,553 synthesized, 160,475 placed, 165,452 after the tree (run n4); run l: 173,249 in the final database | run n4, run l |
 | utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run n4 |
@@ -64,7 +65,7 @@ run k's.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; after the full route of run t no signal shape lies in a bundle (`make check-m7-routes` passes; a one-pass route left 294 in run o1, 279 in run l) | `make check-floorplan`, `make check-m7-routes` on runs t, o1 and l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s | `make check-clocks` passes on the final database with its extraction: skew 50.5 ps at SS and 34.1 ps at FF, `clk_cfg` +3.4 ps from `clk_core` at SS and -3.3 ps at FF after the ECO stage's balance (+37.2 and +20.5 ps before it); sign-off's clocks check: port registers pass, clock slew at TT 68.4 ps against 60 ps at 147 register pins; run l: skew 110.3 ps at SS | run ac |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | sign-off's clocks check passes every item on run ah's final database (clock slew at TT 56.2 ps after the ECO sized 44 gate copies up; run ac: 68.4 ps at 147 pins; port registers within 19.5 ps at SS); `make check-clocks` on run ah: see below; on run ac it passed (skew 50.5 ps at SS, 34.1 ps at FF); run l: skew 110.3 ps at SS | runs ah and ac |
 | IR drop | 2% per rail | passes | run l, `signoff run` |
 | DRC, LVS, antennas | clean | on run ac's final database and GDS sign-off's drc (the kit's deck on 128 of 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | run ac, `signoff run --only` |
 
@@ -95,17 +96,23 @@ had built the gates a tree of their own beside the register tree (run w: mean in
 Since run w: the ECO stage balances `clk_cfg`'s root chain again on the extraction (run ac: +37.2 ps
 -> +3.4 ps from `clk_core` at SS on the final extraction), and run ac took d5e6d68 from placement
 through the ECO stage to -33.7 ps of setup at SS on its final extraction, with every hold item of
-sign-off's slack check passing.
+sign-off's slack check passing. Since run ac: the ECO stage sizes up clock gate copies over 80 ps of
+clock slew at SS and delays failing endpoints' leaves where launch slack allows (run ah on run ac's
+route: -33.7 -> -12.3 ps, sign-off's clocks check passes), and the tree stage builds ICGx3 copies,
+leaves early leaves undelayed where their registers launch critical paths, and repairs slew with a 20%
+margin (trial ag after global route: -40.7 -> -36.3 ps, 58 -> 0 slew violations).
 
-Open: setup after routing (-33.7 ps at SS in run ac; the worst paths pay for late launch against early
-capture on clock branches that part high in the tree), slew on clock gates' test enables after the ECO
-route (75 pins at FF, up to 380.8 ps against 320 ps), the global route estimate of the clock nets (it
-reads `clk_core` 44 ps slower than the extraction, so a tree balanced on the fitted clock estimate,
-trial ae, cannot yet be judged before detailed routing), the 65% density measure (8 squares up to
-69.4% on run ac's final database), power and IR drop on a clean route, and a `make signoff` on a clean checkout, which at about 7 hours (run ac: synthesis to
-placement 46 min, tree 40, global route 35, route 75, ECO 61, final stage, GDS and views 10; run l's
-sign-off run 2.5 hours) is longer than one working session on this machine. A limit of 64 loads a net (run ab) and setup repair
-on lengthened wires (trial ad) were tried and not taken. Run l (`runs/2026-12-21-signoff-l.rst`) ran
+Open: setup after routing (-12.3 ps at SS on run ah's final extraction, 49 endpoints; the worst paths
+launch at registers that a leaf delay buffer of the tree stage clocks late, and the capture clock delay
+stops at its launch margin and late bound), slew on 21 clock gates' test enables at FF after the ECO
+route (up to 332.4 ps against 320 ps; the ECO repairs them on placement estimates), a detailed route of
+the present tree stage (trial ag's route was started, see its record), the global route estimate of the
+clock nets (it reads `clk_core` 44 ps slower than the extraction, trial ae), the 65% density measure (8
+squares up to 69.5%, same placement since run s), power and IR drop on a clean route, and a `make
+signoff` on a clean checkout, which at about 7 hours (run ac: synthesis to placement 46 min, tree 40,
+global route 35, route 75, ECO 61, final stage, GDS and views 10; run l's sign-off run 2.5 hours) is
+longer than one working session on this machine. A limit of 64 loads a net (run ab) and setup repair on
+lengthened wires (trial ad) were tried and not taken. Run l (`runs/2026-12-21-signoff-l.rst`) ran
 `make signoff ROUTE_ITERATIONS=1` to its end on an older floorplan and tree.
 `signoff/pending` lists each open item with its figure;
 `runs/signoff.csv` holds run l's recorded figures.
@@ -131,7 +138,7 @@ The project needs the `signoff` command, which is the project's sign-off; only `
 block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `xvfb-run` (Debian's `xvfb`) draws the
 layout picture. The detailed route peaked at 40.2 GB with the power grid's sparse rail cuts (run ac;
-run w 37.8 GB, run l 47.7 GB with pdngen's dense ones), and the ECO stage's route at 40.0 GB (run ac),
+run w 37.8 GB, run l 47.7 GB with pdngen's dense ones), and the ECO stage's route at 41.2 GB (run ah; run ac 40.0 GB),
 so on a machine of 47 GB `make signoff` keeps a swap file as margin; run ac turned on 16 GB of it
 during its ECO route, when a trial shared the machine. `scripts/setup_swap.sh`, run once as root, adds a 40 GB swap file at
 `/var/cache/swapfile` (its two arguments change the size and the path) and does nothing when that much
@@ -151,7 +158,7 @@ is the project's own. It ends with a line `N passed, N failed`. The RTL checks r
 and the checks of the placed database beside each other, each step with its log in `build/ci/`. CI
 thus takes about as long as `make place` and the early run together. On clean clones of c193eae and
 d5e6d68, with empty build folders and nothing else on the machine, it took 2,629 s and 2,917 s
-(`make place` 2,289 s and 2,595 s). This is well above the 20-minute aim because `make place` alone
+(`make place` 2,289 s and 2,595 s); on d686e4a 2,997 s, beside a detailed route on the same machine. This is well above the 20-minute aim because `make place` alone
 takes 38 to 43 minutes here (26 minutes in an earlier session).
 
     make signoff
