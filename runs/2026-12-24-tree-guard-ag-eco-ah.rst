@@ -154,3 +154,52 @@ Every item of the clocks check passes: clock slew at TT 56.2 ps against 60 ps in
 68.4 ps, 147 pins over), and the port registers within 19.5 ps of the mean at SS against 47.05 ps. The
 clocks check failed only because its pending row was still listed; the row ``uleq:clocks`` is removed.
 Every hold item passes, the worst +5.7 ps. Electrical slew passes at SS and TT and misses at FF alone.
+
+Sign-off's deck checks on run ah's final database and GDS (``signoff run --only routing,drc,lvs -j
+1``, beside run ag's routes): lvs passes (7 of 7, 392 s), routing passes (6 of 6, 2,261 s), drc passes
+(the kit's deck on 128 of 638 windows). ``make check-clocks`` with the final SPEF passes: ``clk_core``
+skew 70.2 ps at SS and 47.4 ps at FF against 94.1 ps (run ac: 50.5 and 34.1 ps; the capture clock
+delay's buffers widen it), ``clk_cfg`` +2.5 ps from ``clk_core`` at SS and -3.7 ps at FF. ``make
+views`` run as its recipe on run ah's final database, then ``make check-views``: pass.
+
+Run ag: trial ag's tree to the final stage
+------------------------------------------
+
+Trial ag's global route database went on through the detailed route of 0338c58's
+``flow/detail_route.tcl`` and the ECO stage of 377d381 (a056e1e with the variable renamed), final and
+GDS, in ``/var/cache/runs/ag_flow``, at 8 threads, beside run ah's sign-off checks. Its tree and global
+route settings are d686e4a's; the files that ran differ from d686e4a's only in the ECO section that
+moved to ``flow/settings_eco.tcl``, which those stages do not read.
+
+==========================  =====================  ====================================================
+stage                       time, peak             figures (SS unless named)
+==========================  =====================  ====================================================
+8_route                     5,168 s, 40.8 GB       violations 34,191, 3,771, 2,575, 42, 16, 6, 6, 0 in 8
+                                                   passes; on its extraction -32.7 / -1,246.2 ps (run
+                                                   ac: -40.3 / -3,014.9), hold -0.1 / -5.0 ps (SS/FF),
+                                                   80 slew violations
+8_eco_extract               93 s, 1.2 GB
+8_eco_repair                452 s, 6.8 GB          0 gate copies sized (all at or under 80 ps), 59
+                                                   leaves, 57 tried, 52 delayed; 95 hold buffers;
+                                                   repaired +0.1 / 0.0 ps, hold +17.1 / +10.0 ps
+8_eco                       3,032 s, 40.8 GB       687 nets routed again, 0 violations
+9_final                     335 s, 6.4 GB          -8.6 / -62.6 ps, hold +20.0 / +7.3 ps, clk_cfg +3.1 /
+                                                   -4.6 ps from clk_core, 73 slew violations
+9_gds                       29 s, 1.7 GB
+==========================  =====================  ====================================================
+
+Run ag's final setup (-8.6 ps) is the best so far, but its test-enable slew is worse than run ah's: 73
+pins at the flow's corners, worst ``u_lane.u_output_fifo.entry_g[25].u_gate_result.u_cell_copy5/SE``
+at 439.7 ps, on nets that the ECO repaired on placement estimates (none over the limit in the repaired
+column). Sign-off was not run on run ag's final database: it ended at 07:42, and a timing run takes
+about 47 minutes here; no own check other than check-slices and check-m7-routes (both pass on its ECO
+database) ran on it.
+
+Not run
+-------
+
+- ``make signoff`` and a whole sign-off run; of sign-off's checks only those named above, on run ah.
+- Sign-off and the own final checks on run ag's final database.
+- A tree trial with ICGx2 copies and the leaf guard; a global route of trial ai.
+- A fix for the test-enable slew after the ECO route (the ECO repairs changed nets on placement
+  estimates; a second repair on routed parasitics, or a tighter limit on those nets, is the next step).
