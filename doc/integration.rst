@@ -292,9 +292,9 @@ in the block and in its timing models, is therefore an estimate.
 What is not signed off
 ----------------------
 
-``signoff/pending`` holds each open item with its figure. On run ac's final database
-(``runs/2026-12-23-fanout-ab-route-ac.rst``), which sign-off judged with ``--only`` for the checks
-named below and not in a whole run:
+``signoff/pending`` holds each open item with its figure. On run ah's final database
+(``runs/2026-12-24-tree-guard-ag-eco-ah.rst``: run ac's route with the present ECO stage), which
+sign-off judged with ``--only`` for the checks named below and not in a whole run:
 
 ==================  =================================================================================
 item                state
@@ -303,12 +303,15 @@ routing             passes (6 of 6 rule items), and the M7 bundles hold no signa
                     (``make check-m7-routes``)
 DRC                 passes (the kit's deck on 128 of the die's 638 windows, sign-off's draw)
 LVS                 passes (the kit has no LVS deck: metal and vias traced to the cells' pins)
-setup and hold      setup -33.7 ps at SS in ``func`` (177 endpoints); every hold item passes, worst
-                    +8.2 ps
-clocks              port registers and insertion pass; clock slew at TT is 68.4 ps against 60 ps at
-                    147 register clock pins
-electrical          slew over 320 ps at up to 75 clock gate test-enable (SE) pins, worst 380.8 ps at FF
+setup and hold      setup -12.3 ps at SS in ``func`` (49 endpoints); every hold item passes, worst
+                    +5.7 ps
+clocks              passes (clock slew at TT 56.2 ps against 60 ps, port registers within 19.5 ps)
+electrical          slew over 320 ps at 21 clock gate test-enable (SE) pins at FF, worst 332.4 ps
 IR drop and power   measured only on run l's one-pass route (above)
 ==================  =================================================================================
+
+The insertion delays above are run ac's; on run ah ``clk_core``'s mean is 327.3 ps at SS and 210.4 ps
+at FF, with a skew of 70.2 and 47.4 ps (``make check-clocks``). The present flow's tree (run ag) reached
+-8.6 ps at SS on its final extraction, with 73 test-enable slew misses; sign-off was not run on it.
 
 Until these close, every view here comes from a database that is not signed off.

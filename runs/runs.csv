@@ -101,3 +101,5 @@ cts,2026-12-24-tree-guard-ag-eco-ah-ag,0338c58+icgx3+slew_margin_20+leaf_guard,-
 grt,2026-12-24-tree-guard-ag-eco-ah-ag,0338c58+icgx3+slew_margin_20+leaf_guard,-36.3,-3514.2,-3.3,0,,24285.6,165230,5691,2163
 cts,2026-12-24-tree-guard-ag-eco-ah-ai,0338c58+icgx3,-54.8,-15266.6,8.4,,,24226.6,164998,3530,2098
 eco,2026-12-24-tree-guard-ag-eco-ah-ah,a056e1e,-12.3,-244.0,3.0,,0,,1076065,41188,3758
+route,2026-12-24-tree-guard-ag-eco-ah-ag,d686e4a,-32.7,-1246.2,-5.0,,0,,1075488,40818,5168
+eco,2026-12-24-tree-guard-ag-eco-ah-ag,377d381,-8.6,-62.6,7.3,,0,,1074845,40790,3577

@@ -19,8 +19,9 @@ against 60 ps), and 21 test-enable pins stay over the 320 ps slew at FF (worst 3
 from `signoff run --only`, not a whole run. The tree stage's settings of d686e4a (ICGx3 gate copies, a
 setup guard on the leaf balance's delay buffers, a 20% slew margin) were judged at global route on run
 ac's placement (trial ag: -36.3 ps against -40.7 ps, no slew violation against 58), and trial ag's
-detailed route was started but is not part of these figures; so the present flow builds trial ag's
-tree, not run ah's (run ac's). The last database that went through a
+tree went on as run ag through the present flow's route and ECO stage to -8.6 ps at SS (TNS -62.6 ps,
+hold +20.0/+7.3 ps) but with 73 test-enable slew misses up to 439.7 ps; sign-off was not run on it.
+The present flow builds run ag's tree, not run ah's (run ac's). The last database that went through a
 whole sign-off run is run l's (`runs/2026-12-21-signoff-l.rst`, `SIGNOFF OPEN` on a dirty one-pass
 route); the earlier runs are in `runs/`.
 
@@ -65,9 +66,9 @@ run k's.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; after the full route of run t no signal shape lies in a bundle (`make check-m7-routes` passes; a one-pass route left 294 in run o1, 279 in run l) | `make check-floorplan`, `make check-m7-routes` on runs t, o1 and l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
 | scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | sign-off's clocks check passes every item on run ah's final database (clock slew at TT 56.2 ps after the ECO sized 44 gate copies up; run ac: 68.4 ps at 147 pins; port registers within 19.5 ps at SS); `make check-clocks` on run ah: see below; on run ac it passed (skew 50.5 ps at SS, 34.1 ps at FF); run l: skew 110.3 ps at SS | runs ah and ac |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | sign-off's clocks check passes every item on run ah's final database (clock slew at TT 56.2 ps after the ECO sized 44 gate copies up; run ac: 68.4 ps at 147 pins; port registers within 19.5 ps at SS); `make check-clocks` passes on run ah (skew 70.2 ps at SS, 47.4 ps at FF; run ac 50.5 and 34.1 ps); run l: skew 110.3 ps at SS | runs ah and ac |
 | IR drop | 2% per rail | passes | run l, `signoff run` |
-| DRC, LVS, antennas | clean | on run ac's final database and GDS sign-off's drc (the kit's deck on 128 of 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | run ac, `signoff run --only` |
+| DRC, LVS, antennas | clean | on run ah's final database and GDS sign-off's drc (the kit's deck on 128 of 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass, as on run ac; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | runs ah and ac, `signoff run --only` |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
 figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
@@ -105,8 +106,7 @@ margin (trial ag after global route: -40.7 -> -36.3 ps, 58 -> 0 slew violations)
 Open: setup after routing (-12.3 ps at SS on run ah's final extraction, 49 endpoints; the worst paths
 launch at registers that a leaf delay buffer of the tree stage clocks late, and the capture clock delay
 stops at its launch margin and late bound), slew on 21 clock gates' test enables at FF after the ECO
-route (up to 332.4 ps against 320 ps; the ECO repairs them on placement estimates), a detailed route of
-the present tree stage (trial ag's route was started, see its record), the global route estimate of the
+route (up to 332.4 ps against 320 ps; the ECO repairs them on placement estimates), sign-off on run ag's final database (the present flow: -8.6 ps at SS, 73 test-enable slew misses), the global route estimate of the
 clock nets (it reads `clk_core` 44 ps slower than the extraction, trial ae), the 65% density measure (8
 squares up to 69.5%, same placement since run s), power and IR drop on a clean route, and a `make
 signoff` on a clean checkout, which at about 7 hours (run ac: synthesis to placement 46 min, tree 40,
