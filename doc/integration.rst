@@ -160,9 +160,8 @@ figure                                   value
 power at the ``workload`` activity       108.0 mW at TT, of which 22.5 mW are the nine SRAMs at 2.5 mW
                                          each (run l, ``runs/signoff.csv``, an estimate on a one-pass
                                          route)
-static IR drop, each rail                Not measured yet. Run l's sign-off run passed the check
-                                         against 2%, but its figure was not recorded, and that route
-                                         shorts ``VDD`` to ``VSS``.
+static IR drop, each rail                not measured on a clean route of the present design (run l's
+                                         route shorts ``VDD`` to ``VSS``, so its check is not taken)
 =======================================  ==============================================================
 
 The power check simulates the final netlist on the testbench's ``workload`` run, eight carriers at the
@@ -307,7 +306,7 @@ setup and hold      setup -12.3 ps at SS in ``func`` (49 endpoints); every hold 
                     +5.7 ps
 clocks              passes (clock slew at TT 56.2 ps against 60 ps, port registers within 19.5 ps)
 electrical          slew over 320 ps at 21 clock gate test-enable (SE) pins at FF, worst 332.4 ps
-IR drop and power   measured only on run l's one-pass route (above)
+IR drop and power   not measured on a clean route (power above is run l's estimate)
 ==================  =================================================================================
 
 The insertion delays above are run ac's; on run ah ``clk_core``'s mean is 327.3 ps at SS and 210.4 ps
