@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # Writes every run's vectors under tests/cases; deterministic, run as python3 model/gen_cases.py.
+import copy
 import math
 import sys
 from pathlib import Path
@@ -22,6 +23,8 @@ EVENT_CORE_RESET = 0x03
 EVENT_CFG_RESET = 0x04
 EVENT_DRAIN = 0x05
 EVENT_READ_RESPONSE = 0x06
+EVENT_CFG_RESET_TIMED = 0x07
+EVENT_ALTERNATIVES = 0x08
 HOLD = 0x04
 
 # The top's default build is the half-rate lane, which the BUILD register reports.
@@ -76,13 +79,43 @@ class Case:
     def drain(self):
         self.event(EVENT_DRAIN)
 
-    def core_reset(self):
-        self.event(EVENT_CORE_RESET, 0, len(self.expected))
+    # With output_waiting, the bench holds m_axis_tready low until an output waits and raises it as the
+    # reset pin falls.
+    def core_reset(self, output_waiting=False):
+        self.event(EVENT_CORE_RESET, 0, len(self.expected), HOLD if output_waiting else 0)
         self.model.core_reset()
 
-    def cfg_reset(self):
-        self.event(EVENT_CFG_RESET)
+    # With responses, a write of data to address and a read of it have their responses waiting when the
+    # reset pin falls, and both responses are lost.
+    def cfg_reset(self, responses=None):
+        if responses is None:
+            self.event(EVENT_CFG_RESET)
+        else:
+            address, data = responses
+            if self.model.write(address, data) != OKAY:
+                raise RuntimeError(f"{self.name}: the write left waiting at the clk_cfg reset must be allowed")
+            self.event(EVENT_CFG_RESET, address, data, HOLD)
         self.model.cfg_reset()
+
+    # The reset pin falls 0.2 ns after a clk_cfg edge, or after the clk_core edge between two, and the
+    # first element of blocks is accepted at the given clk_core edge after it. A pending apply may then be
+    # copied at that element or dropped, so the outputs of blocks may follow either model. The one that
+    # copied it is returned.
+    def timed_cfg_reset(self, blocks, edges, between):
+        copied = copy.deepcopy(self.model)
+        first = [output for output in (copied.element(tdata, tlast) for tdata, tlast in blocks) if output is not None]
+        copied.cfg_reset()
+        self.model.cfg_reset()
+        second = [output for output in (self.model.element(tdata, tlast) for tdata, tlast in blocks)
+                  if output is not None]
+        if len(first) != len(second) or first == second or not 0 < len(first) < 0x1000:
+            raise RuntimeError(f"{self.name}: the two outcomes of a timed clk_cfg reset must differ")
+        self.event(EVENT_ALTERNATIVES, len(first), len(self.expected))
+        self.event(EVENT_CFG_RESET_TIMED, extra=(between << 4) | edges)
+        self.elements.extend((int(tlast), tdata) for tdata, tlast in blocks)
+        self.expected.extend(first + second)
+        self.transmitted.extend([None] * (len(first) + len(second)))
+        return copied
 
     def configure(self, carrier, control, scrambling=0, loading=None, regularization=None):
         self.write(carrier_address(carrier, OFFSET_CONTROL), control)
@@ -138,6 +171,14 @@ class Case:
         lines = [f"{index:08X}{kind:02X}{address:04X}{data & 0xFFFFFFFF:08X}{extra:02X}"
                  for index, kind, address, data, extra in self.events] + ["F" * 24]
         (folder / "events.hex").write_text("\n".join(lines) + "\n")
+
+
+def core_state(model):
+    core = model.core
+    return (sorted(core.covariance.items()), [vars(config) for config in core.shadow], core.first_slot,
+            [vars(state) for state in core.doppler], [[vars(generator) for generator in pair] for pair in core.pilot],
+            core.lag, core.power, core.position_lost, core.current, core.elements_in, core.elements_out,
+            core.elements_dropped, core.framing_errors, model.bank.pending, model.bank.registers)
 
 
 def split(blocks, count):
@@ -297,7 +338,7 @@ def core_reset():
     case.configure(2, control_word(1, 2, 2, 11, 4), 0x0202)
     case.apply(0x04)
 
-    case.core_reset()
+    case.core_reset(output_waiting=True)
     case.read(ADDRESS_APPLY, (0x04, OKAY))
     case.read(carrier_address(0, OFFSET_CONTROL), (control_0, OKAY))
     case.read_response(ADDRESS_STATUS)
@@ -368,8 +409,43 @@ def cfg_reset():
     for subband in (0, 13):
         for carrier in (4, 6):
             case.subband(sources[carrier], 1, subband)
-    case.finish(doppler_carriers=(4, 6))
+    timed_cfg_resets(case, rng)
+    case.finish(doppler_carriers=(0, 4, 6))
     return case
+
+
+# Carrier 0 runs QPSK and has 16-QAM pending when a clk_cfg reset meets its slot start, at every clk_core
+# edge from the one before the pin falls to ten after it. Each trial first applies QPSK again at a slot
+# start that writes every covariance of subband 0, so that both outcomes of the trial before lead to the
+# same state.
+def timed_cfg_resets(case, rng):
+    control_old = control_word(1, 0, 2, 11, 3)
+    control_new = control_word(1, 1, 2, 11, 3)
+    carrier = source(rng, 0, control_old, 0x0C0C, 500.0, 0.3, 22.0)
+    control = carrier_address(0, OFFSET_CONTROL)
+    copied = None
+    slot = 0
+    for between in (0, 1):
+        for edges in range(11):
+            case.configure(0, control_old, 0x0C0C, loading=40, regularization=800)
+            case.apply(0x01)
+            blocks = truncated(carrier.subband(slot, 0)[0], 480)
+            if copied is not None:
+                copied.bank = copy.deepcopy(case.model.bank)
+                for tdata, tlast in blocks:
+                    copied.element(tdata, tlast)
+            case.send(blocks)
+            if copied is not None and core_state(copied) != core_state(case.model):
+                raise RuntimeError("cfg_reset: both outcomes of a timed reset must meet at the next apply")
+
+            case.write(control, control_new)
+            case.apply(0x01)
+            case.drain()
+            blocks = truncated(carrier.subband(slot + 1, 0)[0], 480 + 288)
+            copied = case.timed_cfg_reset(blocks, edges, between)
+            case.drain()
+            case.read(ADDRESS_STATUS)
+            slot += 2
 
 
 def apply_mid_slot():
@@ -578,6 +654,12 @@ def registers():
     case.finish(doppler_carriers=(0, 5))
     case.write(carrier_address(0, OFFSET_CONTROL), control_word(1, 1, 2, 11, 3))
     case.read(carrier_address(0, OFFSET_CONTROL), (control_word(1, 1, 2, 11, 3), OKAY))
+
+    # RESET WITH RESPONSES WAITING
+    case.cfg_reset(responses=(loading_3, 0x4444))
+    case.read(loading_3, (32, OKAY))
+    case.read(ADDRESS_APPLY, (0, OKAY))
+    case.read(carrier_address(0, OFFSET_CONTROL), (0x3B20, OKAY))
     return case
 
 
@@ -662,8 +744,57 @@ def same_carrier_apply():
     case.apply(0x10)
     case.subband(carrier, 2, 0)
     case.subband(carrier, 2, 13)
-    case.finish(doppler_carriers=(4,))
+    consecutive_starts(case, rng, carrier, 3)
+    reapply_after_short_end(case, carrier, 5)
+    case.finish(doppler_carriers=(4, 5))
     return case
+
+
+# The same configuration is applied again while the Doppler state is set, subband 13 ends at its last
+# reference element or a few data elements later, and the slot start follows at once. The fit of the
+# ended slot must come before the clear at the slot start, so DOPPLER reads zero after it.
+def reapply_after_short_end(case, carrier, slot):
+    control = control_word(1, 2, 2, 11, 4)
+    doppler = carrier_address(4, OFFSET_DOPPLER)
+    for length in (312, 317, 321):
+        case.subband(carrier, slot, 0)
+        case.drain()
+        if case.read(doppler) == 0:
+            raise RuntimeError("same_carrier_apply: the Doppler state must be set before the apply")
+        case.configure(4, control, 0x4040, loading=32, regularization=512)
+        case.apply(0x10)
+        blocks, _ = carrier.subband(slot, 13)
+        case.send(truncated(blocks, length))
+        case.subband(carrier, slot + 1, 0)
+        case.drain()
+        case.read(doppler, (0, OKAY))
+        case.subband(carrier, slot + 1, 13)
+        slot += 2
+
+
+# One-element subbands of carriers 4 and 5 in consecutive cycles, then one of carrier 4 right before
+# carrier 5's subband 13. Each subband start abandons the weight job of the one before.
+def consecutive_starts(case, rng, carrier, slot):
+    control_5 = control_word(1, 1, 3, 10, 2)
+    case.configure(5, control_5, 0x5050)
+    case.apply(0x20)
+    other = source(rng, 5, control_5, 0x5050, 300.0, -0.4, 26.0)
+    single = {4: (make_tag(4, 2, 60) << 64, True), 5: (make_tag(5, 3, 60) << 64, True)}
+
+    for subband in (0, 13):
+        case.subband(carrier, slot, subband)
+        case.subband(other, 0, subband)
+    case.drain()
+    case.send([single[4], single[5]])
+    case.drain()
+    case.send([single[4], single[5], single[4], single[5]])
+
+    case.subband(carrier, slot + 1, 0)
+    case.subband(other, 1, 0)
+    case.subband(carrier, slot + 1, 13)
+    case.drain()
+    case.send([single[4]])
+    case.subband(other, 1, 13)
 
 
 def random_gaps():

@@ -1,4 +1,6 @@
-module uleq_tb;
+module uleq_tb #(
+  parameter int LANE_CYCLES = 2         // the rate that the block under test reports in BUILD
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -12,9 +14,12 @@ module uleq_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 6;
   localparam int HOLD_CYCLES = 8;
+  localparam int TIMED_RESET_CYCLES = 10;
+  localparam realtime TIMED_RESET_DELAY = 0.2;
+  localparam int OUTPUT_WAIT_EDGES = 16;
 
-  // The reset synchronizer needs a few edges before synchronous resets act, so outputs are
-  // judged only from the fifth edge of a reset on. The ready outputs are judged at once.
+  // The bench's own checks of unknown values start only once the first reset of a domain has acted
+  // through its synchronizer. Every valid and ready output is judged from the moment its reset pin falls.
   localparam int RESET_GRACE_EDGES = 4;
 
   // EVENT KINDS
@@ -24,13 +29,15 @@ module uleq_tb;
   localparam logic [7:0] EVENT_CFG_RESET = 8'h04;
   localparam logic [7:0] EVENT_DRAIN = 8'h05;
   localparam logic [7:0] EVENT_READ_RESPONSE = 8'h06;
+  localparam logic [7:0] EVENT_CFG_RESET_TIMED = 8'h07;
+  localparam logic [7:0] EVENT_ALTERNATIVES = 8'h08;
 
   // REGISTERS
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_BUILD = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [31:0] ID_VALUE = 32'h554C_4551;
-  localparam logic [31:0] BUILD_VALUE = 32'h0000_0402;   // LANE_CYCLES 2, 4 carriers
+  localparam logic [31:0] BUILD_VALUE = {20'd0, LANE_CYCLES == 1 ? 4'd8 : 4'd4, 4'd0, 4'(LANE_CYCLES)};
   localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0100;
   localparam logic [31:0] STATUS_RESET_MASK = 32'h0000_01FF;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
@@ -158,6 +165,15 @@ module uleq_tb;
   longint unsigned input_stall_cycles;
   longint unsigned output_stall_cycles;
 
+  // ALTERNATIVE OUTPUTS
+  // Lines alternative_line onwards hold two runs of alternative_length lines, and the outputs must
+  // match one of them whole.
+  logic alternative_armed;
+  int unsigned alternative_line;
+  int unsigned alternative_length;
+  logic first_alternative_holds;
+  logic second_alternative_holds;
+
   // FAILURE
   task automatic fail(input string message);
     if (!failed) begin
@@ -208,10 +224,15 @@ module uleq_tb;
   int unsigned stall_left;
   int unsigned release_left;
 
+  logic ready_forced;
+  logic ready_forced_value;
+
   // Held low until the first reset has acted, so a random start state never counts as an output.
   always @(posedge clk_core) begin
     if (!core_checks_on) begin
       m_axis_tready <= 1'b0;
+    end else if (ready_forced) begin
+      m_axis_tready <= ready_forced_value;
     end else if (stall_cycles != 0) begin
       if (stall_left != 0) begin
         m_axis_tready <= 1'b0;
@@ -258,8 +279,8 @@ module uleq_tb;
     if (!rst_core_n && s_axis_tready !== 1'b0) begin
       fail("s_axis_tready is high while rst_core_n is low");
     end
-    if (core_reset_edges > RESET_GRACE_EDGES && m_axis_tvalid !== 1'b0) begin
-      fail("m_axis_tvalid is high while the core is in reset");
+    if (!rst_core_n && m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("m_axis_tvalid is %b while rst_core_n is low, m_axis_tready %b", m_axis_tvalid, m_axis_tready));
     end
 
     // unknown controls
@@ -306,6 +327,10 @@ module uleq_tb;
       end
       output_index <= resume_line;
       resume_served <= resume_requests;
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready && alternative_armed
+                 && output_index >= alternative_line && output_index < alternative_line + alternative_length) begin
+      compare_alternatives();
+      progress_cycle <= core_cycle;
     end else if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
       if (output_index >= expected_count) begin
         fail($sformatf("unexpected output %0d (only %0d expected): tlast %b data %016h",
@@ -355,12 +380,46 @@ module uleq_tb;
     end
   end
 
-  // s_axis_tready falls with the reset pin, before any clock edge
+  // OUTPUT INSIDE THE ALTERNATIVES
+  task automatic compare_alternatives();
+    logic [64:0] word;
+    logic [64:0] first;
+    logic [64:0] second;
+    string outcome;
+    word = {m_axis_tlast, m_axis_tdata};
+    first = expected_memory[output_index][64:0];
+    second = expected_memory[output_index + alternative_length][64:0];
+    first_alternative_holds = first_alternative_holds && word === first;
+    second_alternative_holds = second_alternative_holds && word === second;
+    if (!first_alternative_holds && !second_alternative_holds) begin
+      fail($sformatf("output %0d matches neither alternative: got tlast %b data %016h, first alternative tlast %b data %016h, second tlast %b data %016h",
+                     output_index, word[64], word[63:0], first[64], first[63:0], second[64], second[63:0]));
+    end
+    if (output_index + 1 == alternative_line + alternative_length) begin
+      if (first_alternative_holds && second_alternative_holds) begin
+        outcome = "both alternatives";
+      end else if (first_alternative_holds) begin
+        outcome = "the first alternative";
+      end else begin
+        outcome = "the second alternative";
+      end
+      $display("%0.3f ns: outputs %0d to %0d match %s", $realtime, alternative_line, output_index, outcome);
+      alternative_armed = 1'b0;
+      output_index <= alternative_line + 2 * alternative_length;
+    end else begin
+      output_index <= output_index + 1;
+    end
+  endtask
+
+  // s_axis_tready and m_axis_tvalid fall with the reset pin, before any clock edge
   always @(negedge rst_core_n) begin
     core_reset_falls = core_reset_falls + 1;
     #0.001;
     if (!rst_core_n && s_axis_tready !== 1'b0) begin
       fail("s_axis_tready did not fall when rst_core_n was asserted");
+    end
+    if (!rst_core_n && m_axis_tvalid !== 1'b0) begin
+      fail("m_axis_tvalid did not fall when rst_core_n was asserted");
     end
   end
 
@@ -390,8 +449,9 @@ module uleq_tb;
       fail($sformatf("AXI4-Lite ready high while rst_cfg_n is low: awready %b wready %b arready %b",
                      s_axil_awready, s_axil_wready, s_axil_arready));
     end
-    if (cfg_reset_edges > RESET_GRACE_EDGES && {s_axil_bvalid, s_axil_rvalid} !== 2'b00) begin
-      fail("AXI4-Lite response valid while the register bank is in reset");
+    if (!rst_cfg_n && {s_axil_bvalid, s_axil_rvalid} !== 2'b00) begin
+      fail($sformatf("AXI4-Lite response valid while rst_cfg_n is low: bvalid %b (bready %b) rvalid %b (rready %b)",
+                     s_axil_bvalid, s_axil_bready, s_axil_rvalid, s_axil_rready));
     end
 
     // unknown controls
@@ -458,14 +518,23 @@ module uleq_tb;
       last_rdata <= s_axil_rdata;
       last_rresp <= s_axil_rresp;
     end
+
+    // a response not taken when the reset pin fell is lost
+    if (!rst_cfg_n) begin
+      b_count <= aw_count;
+      r_count <= ar_count;
+    end
   end
 
-  // AXI4-Lite readies fall with the reset pin
+  // AXI4-Lite readies and response valids fall with the reset pin
   always @(negedge rst_cfg_n) begin
     cfg_reset_falls = cfg_reset_falls + 1;
     #0.001;
     if (!rst_cfg_n && {s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000) begin
       fail("an AXI4-Lite ready did not fall when rst_cfg_n was asserted");
+    end
+    if (!rst_cfg_n && {s_axil_bvalid, s_axil_rvalid} !== 2'b00) begin
+      fail("an AXI4-Lite response valid did not fall when rst_cfg_n was asserted");
     end
   end
 
@@ -625,15 +694,45 @@ module uleq_tb;
   endtask
 
   // The ID read is offered inside the reset and stays up, so it meets the first cycle after it.
-  task automatic cfg_reset_pulse(input string origin);
-    #(drive_skew);
+  // Responses left waiting have their readies raised as the pin falls, and are lost.
+  task automatic cfg_reset_pulse(input int unsigned cycles, input logic take_responses, input string origin);
     rst_cfg_n = 1'b0;
-    repeat (CFG_RESET_CYCLES) cfg_edge();
+    s_axil_bready = take_responses;
+    s_axil_rready = take_responses;
+    repeat (cycles) cfg_edge();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
     s_axil_araddr = ADDRESS_ID;
     s_axil_arvalid = 1'b1;
     cfg_edge();
     rst_cfg_n = 1'b1;
     axi_read(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, RESPONSE_OKAY, 1'b0, origin);
+  endtask
+
+  // A write and then a read of one address, both responses left waiting with their readies low
+  task automatic leave_responses(input logic [11:0] address, input logic [31:0] data);
+    int unsigned write_target;
+    int unsigned read_target;
+    write_target = aw_count + 1;
+    read_target = ar_count + 1;
+    cfg_edge();
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    wait (aw_count == write_target && w_count == write_target);
+    #(drive_skew);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+
+    cfg_edge();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    wait (ar_count == read_target);
+    #(drive_skew);
+    s_axil_arvalid = 1'b0;
+    wait (s_axil_bvalid === 1'b1 && s_axil_rvalid === 1'b1);
   endtask
 
   initial begin
@@ -656,7 +755,8 @@ module uleq_tb;
 
     // first reset
     wait (drive_skew > 0.0);
-    cfg_reset_pulse("reset");
+    #(drive_skew);
+    cfg_reset_pulse(CFG_RESET_CYCLES, 1'b0, "reset");
     axi_read(ADDRESS_BUILD, BUILD_VALUE, 32'hFFFF_FFFF, RESPONSE_OKAY, 1'b0, "reset");
     agent_ready = 1'b1;
 
@@ -673,8 +773,20 @@ module uleq_tb;
                    $sformatf("event %0d", request_event));
         end
         EVENT_CFG_RESET: begin
-          $display("%0.3f ns: clk_cfg reset, event %0d", $realtime, request_event);
-          cfg_reset_pulse($sformatf("event %0d", request_event));
+          if (request_hold) begin
+            leave_responses(request_address, request_data);
+            cfg_edge();
+          end else begin
+            #(drive_skew);
+          end
+          $display("%0.3f ns: clk_cfg reset, event %0d%s", $realtime, request_event,
+                   request_hold ? ", write and read responses waiting" : "");
+          cfg_reset_pulse(CFG_RESET_CYCLES, request_hold, $sformatf("event %0d", request_event));
+        end
+        EVENT_CFG_RESET_TIMED: begin
+          @(posedge clk_core);
+          #(TIMED_RESET_DELAY);
+          cfg_reset_pulse(TIMED_RESET_CYCLES, 1'b0, $sformatf("event %0d", request_event));
         end
         default: begin
           fail($sformatf("agent got request kind %02h", request_kind));
@@ -738,13 +850,28 @@ module uleq_tb;
   // Outputs may stop short before a reset, so the monitor jumps to the resume line inside it.
   // The next element is offered through the reset and taken before any later event of its index.
   // It is always dropped, because its subband began before the first tlast after the reset.
+  // With output_waiting, m_axis_tready is held low until an output waits and is raised as the pin falls.
   task automatic core_reset_pulse(input int unsigned resume, input int unsigned next_element,
-                                  input int unsigned number);
+                                  input logic output_waiting, input int unsigned number);
     agent_idle();
     if (resume > expected_count) begin
       fail($sformatf("event %0d resumes at output %0d beyond the %0d expected", number, resume, expected_count));
     end
-    $display("%0.3f ns: core reset before element %0d, outputs resume at %0d", $realtime, next_element, resume);
+    if (output_waiting) begin
+      ready_forced_value = 1'b0;
+      ready_forced = 1'b1;
+      m_axis_tready = 1'b0;
+      for (int i = 0; i < OUTPUT_WAIT_EDGES && m_axis_tvalid !== 1'b1; i++) begin
+        core_edge();
+      end
+      if (m_axis_tvalid !== 1'b1) begin
+        fail($sformatf("event %0d: no output waits at the core reset", number));
+      end
+      ready_forced_value = 1'b1;
+      m_axis_tready = 1'b1;
+    end
+    $display("%0.3f ns: core reset before element %0d, outputs resume at %0d%s", $realtime, next_element, resume,
+             output_waiting ? ", an output waiting" : "");
     rst_core_n = 1'b0;
     if (next_element < element_count) begin
       s_axis_tdata = element_memory[next_element][79:0];
@@ -759,9 +886,56 @@ module uleq_tb;
     resume_requests = resume_requests + 1;
     repeat (2) core_edge();
     rst_core_n = 1'b1;
+    ready_forced = 1'b0;
     if (next_element < element_count) begin
       offer_element(next_element);
     end
+  endtask
+
+  // The reset pin falls TIMED_RESET_DELAY after edge E, a clk_cfg edge or, with between set, the clk_core
+  // edge between two of them. The next element is then accepted exactly at edge E + edges.
+  task automatic timed_cfg_reset(input int unsigned edges, input logic between, input int unsigned next_element,
+                                 input int unsigned number);
+    longint unsigned planned;
+    agent_idle();
+    if (next_element >= element_count) begin
+      fail($sformatf("event %0d: a timed clk_cfg reset needs an element after it", number));
+    end
+    core_edge();
+    while (clk_cfg !== between) begin
+      core_edge();
+    end
+    planned = core_cycle + edges;
+    post_request(EVENT_CFG_RESET_TIMED, 12'h0, 32'h0, 32'h0, 4'h0, 2'b00, 1'b0, number);
+    repeat (edges) core_edge();
+    offer_at_once = 1'b1;
+    offer_element(next_element);
+    if (last_accept_cycle != planned) begin
+      fail($sformatf("event %0d: element %0d accepted in cycle %0d, planned for cycle %0d", number, next_element,
+                     last_accept_cycle, planned));
+    end
+    if (between) begin
+      $display("%0.3f ns: clk_cfg reset %0.1f ns after a clk_core edge between clk_cfg edges, event %0d, element %0d accepted %0d clk_core edges later",
+               $realtime, TIMED_RESET_DELAY, number, next_element, edges);
+    end else begin
+      $display("%0.3f ns: clk_cfg reset %0.1f ns after a clk_cfg edge, event %0d, element %0d accepted %0d clk_core edges later",
+               $realtime, TIMED_RESET_DELAY, number, next_element, edges);
+    end
+  endtask
+
+  task automatic arm_alternatives(input int unsigned line, input int unsigned length, input int unsigned number);
+    if (alternative_armed) begin
+      fail($sformatf("event %0d: only %0d of the %0d outputs from line %0d arrived before the next alternatives",
+                     number, output_index - alternative_line, alternative_length, alternative_line));
+    end
+    if (length == 0 || line + 2 * length > expected_count || output_index > line) begin
+      fail($sformatf("event %0d: alternatives of %0d lines from line %0d cannot be armed", number, length, line));
+    end
+    alternative_line = line;
+    alternative_length = length;
+    first_alternative_holds = 1'b1;
+    second_alternative_holds = 1'b1;
+    alternative_armed = 1'b1;
   endtask
 
   task automatic drain();
@@ -807,10 +981,16 @@ module uleq_tb;
         core_edge();
       end
       EVENT_CORE_RESET: begin
-        core_reset_pulse(data, entry[95:64], number);
+        core_reset_pulse(data, entry[95:64], extra[EXTRA_HOLD], number);
       end
       EVENT_CFG_RESET: begin
-        post_request(kind, 12'h0, 32'h0, 32'h0, 4'h0, 2'b00, 1'b0, number);
+        post_request(kind, address, data, 32'h0, 4'hF, 2'b00, extra[EXTRA_HOLD], number);
+      end
+      EVENT_CFG_RESET_TIMED: begin
+        timed_cfg_reset(extra[3:0], extra[4], entry[95:64], number);
+      end
+      EVENT_ALTERNATIVES: begin
+        arm_alternatives(data, address, number);
       end
       EVENT_DRAIN: begin
         agent_idle();
@@ -945,6 +1125,13 @@ module uleq_tb;
     event_pointer = 0;
     input_stall_cycles = 0;
     output_stall_cycles = 0;
+    alternative_armed = 1'b0;
+    alternative_line = 0;
+    alternative_length = 0;
+    first_alternative_holds = 1'b0;
+    second_alternative_holds = 1'b0;
+    ready_forced = 1'b0;
+    ready_forced_value = 1'b0;
     element_count = 0;
     expected_count = 0;
     event_count = 0;
