@@ -63,6 +63,9 @@ module uleq_doppler
 
   // REQUESTS
   logic fit_expected_q;         // last reference element of a subband 13 seen, its fit request not yet
+  logic [2:0] expected_carrier_q;
+  logic fit_dropped_q;          // state of the expected fit's carrier cleared before its request
+  logic fit_drop;
   logic fit_pending_q;
   logic [2:0] fit_carrier_q;
   logic weights_pending_q;
@@ -103,11 +106,12 @@ module uleq_doppler
   // ARBITRATION
   // One job at a time and none is preempted, except that a subband start abandons a running weight job:
   // its subband has then ended before any of its data, since a job ends well within the reference phase.
+  // A weight job is not started in the cycle of a subband start, which would abandon it at once.
   // A waiting fit goes first, so that a weight job that follows it sees the fitted state. A fit of at most
   // 26 cycles ahead of a weight job of 243 keeps both within their deadlines.
   assign fit_cleared = model_clear[fit_carrier_q];
   assign start_fit = ~busy_q & fit_pending_q & ~fit_cleared;
-  assign start_weights = ~busy_q & ~fit_pending_q & ~fit_expected_q & weights_pending_q;
+  assign start_weights = ~busy_q & ~fit_pending_q & ~fit_expected_q & weights_pending_q & ~subband_start;
   assign start = start_fit | start_weights;
   assign start_carrier = start_fit ? fit_carrier_q : weights_carrier_q;
   assign abort = subband_start & busy_q & ~job_fit_q;
@@ -119,7 +123,8 @@ module uleq_doppler
 
   // The fit request trails its subband's last reference element by the front end's latency. A subband
   // ended right there can be followed at once by another subband start, whose weight job must still wait
-  // for the fit that the specification orders before it.
+  // for the fit that the specification orders before it. A slot start that clears the carrier's state
+  // in that gap, or in the request's own cycle, comes after the fit, so the fit is dropped.
   always_ff @(posedge clk) begin
     if (reset | fit_request) begin
       fit_expected_q <= 1'b0;
@@ -130,10 +135,24 @@ module uleq_doppler
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      expected_carrier_q <= '0;
+      fit_dropped_q <= 1'b0;
+    end else if (fit_trigger) begin
+      expected_carrier_q <= element.carrier;
+      fit_dropped_q <= 1'b0;
+    end else if (fit_expected_q & model_clear[expected_carrier_q]) begin
+      fit_dropped_q <= 1'b1;
+    end
+  end
+
+  assign fit_drop = fit_dropped_q | model_clear[fit_carrier];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       fit_pending_q <= 1'b0;
       fit_carrier_q <= '0;
     end else if (fit_request) begin
-      fit_pending_q <= 1'b1;
+      fit_pending_q <= ~fit_drop;
       fit_carrier_q <= fit_carrier;
     end else if (start_fit | fit_cleared) begin
       fit_pending_q <= 1'b0;
@@ -354,6 +373,7 @@ module uleq_doppler
       end
       assert (~(fit_request & (fit_pending_q | (busy_q & job_fit_q))));
       assert (~(fit_request & ~fit_expected_q));
+      assert (~(fit_request & (fit_carrier != expected_carrier_q)));
       assert (~(interp_subband_end & ~subband_end & (outstanding_q == '0)));
       assert (~(subband_end & ~interp_subband_end & (outstanding_q == '1)));
     end
