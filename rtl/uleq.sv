@@ -55,6 +55,7 @@ module uleq #(
   logic core_reset;
   logic core_ready;
   logic cfg_reset;
+  logic cfg_reset_early;
   logic cfg_ready;
 
   // CONFIGURATION
@@ -143,6 +144,7 @@ module uleq #(
     .reset_n(rst_core_n),
     .scan_mode(scan_mode),
     .reset(core_reset),
+    .reset_early(),
     .ready(core_ready)
   );
 
@@ -151,6 +153,7 @@ module uleq #(
     .reset_n(rst_cfg_n),
     .scan_mode(scan_mode),
     .reset(cfg_reset),
+    .reset_early(cfg_reset_early),
     .ready(cfg_ready)
   );
 
@@ -160,6 +163,7 @@ module uleq #(
   ) u_register_bank (
     .clk(clk_cfg),
     .reset(cfg_reset),
+    .reset_early(cfg_reset_early),
     .port_ready(cfg_ready),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
@@ -381,7 +385,8 @@ module uleq #(
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tlast(m_axis_tlast),
-    .m_axis_tready(m_axis_tready)
+    .m_axis_tready(m_axis_tready),
+    .port_ready(core_ready)
   );
 
   // SCAN OUTPUTS

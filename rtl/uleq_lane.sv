@@ -41,7 +41,8 @@ module uleq_lane
   output logic [63:0] m_axis_tdata,
   output logic m_axis_tvalid,
   output logic m_axis_tlast,
-  input logic m_axis_tready
+  input logic m_axis_tready,
+  input logic port_ready
 );
 
   // DEPTH AND ROOM
@@ -321,6 +322,7 @@ module uleq_lane
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tready(m_axis_tready),
+    .port_ready(port_ready),
     .room(lane_room)
   );
 

@@ -24,6 +24,7 @@ module uleq_output_fifo
   output logic m_axis_tvalid,
   output logic m_axis_tlast,
   input logic m_axis_tready,
+  input logic port_ready,
 
   output logic room
 );
@@ -53,9 +54,11 @@ module uleq_output_fifo
   logic [COUNT_WIDTH-1:0] allocated_q;
   logic [COUNT_WIDTH-1:0] completed_q;
   logic tvalid_q;
+  logic taken;
   logic pop;
 
-  assign pop = completed_q != '0 && (!tvalid_q || m_axis_tready);
+  assign taken = m_axis_tvalid && m_axis_tready;
+  assign pop = completed_q != '0 && (!tvalid_q || taken);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -78,7 +81,7 @@ module uleq_output_fifo
       end
       allocated_q <= allocated_q + COUNT_WIDTH'(allocate) - COUNT_WIDTH'(pop);
       completed_q <= completed_q + COUNT_WIDTH'(complete) - COUNT_WIDTH'(pop);
-      tvalid_q <= pop || (tvalid_q && !m_axis_tready);
+      tvalid_q <= pop || (tvalid_q && !taken);
       room <= (32'(allocated_q) + MARGIN) <= DEPTH;
     end
   end
@@ -157,7 +160,8 @@ module uleq_output_fifo
   end
 
   assign m_axis_tdata = output_data_q;
-  assign m_axis_tvalid = tvalid_q;
+  // The valid falls with the port's readies as the reset pin falls, two edges before tvalid_q is cleared.
+  assign m_axis_tvalid = tvalid_q && port_ready;
   assign m_axis_tlast = output_last_q;
 
   // CHECKS

@@ -6,6 +6,7 @@ module uleq_register_bank
 ) (
   input logic clk,
   input logic reset,
+  input logic reset_early,
   input logic port_ready,
 
   // AXI4-LITE SLAVE
@@ -157,12 +158,13 @@ module uleq_register_bank
     end else if (write_fire) begin
       bvalid_q <= 1'b1;
       bresp_q <= write_error ? RESP_SLVERR : RESP_OKAY;
-    end else if (s_axil_bready) begin
+    end else if (s_axil_bvalid & s_axil_bready) begin
       bvalid_q <= 1'b0;
     end
   end
 
-  assign s_axil_bvalid = bvalid_q;
+  // The valids fall with the readies as the reset pin falls, two edges before the flops are cleared.
+  assign s_axil_bvalid = bvalid_q & port_ready;
   assign s_axil_bresp = bresp_q;
 
   // CARRIER CONFIGURATION
@@ -199,13 +201,15 @@ module uleq_register_bank
 
   // APPLY
   // A request for a carrier that is already pending merges with it, so a completion can never clear a
-  // request that the core has not seen.
+  // request that the core has not seen. The bits are cleared one edge ahead of the configuration, since
+  // the core decides a copy on a sample of them two clk_core cycles old and copies the configuration as
+  // it stands.
   logic [CARRIERS-1:0] apply_set;
 
   assign apply_set = (write_fire & write_apply & write_strobe_q[0]) ? write_data_q[7:0] : '0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | reset_early) begin
       apply_pending <= '0;
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
@@ -308,7 +312,7 @@ module uleq_register_bank
     end else if (read_fire) begin
       rvalid_q <= 1'b1;
       rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-    end else if (s_axil_rready) begin
+    end else if (s_axil_rvalid & s_axil_rready) begin
       rvalid_q <= 1'b0;
     end
   end
@@ -319,7 +323,7 @@ module uleq_register_bank
     end
   end
 
-  assign s_axil_rvalid = rvalid_q;
+  assign s_axil_rvalid = rvalid_q & port_ready;
   assign s_axil_rresp = rresp_q;
   assign s_axil_rdata = rdata_q;
 

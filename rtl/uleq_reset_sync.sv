@@ -4,6 +4,7 @@ module uleq_reset_sync (
   input logic reset_n,
   input logic scan_mode,
   output logic reset,
+  output logic reset_early,     // one edge ahead of reset, on and off
   output logic ready
 );
 
@@ -35,6 +36,7 @@ module uleq_reset_sync (
   end
 
   assign reset = reset_q;
+  assign reset_early = hold_q;
 
   // PORT READY
   // Falls with the asynchronous stage. It rises one cycle before the synchronous reset is released, when
