@@ -170,10 +170,14 @@ element ends subband 13 early, the next subband start can come before the reques
 notes that element on the element bus and holds every weight job until the request has arrived, so the
 fit still goes first. In conforming traffic the hold never acts.
 
-A subband start while a weight job runs abandons that job and leaves a new one pending. The abandoned
-subband has then ended before any of its data, since a job needs 244 of the at least 312 cycles of the
-reference phase. A ``model_clear`` of a carrier whose fit waits drops the fit, and one during the fit
-keeps the fit from writing, so the state ends cleared as if the fit had come first.
+A subband start abandons a weight job that runs or would start in the same cycle, and leaves a new one
+pending. The abandoned subband has then ended before any of its data, since a job needs 244 of the at
+least 312 cycles of the reference phase.
+
+A ``model_clear`` of the fit's carrier drops the fit when it comes between the last element of
+subband 13's reference symbol 2 and the request, in the request's own cycle, or while the fit waits. One
+during the fit keeps the fit from writing. The state therefore ends cleared as if the fit had come first,
+and the carrier's new slot starts from ``omega = alpha = 0``.
 
 Lane clearance
 --------------

@@ -202,21 +202,23 @@ Each domain has its own reset pin, asserted low and asynchronously at any time, 
 the block through a two-flop synchronizer, so the chip needs no release timing. The domain's flops are
 cleared synchronously by the synchronizer's last stage, which rises on the second clock edge after the
 pin falls. The clock must therefore run during a reset, and a reset must stay low for at least four
-cycles of its clock. The testbench holds ``rst_core_n`` low for eight cycles and ``rst_cfg_n`` for six.
+cycles of its clock. The register bank's pending applies are also cleared by the stage before the last,
+one edge earlier than the rest of the bank. The testbench holds ``rst_core_n`` low for eight cycles and
+``rst_cfg_n`` for six.
 
 ==============  ==================================  =================================================
 pin             while asserted                      after the reset, with the other domain running
 ==============  ==================================  =================================================
-``rst_core_n``  ``s_axis_tready`` falls at once     The lane and the output FIFO are empty and every
-                and stays low. ``m_axis_tvalid``    carrier is inactive until its configuration is
-                is low.                             applied again. Elements are dropped up to and
-                                                    including the first accepted ``tlast``. The
+``rst_core_n``  ``s_axis_tready`` and               The lane and the output FIFO are empty and every
+                ``m_axis_tvalid`` fall at once and  carrier is inactive until its configuration is
+                stay low. An output not yet taken   applied again. Elements are dropped up to and
+                is lost.                            including the first accepted ``tlast``. The
                                                     counters and Doppler states are reset. The
                                                     register bank keeps its contents and pending
                                                     applies, and AXI4-Lite keeps working.
-``rst_cfg_n``   The AXI4-Lite ready outputs fall    The registers hold their reset values and no
-                at once and stay low. A response    apply is pending. The core, its shadows and the
-                not yet taken is lost.              element stream are unaffected.
+``rst_cfg_n``   The AXI4-Lite ready and valid       The registers hold their reset values and no
+                outputs fall at once and stay low.  apply is pending. The core, its shadows and the
+                A response not yet taken is lost.   element stream are unaffected.
 ==============  ==================================  =================================================
 
 ``scan_mode`` high bypasses both synchronizers, so the tester drives each domain's reset from its pin.
@@ -259,20 +261,21 @@ Scan
 
 Every flop is a scan flop in one of 16 chains, except the four flops of each reset synchronizer.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and holds flops of one clock domain. The chains are
-stitched by location after placement, and later stages keep them. ``SDFH`` has only an inverted output,
-so the data inverts at every stage. Every chain has an even length, so ``scan_out[k]`` returns the
-pattern as it was shifted in. The lengths are those that ``make check-scan`` reads from the placed
-database:
+stitched by location after placement and again in clock tree order by the tree stage
+(``flow/scan_restitch.tcl``), which cuts each domain's list into chains that differ by one flop at most.
+Later stages keep them. ``SDFH`` has only an inverted output, so the data inverts at every stage, and a
+chain of odd length returns the pattern at ``scan_out[k]`` inverted. The lengths are those that ``make
+check-scan`` reads from the tree stage's database of run aj:
 
-==========  ============  ========  ===============
-chains      clock domain  flops     total
-==========  ============  ========  ===============
-0 to 13     ``clk_core``  1,160     16,240
-14          ``clk_core``  1,148     1,148
-15          ``clk_cfg``   564       564
-==========  ============  ========  ===============
+============================  ============  ========  ===================
+chains                        clock domain  flops     at ``scan_out[k]``
+============================  ============  ========  ===================
+0, 4, 7, 9, 10, 12, 14        ``clk_core``  1,164     as shifted in
+1, 2, 3, 5, 6, 8, 11, 13      ``clk_core``  1,165     inverted
+15                            ``clk_cfg``   564       as shifted in
+============================  ============  ========  ===================
 
-A full load takes 1,160 shift cycles, 5.8 us at 200 MHz.
+A full load takes 1,165 shift cycles, 5.8 us at 200 MHz.
 
 In shift (``constraints/uleq_shift.sdc``) both clocks run at 5,000 ps, ``scan_mode`` is held high and
 ``scan_en`` is free. ``scan_en`` also enables every clock gate, so a shift reaches every flop.

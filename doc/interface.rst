@@ -19,7 +19,7 @@ s_axis_tvalid          in   1      clk_core
 s_axis_tlast           in   1      clk_core   last element of a subband
 s_axis_tready          out  1      clk_core   from a flop, forced low during a core reset
 m_axis_tdata           out  64     clk_core   ``{tag, gain, x.im, x.re}``, 16 bits each, from flops
-m_axis_tvalid          out  1      clk_core   from a flop
+m_axis_tvalid          out  1      clk_core   from a flop, forced low during a core reset
 m_axis_tlast           out  1      clk_core   last output of a subband, from a flop
 m_axis_tready          in   1      clk_core
 s_axil_awaddr          in   12     clk_cfg
@@ -54,8 +54,8 @@ when the output FIFO's free entries could hold every element that the lane may s
 during a core reset. The lane itself never stalls.
 
 An output is transferred when ``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once
-``m_axis_tvalid`` is high it stays high, with the same data, until the transfer. Outputs leave in the
-order of their elements.
+``m_axis_tvalid`` is high it stays high, with the same data, until the transfer or a core reset. Outputs
+leave in the order of their elements.
 
 Registers
 ---------
@@ -63,8 +63,9 @@ Registers
 The register bank is an AXI4-Lite slave on ``clk_cfg`` with a 12-bit byte address and 32-bit data. Each
 channel takes one transfer at a time. A write is taken when both its address and its data are valid, and
 ``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle. Byte strobes select the bytes
-written, and address bits [1:0] are ignored. A read and a write accepted in the same cycle are
-independent, and a read of the register being written returns the value from before the write.
+written, and address bits [1:0] are ignored. A read returns the value that the register held in the
+cycle the read was taken. A read and a write accepted in the same cycle are therefore independent, and a
+read of the register being written returns the value from before the write.
 
 A write to a read-only or unmapped address, a write to a carrier's configuration while its apply is
 pending, and a ``CONTROL`` value that is not allowed all give SLVERR and change nothing. A read of an
@@ -78,7 +79,7 @@ offset  name              type  reset       fields
 ======  ================  ====  ==========  ===================================================================
 0x000   ID                RO    0x554C4551  ``ULEQ`` in ASCII
 0x004   BUILD             RO    see notes   [3:0] ``LANE_CYCLES``, [11:8] carriers served (8, or 4 at half rate)
-0x008   STATUS            RO    0           [7:0] carrier active (shadow enable), [8] core in reset,
+0x008   STATUS            RO    0x200       [7:0] carrier active (shadow enable), [8] core in reset,
                                             [9] core position lost (dropping up to a ``tlast``)
 0x00C   APPLY             W1S   0           [7:0] write 1 to request a carrier's apply; reads the pending bits
 0x010   ELEMENTS_IN       RO    0           accepted elements, wraps
@@ -87,8 +88,12 @@ offset  name              type  reset       fields
 0x01C   FRAMING_ERRORS    RO    0           framing errors, wraps
 ======  ================  ====  ==========  ===================================================================
 
+Every carrier, 0 to 7, can be used at either rate, and ``BUILD[11:8]`` counts the carriers whose full
+load the lane sustains.
+
 The four counters live in the core domain and are cleared by a core reset only. ``STATUS[7:0]`` reads
-the core's shadows.
+the core's shadows. Bit 9 is set by every core reset and cleared by the first accepted ``tlast``, so
+``STATUS`` reads 0x300 while the core is in reset and 0x200 after it until that ``tlast``.
 
 Carrier registers
 ~~~~~~~~~~~~~~~~~
@@ -119,9 +124,13 @@ has copied the fields into the carrier's shadows at the carrier's next slot star
 carrier's RW registers refuse writes with SLVERR, so the copy is always of one complete configuration.
 
 An apply and a slot start can meet. The core samples the pending bit when it accepts the slot's first
-element. The copy happens at that slot start if the APPLY write's response was given at least two
-``clk_core`` cycles before that element was accepted, and never earlier than the write. Otherwise it
-happens at the next slot start. Reading ``APPLY`` tells which.
+element. The copy happens at that slot start if the element is transferred at least two ``clk_core``
+edges after the edge at which ``s_axil_bvalid`` rises for the ``APPLY`` write, whether or not the master
+has taken the response yet. Otherwise it happens at the next slot start. Reading ``APPLY`` tells which.
+
+An ``APPLY`` write for a carrier whose bit still reads 1 is merged with the pending request and cleared
+with it. The bit reads 1 for a few cycles after a copy, so a write in that time is merged with the copied
+request. A later write stays pending for the next slot start.
 
 Shared resources
 ----------------
@@ -133,11 +142,17 @@ requests                                        outcome
 ==============================================  ==========================================================
 AXI4-Lite read and write of one register in     the read returns the value from before the write
 the same cycle
-two writes to ``APPLY``                         the pending bits are ORed
-APPLY write and the carrier's slot start        copied at that slot start if the write response came at
-                                                least two ``clk_core`` cycles before the slot's first
-                                                element was accepted, otherwise at the next one
+two writes to ``APPLY``                         the pending bits are ORed, so a carrier's second
+                                                request merges with its first while the bit is set
+APPLY write and the carrier's slot start        copied at that slot start or the next one, as given in
+                                                Apply
+APPLY write while the carrier's bit is still    merged with the copied request and cleared with it.
+set after a copy                                Reading ``APPLY`` tells which.
 configuration write while the apply is pending  SLVERR, nothing changes
+``clk_cfg`` reset and the carrier's slot start  the slot start copies the configuration written before
+with its apply pending                          the reset, whole, or copies nothing. A slot start
+                                                accepted at the sixth ``clk_core`` edge after
+                                                ``rst_cfg_n`` falls, or later, copies nothing.
 two requests to one SRAM port                   never happen: the front end, the lane and the factor
                                                 engine reach each SRAM in cycles fixed by the stream
                                                 order (``specification.rst``, Memories), and each SRAM
@@ -147,10 +162,15 @@ two requests to one SRAM port                   never happen: the front end, the
 Resets
 ------
 
+The ready and valid outputs of a domain (``s_axis_tready`` and ``m_axis_tvalid`` for the core, those of
+AXI4-Lite for ``clk_cfg``) fall as its reset pin falls and stay low until the domain leaves reset, so no
+transfer completes during a reset. At power-up they are low, not unknown, from the moment the pin is
+asserted.
+
 A core reset (``rst_core_n``) alone:
 
-* ``s_axis_tready`` falls at once and stays low until the core leaves reset,
-* everything in the lane and the output FIFO is lost, and ``m_axis_tvalid`` is low,
+* everything in the lane and the output FIFO is lost, including an output waiting for
+  ``m_axis_tready``,
 * the shadows are cleared, so every carrier is inactive until its configuration is applied again,
 * elements are dropped up to and including the first accepted ``tlast``,
 * the counters, Doppler states and first-slot flags are reset,
@@ -158,7 +178,6 @@ A core reset (``rst_core_n``) alone:
 
 A ``clk_cfg`` reset (``rst_cfg_n``) alone:
 
-* the AXI4-Lite ready outputs fall at once and stay low until the bank leaves reset, and any response
-  not yet taken is lost,
+* any response not yet taken is lost,
 * the registers return to their reset values and the pending bits are cleared,
 * the core, its shadows and the element stream are unaffected.

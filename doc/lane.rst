@@ -160,9 +160,10 @@ Output FIFO and lane_room
 
 An entry is reserved, with the tag and ``tlast``, in the element's bus cycle, and completed with the gain
 and ``x'`` at the end of the lane, in the same order. Only completed entries are moved to the output
-register, which drives ``m_axis_tdata`` and ``m_axis_tlast``. ``m_axis_tvalid`` is a flop, and once set it
-stays with the same data until the transfer. ``m_axis_tready`` reaches only the pop condition: the output
-register's gate, the read pointer, the two entry counts and ``m_axis_tvalid``.
+register, which drives ``m_axis_tdata`` and ``m_axis_tlast``. ``m_axis_tvalid`` is a flop gated by the
+core's port ready from ``uleq_reset_sync``, and once set it stays with the same data until the transfer
+or a core reset. ``m_axis_tready`` reaches only the pop condition: the output register's gate, the read
+pointer, the two entry counts and ``m_axis_tvalid``.
 
 ``lane_room`` is a flop, set in cycle ``t + 1`` when
 

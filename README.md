@@ -65,7 +65,7 @@ run k's.
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` (bf60851) |
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; after the full route of run t no signal shape lies in a bundle (`make check-m7-routes` passes; a one-pass route left 294 in run o1, 279 in run l) | `make check-floorplan`, `make check-m7-routes` on runs t, o1 and l |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
-| scan | full scan, 16 chains, one domain each | 16 chains of 564 to 1,163 flops, stitched again after the tree in tree order; the flush passes on the tree stage's netlist | `make check-scan` (run n3), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
+| scan | full scan, 16 chains, one domain each | 15 chains of 1,164 or 1,165 `clk_core` flops and one of 564 `clk_cfg` flops, stitched again after the tree in tree order; the eight chains of 1,165 return the pattern inverted; the flush passes on the tree stage's netlist | `make check-scan` (run aj's tree stage), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
 | clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | sign-off's clocks check passes every item on run ah's final database (clock slew at TT 56.2 ps after the ECO sized 44 gate copies up; run ac: 68.4 ps at 147 pins; port registers within 19.5 ps at SS); `make check-clocks` passes on run ah (skew 70.2 ps at SS, 47.4 ps at FF; run ac 50.5 and 34.1 ps); run l: skew 110.3 ps at SS | runs ah and ac |
 | IR drop | 2% per rail | not measured on a clean route of the present design (listed in `signoff/pending`) | none |
 | DRC, LVS, antennas | clean | on run ah's final database and GDS sign-off's drc (the kit's deck on 128 of 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass, as on run ac; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | runs ah and ac, `signoff run --only` |
