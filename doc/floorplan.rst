@@ -150,7 +150,8 @@ tracks. Above M6 the via arrays use the DRC deck's cut pitches, 0.078 um from M6
 M8, and 0.114 um from M8 to M9, not pdngen's default arrays. Taps (``TAPCELL_ASAP7_75t_L``) stand every
 25 um in every row, with one at each end of a row, so the short rows in the SRAM channels are tapped at
 both ends. The flow checks with ``check_power_grid`` that every shape of VDD and VSS is connected, at the
-floorplan and again after placement. Static IR drop has not been measured on a clean route.
+floorplan and again after placement. On run aj's final database sign-off's static drop is 1.66% on VDD and
+1.88% on VSS, against 2%.
 
 The M1 and M2 rails of a row are joined by one cut every 1.08 um (20 sites). pdngen's default array put a
 cut every 36 nm along the whole overlap, 5.5 million cuts over the core, and the detailed router's memory

@@ -7,10 +7,9 @@ leave on the east edge, the register interface and the clocks come from the nort
 south. These notes give what the chip's top level must provide and what it may rely on. Ports and
 registers are specified in ``interface.rst``.
 
-The block is not signed off. The figures below that need a final database come from run ac
-(``runs/2026-12-23-fanout-ab-route-ac.rst``), whose route is clean, or, where run ac has none, from
-run l (``runs/2026-12-21-signoff-l.rst``), whose detailed route had one pass and is not clean; each
-figure names its run.
+The block is not signed off. The figures below that need a final database come from run aj
+(``runs/2026-12-24-rtl-mends-aj.rst``), whose route is clean, and each names its run. The views in
+``build/views/`` of that run pass ``make check-views``.
 
 Views
 -----
@@ -140,8 +139,8 @@ bundle   x from      x to        M7 tracks
 
 Between the bundles, M7 carries the block's signals and one VDD and VSS strap pair on each period
 boundary. M8 and M9 carry the block's power grid and are closed to the chip's signals over the block.
-On run ac's final database no signal shape lies in a bundle (``make check-m7-routes``), and its
-abstract, written by ``make views``, passes ``make check-views``; run l's one-pass route had left 279.
+On run aj's final database no signal shape lies in a bundle (``make check-m7-routes``), and its
+abstract, written by ``make views``, passes ``make check-views``. Run l's one-pass route had left 279.
 
 Power
 -----
@@ -157,18 +156,16 @@ the two add up, so the chip must budget its drop beside the block's 2%.
 =======================================  ==============================================================
 figure                                   value
 =======================================  ==============================================================
-power at the ``workload`` activity       108.0 mW at TT, of which 22.5 mW are the nine SRAMs at 2.5 mW
-                                         each (run l, ``runs/signoff.csv``, an estimate on a one-pass
-                                         route)
-static IR drop, each rail                not measured on a clean route of the present design (run l's
-                                         route shorts ``VDD`` to ``VSS``, so its check is not taken)
+power at the ``workload`` activity       110.2 mW at TT (run aj), of which sign-off reports 49.5 mW as
+                                         the nine SRAMs' power
+static IR drop, each rail                1.66% on ``VDD`` (11.6 mV) and 1.88% on ``VSS`` (13.1 mV), the
+                                         worst at the SRAM clock buffers near (95.6, 211.4) um (run aj)
 =======================================  ==============================================================
 
 The power check simulates the final netlist on the testbench's ``workload`` run, eight carriers at the
 full input rate with the output never stalled. ``signoff/uleq.toml`` takes the activity from 10 to
 180 us of that run, inside the sustained stream, which is accepted from 0.2 to 192.5 us and gives its
-first output at 1.2 us. Run l's figure predates that window and covers the whole run, configuration and
-drain included (under 1% of it).
+first output at 1.2 us.
 
 Clocks
 ------
@@ -180,16 +177,16 @@ from its pin, and the SRAMs' clock pins are on the ``clk_core`` tree. A chain of
 FF, so the chip must deliver both edges at the block's pins together.
 
 Insertion delays from each clock pin to the register and SRAM clock pins, from ``make check-clocks`` on
-run ac's final database and its extraction (``runs/2026-12-23-fanout-ab-route-ac.rst``; clean route,
-not yet signed off):
+run aj's final database and its extraction (``runs/2026-12-24-rtl-mends-aj.rst``; clean route, not
+signed off):
 
 ============  ======  ========  =========  ========
 clock         corner  min (ps)  mean (ps)  max (ps)
 ============  ======  ========  =========  ========
-``clk_core``  SS      294.1     326.5      344.6
-``clk_core``  FF      192.2     209.9      226.3
-``clk_cfg``   SS      322.4     329.9      336.7
-``clk_cfg``   FF      201.4     206.7      212.3
+``clk_core``  SS      291.4     329.2      364.6
+``clk_core``  FF      189.1     212.8      236.9
+``clk_cfg``   SS      327.8     332.9      338.7
+``clk_cfg``   FF      204.7     209.5      214.1
 ============  ======  ========  =========  ========
 
 Run l's one-pass route read 430.9 ps (SS) and 267.7 ps (FF) for ``clk_core``'s mean. The top balances
@@ -294,26 +291,23 @@ in the block and in its timing models, is therefore an estimate.
 What is not signed off
 ----------------------
 
-``signoff/pending`` holds each open item with its figure. On run ah's final database
-(``runs/2026-12-24-tree-guard-ag-eco-ah.rst``: run ac's route with the present ECO stage), which
-sign-off judged with ``--only`` for the checks named below and not in a whole run:
+``signoff/pending`` holds each open item with its figure. On run aj's final database
+(``runs/2026-12-24-rtl-mends-aj.rst``), which sign-off judged with ``--only`` for the checks named below
+and not in a whole run:
 
 ==================  =================================================================================
 item                state
 ==================  =================================================================================
-routing             passes (6 of 6 rule items), and the M7 bundles hold no signal shape
-                    (``make check-m7-routes``)
-DRC                 passes (the kit's deck on 128 of the die's 638 windows, sign-off's draw)
+setup and hold      setup -4.4 ps at SS in ``func`` (8 endpoints); every hold item passes, worst
+                    +10.9 ps at FF
+electrical          slew over 320 ps at 74 to 100 clock gate test-enable (SE) pins, worst 454.4 ps at FF
+IR drop and power   passes (above)
 LVS                 passes (the kit has no LVS deck: metal and vias traced to the cells' pins)
-setup and hold      setup -12.3 ps at SS in ``func`` (49 endpoints); every hold item passes, worst
-                    +5.7 ps
-clocks              passes (clock slew at TT 56.2 ps against 60 ps, port registers within 19.5 ps)
-electrical          slew over 320 ps at 21 clock gate test-enable (SE) pins at FF, worst 332.4 ps
-IR drop and power   not measured on a clean route (power above is run l's estimate)
+placement, grid     pass
+routing             passes (6 of 6 rule items), and the M7 bundles hold no signal shape
+DRC                 not judged on run aj
+clocks              not judged on run aj; ``make check-clocks`` passes (skew 73.1 ps at SS, 47.8 ps
+                    at FF)
 ==================  =================================================================================
-
-The insertion delays above are run ac's; on run ah ``clk_core``'s mean is 327.3 ps at SS and 210.4 ps
-at FF, with a skew of 70.2 and 47.4 ps (``make check-clocks``). The present flow's tree (run ag) reached
--8.6 ps at SS on its final extraction, with 73 test-enable slew misses; sign-off was not run on it.
 
 Until these close, every view here comes from a database that is not signed off.

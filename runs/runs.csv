@@ -103,3 +103,8 @@ cts,2026-12-24-tree-guard-ag-eco-ah-ai,0338c58+icgx3,-54.8,-15266.6,8.4,,,24226.
 eco,2026-12-24-tree-guard-ag-eco-ah-ah,a056e1e,-12.3,-244.0,3.0,,0,,1076065,41188,3758
 route,2026-12-24-tree-guard-ag-eco-ah-ag,d686e4a,-32.7,-1246.2,-5.0,,0,,1075488,40818,5168
 eco,2026-12-24-tree-guard-ag-eco-ah-ag,377d381,-8.6,-62.6,7.3,,0,,1074845,40790,3577
+place,2026-12-24-rtl-mends-aj-aj,d793735,-81.8,-2177.8,,,,23493.3,161299,2037,3038
+cts,2026-12-24-rtl-mends-aj-aj,d793735,-74.7,-5097.6,8.7,,,24320.8,165530,3526,1859
+grt,2026-12-24-rtl-mends-aj-aj,d793735,-30.9,-3471.1,-12.0,0,,24340.3,165670,5726,1855
+route,2026-12-24-rtl-mends-aj-aj,d793735,-26.6,-987.5,-18.4,,0,,1074208,42142,3686
+eco,2026-12-24-rtl-mends-aj-aj,d793735,-4.4,-21.4,5.8,,0,,1073394,43597,2898

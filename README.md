@@ -7,27 +7,22 @@ whitens and combines the two receive antennas, tracks the residual phase per sub
 equalized symbols with a gain to the demapper. It is built as one flat ASAP7 macro, `uleq`, for
 1.0625 GHz, with nine 256x64 SRAMs. The chip carries four instances.
 
-The block is **not signed off**. The last back end is run ah (`runs/2026-12-24-tree-guard-ag-eco-ah.rst`):
-the ECO stage of a056e1e on run ac's detailed route (`runs/2026-12-23-fanout-ab-route-ac.rst`; `make
-place` of d5e6d68 in a clean clone by CI, then tree, global route and detailed route at 8 threads, -40.3
-ps of setup at SS on the route's extraction). The ECO stage now sizes up the clock gate copies whose
-registers see too much clock slew and delays the clock of failing endpoints' leaves where the
-registers that it delays have launch slack to spare (useful skew). On run ah's final extraction setup
-is -12.3 ps at SS (49 endpoints, TNS -244 ps; run ac: -33.7 ps), every hold item of sign-off's slack
-check passes (worst +5.7 ps), sign-off's clocks check passes every item (clock slew at TT 56.2 ps
-against 60 ps), and 21 test-enable pins stay over the 320 ps slew at FF (worst 332.4 ps). These come
-from `signoff run --only`, not a whole run. The tree stage's settings of d686e4a (ICGx3 gate copies, a
-setup guard on the leaf balance's delay buffers, a 20% slew margin) were judged at global route on run
-ac's placement (trial ag: -36.3 ps against -40.7 ps, no slew violation against 58), and trial ag's
-tree went on as run ag through the present flow's route and ECO stage to -8.6 ps at SS (TNS -62.6 ps,
-hold +20.0/+7.3 ps) but with 73 test-enable slew misses up to 439.7 ps; sign-off was not run on it.
-The present flow builds run ag's tree, not run ah's (run ac's). The last database that went through a
-whole sign-off run is run l's (`runs/2026-12-21-signoff-l.rst`, `SIGNOFF OPEN` on a dirty one-pass
-route); the earlier runs are in `runs/`.
+The block is **not signed off**. The last back end is run aj (`runs/2026-12-24-rtl-mends-aj.rst`):
+`make views` at 12 threads from synthesis of d793735's RTL, which mends four faults found after the
+RTL freeze (a Doppler fit landing after an apply's reset, a `clk_cfg` reset copying reset values into
+the shadows, a weight job not abandoned at a subband start, valids high for two edges into a reset),
+with the present flow. On its final database sign-off (`signoff run --only`, not a whole run) gives
+setup -4.4 ps at SS (8 endpoints, TNS -21.4 ps), passes every hold item (worst +10.9 ps at FF), the
+static IR drop (1.66% on VDD, 1.88% on VSS at 110.2 mW), power, parasitics, corners, placement,
+macros, grid and LVS, and finds 74 to 100 test-enable pins over the 320 ps slew (worst 454.4 ps at
+FF). Placement came out 82 ps short, against 47 ps allowed, on a path that the mends do not touch.
+The earlier back ends (run ah on run ac's route: -12.3 ps; run ag: -8.6 ps) are in `runs/`, and the
+last whole sign-off run is run l's (`runs/2026-12-21-signoff-l.rst`, `SIGNOFF OPEN` on a dirty
+one-pass route).
 
 ![Routed layout of uleq](runs/uleq_routed.png)
 
-Run ah's final database after its ECO stage (`runs/2026-12-24-tree-guard-ag-eco-ah.rst`), drawn by
+Run aj's final database (`runs/2026-12-24-rtl-mends-aj.rst`), drawn by
 `scripts/layout_picture.tcl` under `xvfb-run` and reduced to 16 colours with ImageMagick: SRAMs along
 the north and south edges of the west part, the lane's bit-sliced register columns running west to
 east through the band between the SRAM rows, element inputs on the west edge, outputs on the east
@@ -49,26 +44,26 @@ run k's.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS +0.4 ps | run n4 |
-| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -53.9 ps after the tree, -40.7 ps after global route, -40.3 ps on the route's extraction (run ac, d5e6d68); -12.3 ps (TNS -244.0 ps, 49 endpoints) on the final extraction after a056e1e's ECO stage (run ah; run ac's own ECO: -33.7 ps); trial ag's tree (d686e4a): -55.3 ps after the tree, -36.3 ps after global route; run l: -102.3 ps | runs ah, ac, trial ag, run l |
-| hold at SS and FF | not negative | +3.0 and +5.7 ps on the final extraction of run ah (790 hold buffers from run ac's tree stage, 311 from run ah's ECO); sign-off's hold items pass, worst +5.7 ps; run l: 9,083 buffers, -25.5 ps at FF | runs ah and l |
-| global route | no overflow | none, 1,711,106 um, 5.7 GB peak | run ac |
-| detailed route | no violation | 0 violations after 8 passes (34,342 after pass 0), 4,524 s at 8 threads, 40.2 GB at its peak (run ac); the ECO stage's route of 1,135 changed nets: 0 after 8 passes, 3,200 s, 41.2 GB (run ah) | runs ac and ah |
+| clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS -81.8 ps (missed: `u_whitening.u_rsqrt.shift[3]` to `u_whitening.w22[15]`); run n4: +0.4 ps | run aj (same figure from CI's clean clone of 785dee9) |
+| clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -74.7 ps after the tree, -30.9 ps after global route, -26.6 ps on the route's extraction, -4.4 ps (TNS -21.4 ps, 8 endpoints) on the final database after the ECO stage, the same in sign-off's slack check (run aj); run ah: -12.3 ps; run l: -102.3 ps | run aj, run ah, run l |
+| hold at SS and FF | not negative | every hold item of sign-off's slack check passes, worst +10.9 ps at FF (863 hold buffers from the tree stage, 373 from the ECO stage); run l: 9,083 buffers, -25.5 ps at FF | run aj, run l |
+| global route | no overflow | none, 1,721,814 um, 5.7 GB peak | run aj |
+| detailed route | no violation | 0 violations after 8 passes, 3,686 s at 12 threads, 42.1 GB at its peak; the ECO stage's route of 898 changed nets: 0 after 4 passes, 43.6 GB | run aj |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
-| size | about 145,000 synthesized cells, about 175,000 after the tree and hold repair (corrected at RTL freeze from the first estimate of 52,000) | 142,553 synthesized, 160,475 placed, 165,452 after the tree (run n4); run l: 173,249 in the final database | run n4, run l |
-| utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run n4 |
+| size | about 145,000 synthesized cells, about 175,000 after the tree and hold repair (corrected at RTL freeze from the first estimate of 52,000) | 142,608 synthesized, 161,299 placed, 165,530 after the tree (run aj); run l: 173,249 in the final database | run aj, run l |
+| utilization | 54% | 52% of cells and SRAMs over the 273.24 x 209.52 um core after placement | run aj |
 | outline | 54% at about 1.3:1 for the measured area | 273.24 x 209.52 um (1.30:1, 54.1% for run j's area) from run k on; runs to j built 261.36 x 205.2 um (57.8%) | `flow/settings.tcl`, `doc/floorplan.rst` |
-| SLVT share | at most 25% of cells | 3.0% after placement, 4.7% after the tree | run n4 |
+| SLVT share | at most 25% of cells | 5.1% after placement, 5.7% after the tree | run aj |
 | correction loop | within 24 cycles (12 by design) | 11 cycles at half rate | `doc/lane.rst`, bench assertions |
-| bench | every run bit-exact against the model | 12 of 12 | `signoff --only bench` |
-| coverage | 90% of lines and branches | 99.07% lines, 97.65% branches | `signoff --only coverage` (bf60851) |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants` (bf60851) |
-| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; after the full route of run t no signal shape lies in a bundle (`make check-m7-routes` passes; a one-pass route left 294 in run o1, 279 in run l) | `make check-floorplan`, `make check-m7-routes` on runs t, o1 and l |
-| slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run n3's placement |
-| scan | full scan, 16 chains, one domain each | 15 chains of 1,164 or 1,165 `clk_core` flops and one of 564 `clk_cfg` flops, stitched again after the tree in tree order; the eight chains of 1,165 return the pattern inverted; the flush passes on the tree stage's netlist | `make check-scan` (run aj's tree stage), `make scan-flush` (trial 4 of `runs/2026-12-22-clock-tree-scan-order.rst`) |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | sign-off's clocks check passes every item on run ah's final database (clock slew at TT 56.2 ps after the ECO sized 44 gate copies up; run ac: 68.4 ps at 147 pins; port registers within 19.5 ps at SS); `make check-clocks` passes on run ah (skew 70.2 ps at SS, 47.4 ps at FF; run ac 50.5 and 34.1 ps); run l: skew 110.3 ps at SS | runs ah and ac |
-| IR drop | 2% per rail | not measured on a clean route of the present design (listed in `signoff/pending`) | none |
-| DRC, LVS, antennas | clean | on run ah's final database and GDS sign-off's drc (the kit's deck on 128 of 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass, as on run ac; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | runs ah and ac, `signoff run --only` |
+| bench | every run bit-exact against the model | 12 of 12; with the RTL's assertions 15 of 15, three of them at full rate | `signoff --only bench`, `make bench-assertions` (785dee9) |
+| coverage | 90% of lines and branches | 99.30% lines, 97.95% branches | `signoff --only coverage` (d793735) |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% (one control survivor, shown by an RTL assertion only: `doc/verification.rst`) | `signoff --only mutants` (d793735) |
+| M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; on run aj's final database no signal shape lies in a bundle (a one-pass route left 279 in run l) | `make check-floorplan`, `make check-m7-routes` on run aj |
+| slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run aj's final database |
+| scan | full scan, 16 chains, one domain each | 15 chains of 1,164 or 1,165 `clk_core` flops and one of 564 `clk_cfg` flops, stitched again after the tree in tree order; the eight chains of 1,165 return the pattern inverted; the flush passes on the final netlist | `make check-scan`, `make scan-flush` on run aj's final database and netlist |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | `make check-clocks` passes on run aj (skew 73.1 ps at SS, 47.8 ps at FF, `clk_cfg` +3.8 ps from `clk_core`'s mean at SS); sign-off's clocks check not judged on run aj (run ah: passes every item, clock slew at TT 56.2 ps) | run aj, run ah |
+| IR drop | 2% per rail | 1.66% on VDD, 1.88% on VSS (static, 110.2 mW at TT at the `workload` activity) | run aj, `signoff run --only power,ir` |
+| DRC, LVS, antennas | clean | on run aj's final database and GDS sign-off's lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass; drc not judged on run aj (run ah: the kit's deck passes on 128 of 638 windows); antennas not applicable (the kit has no antenna rules) | run aj, run ah, `signoff run --only` |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
 figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
@@ -103,17 +98,20 @@ route: -33.7 -> -12.3 ps, sign-off's clocks check passes), and the tree stage bu
 leaves early leaves undelayed where their registers launch critical paths, and repairs slew with a 20%
 margin (trial ag after global route: -40.7 -> -36.3 ps, 58 -> 0 slew violations).
 
-Open: setup after routing (-12.3 ps at SS on run ah's final extraction, 49 endpoints; the worst paths
-launch at registers that a leaf delay buffer of the tree stage clocks late, and the capture clock delay
-stops at its launch margin and late bound), slew on 21 clock gates' test enables at FF after the ECO
-route (up to 332.4 ps against 320 ps; the ECO repairs them on placement estimates), sign-off on run ag's final database (the present flow: -8.6 ps at SS, 73 test-enable slew misses), the global route estimate of the
-clock nets (it reads `clk_core` 44 ps slower than the extraction, trial ae), the 65% density measure (8
-squares up to 69.5%, same placement since run s), power and IR drop on a clean route, and a `make
-signoff` on a clean checkout, which at about 7 hours (run ac: synthesis to placement 46 min, tree 40,
-global route 35, route 75, ECO 61, final stage, GDS and views 10; run l's sign-off run 2.5 hours) is
-longer than one working session on this machine. A limit of 64 loads a net (run ab) and setup repair on
-lengthened wires (trial ad) were tried and not taken. Run l (`runs/2026-12-21-signoff-l.rst`) ran
-`make signoff ROUTE_ITERATIONS=1` to its end on an older floorplan and tree.
+Since run ah: four RTL faults were mended after the freeze (02ad0a6, d793735) with tests that fail on
+the earlier RTL, and run aj took the mended design through the present flow from synthesis.
+
+Open: setup after routing (-4.4 ps at SS on run aj's final database, 8 endpoints at the Doppler unit's
+weight register and the front end's lag sums; the capture clock delay of the ECO stage stops at its
+launch margin and late bound), slew on 74 to 100 clock gates' test enables after the ECO route (up to
+454.4 ps against 320 ps at FF; the ECO stage repairs these nets on placement estimates), placement
+short of its bound (-81.8 ps against -47 ps on run aj's placement, where run ac's gave -25.7 ps from
+nearly the same netlist), the 65% density measure (8 squares up to 70.3% on run aj), the drc and
+clocks items of sign-off on run aj, and a `make signoff` on a clean checkout. Run aj's stages took
+237 minutes at 12 threads (placement 51, tree 31, global route 31, route 61, ECO stage 48, final
+stage, GDS and views 15), and run l's whole sign-off run 2.5 hours, so `make signoff` is longer than
+one working session on this machine. A limit of 64 loads a net (run ab) and setup repair on
+lengthened wires (trial ad) were tried and not taken.
 `signoff/pending` lists each open item with its figure;
 `runs/signoff.csv` holds run l's recorded figures.
 
@@ -137,8 +135,9 @@ lengthened wires (trial ad) were tried and not taken. Run l (`runs/2026-12-21-si
 The project needs the `signoff` command, which is the project's sign-off; only `SIGNOFF PASS` signs the
 block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `xvfb-run` (Debian's `xvfb`) draws the
-layout picture. The detailed route peaked at 40.2 GB with the power grid's sparse rail cuts (run ac;
-run w 37.8 GB, run l 47.7 GB with pdngen's dense ones), and the ECO stage's route at 41.2 GB (run ah; run ac 40.0 GB),
+layout picture. The detailed route peaked at 42.1 GB at 12 threads with the power grid's sparse rail
+cuts (run aj; run ac 40.2 GB at 8 threads, run l 47.7 GB with pdngen's dense ones), and the ECO stage's
+route at 43.6 GB (run aj; run ah 41.2 GB),
 so on a machine of 47 GB `make signoff` keeps a swap file as margin; run ac turned on 16 GB of it
 during its ECO route, when a trial shared the machine. `scripts/setup_swap.sh`, run once as root, adds a 40 GB swap file at
 `/var/cache/swapfile` (its two arguments change the size and the path) and does nothing when that much
@@ -165,9 +164,9 @@ takes 38 to 43 minutes here (26 minutes in an earlier session).
 
 builds every stage (`make cts`, `grt`, `route`, `eco`, `final`, `gds`, `views`), then runs `signoff run
 signoff/uleq.toml` whole and the project's own checks on the final database, and fails if any of them
-fails. It takes hours: in run ac the stages from synthesis to the views took 16,044 s (4 h 27 min) at
-8 threads, the longest the detailed route (4,524 s, 40.2 GB) and the ECO stage (3,685 s, its route
-40.0 GB); run l's whole sign-off run took 2 hours 30 minutes and the own checks after it 11 minutes. `make signoff
+fails. It takes hours: in run aj the stages from synthesis to the views took 237 minutes at 12
+threads (run ac 4 h 27 min at 8), the longest the detailed route (3,686 s, 42.1 GB), placement (3,038 s)
+and the ECO stage (2,898 s, its route 43.6 GB); run l's whole sign-off run took 2 hours 30 minutes and the own checks after it 11 minutes. `make signoff
 ROUTE_ITERATIONS=N` stops the detailed router after N passes. Every stage adds a line with its wall
 time and peak resident memory to `build/flow/reports/runtime.txt` (`1_synth 159 s 657 MB`).
 
