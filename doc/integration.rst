@@ -303,6 +303,8 @@ setup and hold      setup -4.4 ps at SS in ``func`` (8 endpoints); every hold it
 electrical          slew over 320 ps at 74 to 100 clock gate test-enable (SE) pins, worst 454.4 ps at FF
 IR drop and power   passes (above)
 LVS                 passes (the kit has no LVS deck: metal and vias traced to the cells' pins)
+RTL comparison      307 registers differ or stay undecided, most in the pilot generator (cause not
+                    found); equivalence with the synthesized netlist and crossings pass
 placement, grid     pass
 routing             passes (6 of 6 rule items), and the M7 bundles hold no signal shape
 DRC                 not judged on run aj

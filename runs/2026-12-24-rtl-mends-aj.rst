@@ -101,8 +101,17 @@ size            passes (2 of 2)
 structure       passes (7 of 7)
 equiv           passes (6 of 6)
 crossings       passes (7 of 7)
+rtl             5 of 6 items: "307 of 18278 registers' next states differ from the RTL", the first
+                ``u_frontend.u_pilot.advance_q[1][0]``; the point list names 126 pilot generator
+                registers (``x1_state``, ``x2_state``, ``advance_q``) as differing and 142 as
+                undecided, with 45 RTL and 145 netlist registers without a partner
 antenna         not applicable (the kit has no antenna rules)
 ==============  ===================================================================================
+
+The rtl item is new here. Equivalence of the final with the synthesized netlist passes, so the
+difference lies between the RTL and synthesis, or in the tool's matching of registers. None of the
+four mends touches the pilot generator, and no run of this check is recorded since the pilot generator
+was retimed (f20034b; run l passed it before). Its cause was not found in this run.
 
 The project's own checks on the final database and netlist: ``make check-clocks`` passes (skew 73.1
 ps at SS and 47.8 ps at FF against 94.1 ps, ``clk_cfg`` +3.8 ps from ``clk_core``'s mean at SS),

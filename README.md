@@ -14,8 +14,9 @@ the shadows, a weight job not abandoned at a subband start, valids high for two 
 with the present flow. On its final database sign-off (`signoff run --only`, not a whole run) gives
 setup -4.4 ps at SS (8 endpoints, TNS -21.4 ps), passes every hold item (worst +10.9 ps at FF), the
 static IR drop (1.66% on VDD, 1.88% on VSS at 110.2 mW), power, parasitics, corners, placement,
-macros, grid and LVS, and finds 74 to 100 test-enable pins over the 320 ps slew (worst 454.4 ps at
-FF). Placement came out 82 ps short, against 47 ps allowed, on a path that the mends do not touch.
+macros, grid, routing, LVS, equivalence and crossings, finds 74 to 100 test-enable pins over the 320
+ps slew (worst 454.4 ps at FF), and finds 307 registers whose next states differ from the RTL or are
+undecided in its comparison of the final netlist with the RTL, most in the pilot generator. Placement came out 82 ps short, against 47 ps allowed, on a path that the mends do not touch.
 The earlier back ends (run ah on run ac's route: -12.3 ps; run ag: -8.6 ps) are in `runs/`, and the
 last whole sign-off run is run l's (`runs/2026-12-21-signoff-l.rst`, `SIGNOFF OPEN` on a dirty
 one-pass route).
@@ -101,7 +102,8 @@ margin (trial ag after global route: -40.7 -> -36.3 ps, 58 -> 0 slew violations)
 Since run ah: four RTL faults were mended after the freeze (02ad0a6, d793735) with tests that fail on
 the earlier RTL, and run aj took the mended design through the present flow from synthesis.
 
-Open: setup after routing (-4.4 ps at SS on run aj's final database, 8 endpoints at the Doppler unit's
+Open: sign-off's comparison of the final netlist with the RTL (307 registers of the pilot generator
+and others differ or stay undecided on run aj, cause not found), setup after routing (-4.4 ps at SS on run aj's final database, 8 endpoints at the Doppler unit's
 weight register and the front end's lag sums; the capture clock delay of the ECO stage stops at its
 launch margin and late bound), slew on 74 to 100 clock gates' test enables after the ECO route (up to
 454.4 ps against 320 ps at FF; the ECO stage repairs these nets on placement estimates), placement
