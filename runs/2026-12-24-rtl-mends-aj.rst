@@ -1,5 +1,5 @@
 Run aj: the mended RTL from synthesis to sign-off, 2026-12-24
-============================================================
+=============================================================
 
 Four RTL faults were mended after the freeze (02ad0a6 and d793735, with their tests in 0aef484):
 
