@@ -307,7 +307,7 @@ RTL comparison      307 registers differ or stay undecided, most in the pilot ge
                     found); equivalence with the synthesized netlist and crossings pass
 placement, grid     pass
 routing             passes (6 of 6 rule items), and the M7 bundles hold no signal shape
-DRC                 not judged on run aj
+DRC                 passes (the kit's deck on 128 of the die's 638 windows, sign-off's draw)
 clocks              not judged on run aj; ``make check-clocks`` passes (skew 73.1 ps at SS, 47.8 ps
                     at FF)
 ==================  =================================================================================

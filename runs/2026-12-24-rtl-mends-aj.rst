@@ -97,6 +97,7 @@ macros          passes (7 of 7)
 grid            passes (7 of 7)
 lvs             passes (7 of 7; the kit has no LVS deck, metal and vias traced to the cells' pins)
 routing         passes (6 of 6)
+drc             passes (3 of 3; the kit's deck on 128 of the die's 638 windows)
 size            passes (2 of 2)
 structure       passes (7 of 7)
 equiv           passes (6 of 6)

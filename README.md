@@ -14,7 +14,7 @@ the shadows, a weight job not abandoned at a subband start, valids high for two 
 with the present flow. On its final database sign-off (`signoff run --only`, not a whole run) gives
 setup -4.4 ps at SS (8 endpoints, TNS -21.4 ps), passes every hold item (worst +10.9 ps at FF), the
 static IR drop (1.66% on VDD, 1.88% on VSS at 110.2 mW), power, parasitics, corners, placement,
-macros, grid, routing, LVS, equivalence and crossings, finds 74 to 100 test-enable pins over the 320
+macros, grid, routing, DRC, LVS, equivalence and crossings, finds 74 to 100 test-enable pins over the 320
 ps slew (worst 454.4 ps at FF), and finds 307 registers whose next states differ from the RTL or are
 undecided in its comparison of the final netlist with the RTL, most in the pilot generator. Placement came out 82 ps short, against 47 ps allowed, on a path that the mends do not touch.
 The earlier back ends (run ah on run ac's route: -12.3 ps; run ag: -8.6 ps) are in `runs/`, and the
@@ -64,7 +64,7 @@ run k's.
 | scan | full scan, 16 chains, one domain each | 15 chains of 1,164 or 1,165 `clk_core` flops and one of 564 `clk_cfg` flops, stitched again after the tree in tree order; the eight chains of 1,165 return the pattern inverted; the flush passes on the final netlist | `make check-scan`, `make scan-flush` on run aj's final database and netlist |
 | clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | `make check-clocks` passes on run aj (skew 73.1 ps at SS, 47.8 ps at FF, `clk_cfg` +3.8 ps from `clk_core`'s mean at SS); sign-off's clocks check not judged on run aj (run ah: passes every item, clock slew at TT 56.2 ps) | run aj, run ah |
 | IR drop | 2% per rail | 1.66% on VDD, 1.88% on VSS (static, 110.2 mW at TT at the `workload` activity) | run aj, `signoff run --only power,ir` |
-| DRC, LVS, antennas | clean | on run aj's final database and GDS sign-off's lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass; drc not judged on run aj (run ah: the kit's deck passes on 128 of 638 windows); antennas not applicable (the kit has no antenna rules) | run aj, run ah, `signoff run --only` |
+| DRC, LVS, antennas | clean | on run aj's final database and GDS sign-off's drc (the kit's deck on 128 of the die's 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | run aj, `signoff run --only` |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
 figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
@@ -108,8 +108,8 @@ weight register and the front end's lag sums; the capture clock delay of the ECO
 launch margin and late bound), slew on 74 to 100 clock gates' test enables after the ECO route (up to
 454.4 ps against 320 ps at FF; the ECO stage repairs these nets on placement estimates), placement
 short of its bound (-81.8 ps against -47 ps on run aj's placement, where run ac's gave -25.7 ps from
-nearly the same netlist), the 65% density measure (8 squares up to 70.3% on run aj), the drc and
-clocks items of sign-off on run aj, and a `make signoff` on a clean checkout. Run aj's stages took
+nearly the same netlist), the 65% density measure (8 squares up to 70.3% on run aj), the clocks item
+of sign-off on run aj, and a `make signoff` on a clean checkout. Run aj's stages took
 237 minutes at 12 threads (placement 51, tree 31, global route 31, route 61, ECO stage 48, final
 stage, GDS and views 15), and run l's whole sign-off run 2.5 hours, so `make signoff` is longer than
 one working session on this machine. A limit of 64 loads a net (run ab) and setup repair on
