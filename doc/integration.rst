@@ -299,7 +299,7 @@ and not in a whole run:
 item                state
 ==================  =================================================================================
 setup and hold      setup -4.4 ps at SS in ``func`` (8 endpoints); every hold item passes, worst
-                    +10.9 ps at FF
+                    +5.8 ps at FF
 electrical          slew over 320 ps at 74 to 100 clock gate test-enable (SE) pins, worst 454.4 ps at FF
 IR drop and power   passes (above)
 LVS                 passes (the kit has no LVS deck: metal and vias traced to the cells' pins)
@@ -308,8 +308,8 @@ RTL comparison      307 registers differ or stay undecided, most in the pilot ge
 placement, grid     pass
 routing             passes (6 of 6 rule items), and the M7 bundles hold no signal shape
 DRC                 passes (the kit's deck on 128 of the die's 638 windows, sign-off's draw)
-clocks              not judged on run aj; ``make check-clocks`` passes (skew 73.1 ps at SS, 47.8 ps
-                    at FF)
+clocks              passes (clock slew at TT 57.5 ps against 60 ps, port registers within 29.5 ps);
+                    ``make check-clocks`` passes (skew 73.1 ps at SS, 47.8 ps at FF)
 ==================  =================================================================================
 
 Until these close, every view here comes from a database that is not signed off.

@@ -82,10 +82,12 @@ check           result
 ==============  ===================================================================================
 slack           38 of 39 items: setup -4.4 ps at SS in ``func``,
                 ``u_doppler.u_sequencer.result_control[7]`` to ``u_doppler.u_datapath.weight[16]``,
-                8 of 38,214 endpoints, 21.4 ps in all; every hold item passes, worst +10.9 ps at FF
+                8 of 38,214 endpoints, 21.4 ps in all; every hold item passes, worst +5.8 ps at FF
 electrical      7 of 13 items: test-enable slew over 320 ps at 74 pins at SS, 85 at TT and 100 at
                 FF, in both modes, worst 454.4 ps
 parasitics      passes (3 of 3)
+clocks          passes (16 of 16): clock slew at TT 57.5 ps against 60 ps, port registers within
+                29.5 ps of the mean at SS
 corners         passes (11 of 11)
 power           passes: 110.2 mW at TT over 10 to 180 us of the ``workload`` run, 100% of 556,305 pins
                 annotated

@@ -12,7 +12,8 @@ The block is **not signed off**. The last back end is run aj (`runs/2026-12-24-r
 RTL freeze (a Doppler fit landing after an apply's reset, a `clk_cfg` reset copying reset values into
 the shadows, a weight job not abandoned at a subband start, valids high for two edges into a reset),
 with the present flow. On its final database sign-off (`signoff run --only`, not a whole run) gives
-setup -4.4 ps at SS (8 endpoints, TNS -21.4 ps), passes every hold item (worst +10.9 ps at FF), the
+setup -4.4 ps at SS (8 endpoints, TNS -21.4 ps), passes every hold item (worst +5.8 ps at FF), the
+clocks check (clock slew at TT 57.5 ps against 60 ps), the
 static IR drop (1.66% on VDD, 1.88% on VSS at 110.2 mW), power, parasitics, corners, placement,
 macros, grid, routing, DRC, LVS, equivalence and crossings, finds 74 to 100 test-enable pins over the 320
 ps slew (worst 454.4 ps at FF), and finds 307 registers whose next states differ from the RTL or are
@@ -47,7 +48,7 @@ run k's.
 |---|---|---|---|
 | clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS -81.8 ps (missed: `u_whitening.u_rsqrt.shift[3]` to `u_whitening.w22[15]`); run n4: +0.4 ps | run aj (same figure from CI's clean clone of 785dee9) |
 | clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -74.7 ps after the tree, -30.9 ps after global route, -26.6 ps on the route's extraction, -4.4 ps (TNS -21.4 ps, 8 endpoints) on the final database after the ECO stage, the same in sign-off's slack check (run aj); run ah: -12.3 ps; run l: -102.3 ps | run aj, run ah, run l |
-| hold at SS and FF | not negative | every hold item of sign-off's slack check passes, worst +10.9 ps at FF (863 hold buffers from the tree stage, 373 from the ECO stage); run l: 9,083 buffers, -25.5 ps at FF | run aj, run l |
+| hold at SS and FF | not negative | every hold item of sign-off's slack check passes, worst +5.8 ps at FF (863 hold buffers from the tree stage, 373 from the ECO stage); run l: 9,083 buffers, -25.5 ps at FF | run aj, run l |
 | global route | no overflow | none, 1,721,814 um, 5.7 GB peak | run aj |
 | detailed route | no violation | 0 violations after 8 passes, 3,686 s at 12 threads, 42.1 GB at its peak; the ECO stage's route of 898 changed nets: 0 after 4 passes, 43.6 GB | run aj |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
@@ -62,7 +63,7 @@ run k's.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; on run aj's final database no signal shape lies in a bundle (a one-pass route left 279 in run l) | `make check-floorplan`, `make check-m7-routes` on run aj |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run aj's final database |
 | scan | full scan, 16 chains, one domain each | 15 chains of 1,164 or 1,165 `clk_core` flops and one of 564 `clk_cfg` flops, stitched again after the tree in tree order; the eight chains of 1,165 return the pattern inverted; the flush passes on the final netlist | `make check-scan`, `make scan-flush` on run aj's final database and netlist |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | `make check-clocks` passes on run aj (skew 73.1 ps at SS, 47.8 ps at FF, `clk_cfg` +3.8 ps from `clk_core`'s mean at SS); sign-off's clocks check not judged on run aj (run ah: passes every item, clock slew at TT 56.2 ps) | run aj, run ah |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | sign-off's clocks check passes every item on run aj's final database (clock slew at TT 57.5 ps, port registers within 29.5 ps at SS); `make check-clocks` passes (skew 73.1 ps at SS, 47.8 ps at FF, `clk_cfg` +3.8 ps from `clk_core`'s mean at SS) | run aj |
 | IR drop | 2% per rail | 1.66% on VDD, 1.88% on VSS (static, 110.2 mW at TT at the `workload` activity) | run aj, `signoff run --only power,ir` |
 | DRC, LVS, antennas | clean | on run aj's final database and GDS sign-off's drc (the kit's deck on 128 of the die's 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | run aj, `signoff run --only` |
 
@@ -108,8 +109,7 @@ weight register and the front end's lag sums; the capture clock delay of the ECO
 launch margin and late bound), slew on 74 to 100 clock gates' test enables after the ECO route (up to
 454.4 ps against 320 ps at FF; the ECO stage repairs these nets on placement estimates), placement
 short of its bound (-81.8 ps against -47 ps on run aj's placement, where run ac's gave -25.7 ps from
-nearly the same netlist), the 65% density measure (8 squares up to 70.3% on run aj), the clocks item
-of sign-off on run aj, and a `make signoff` on a clean checkout. Run aj's stages took
+nearly the same netlist), the 65% density measure (8 squares up to 70.3% on run aj), and a `make signoff` on a clean checkout. Run aj's stages took
 237 minutes at 12 threads (placement 51, tree 31, global route 31, route 61, ECO stage 48, final
 stage, GDS and views 15), and run l's whole sign-off run 2.5 hours, so `make signoff` is longer than
 one working session on this machine. A limit of 64 loads a net (run ab) and setup repair on
