@@ -104,6 +104,9 @@ size            passes (2 of 2)
 structure       passes (7 of 7)
 equiv           passes (6 of 6)
 crossings       passes (7 of 7)
+sdc             passes (21 of 21)
+constrained     passes (19 of 19)
+exceptions      passes (3 of 3)
 rtl             5 of 6 items: "307 of 18278 registers' next states differ from the RTL", the first
                 ``u_frontend.u_pilot.advance_q[1][0]``; the point list names 126 pilot generator
                 registers (``x1_state``, ``x2_state``, ``advance_q``) as differing and 142 as
@@ -126,6 +129,6 @@ Not run
 -------
 
 No whole sign-off run and no ``make signoff``: the stages took 237 minutes and a whole sign-off run
-about 2.5 hours, more than the session had left. Sign-off's bench on the netlists (gatesim) and the
-record were not run on run aj. The test-enable slew
+about 2.5 hours, more than the session had left. Sign-off's bench on the netlists (gatesim) was
+started last and had not ended when this record was written, and the record check was not run. The test-enable slew
 needs the ECO stage to repair these nets on routed parasitics, which was not tried.
