@@ -12,7 +12,8 @@ Four RTL faults were mended after the freeze (02ad0a6 and d793735, with their te
 - ``m_axis_tvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` fall with the readies as the reset pin falls.
 
 The machine was new, with an empty build folder, so the layout is one new run from synthesis and not an
-ECO: no database of the earlier design was left to change. Run aj is ``make views THREADS=12`` on the
+ECO: no database of the earlier design was left to change. The ECO stage that ran is the flow's own
+(``flow/eco.tcl``); no separate ECO script or RTL patch exists that this layout leaves unused. Run aj is ``make views THREADS=12`` on the
 working tree of d793735's RTL with the flow of 434a19b (the RTL files were committed unchanged while the
 run went on). Every stage ran at 12 threads, where runs ac and ag ran at 8. The sign-off checks named
 below were run with ``--only`` on its final database. CI's ``.ci/run`` on a clean clone of 785dee9 with an
