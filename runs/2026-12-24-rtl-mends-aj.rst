@@ -108,6 +108,8 @@ crossings       passes (7 of 7)
 sdc             passes (21 of 21)
 constrained     passes (19 of 19)
 exceptions      passes (3 of 3)
+gatesim         passes (24 of 24: the bench on the synthesized and the final netlist, random starts
+                and all ones)
 rtl             5 of 6 items: "307 of 18278 registers' next states differ from the RTL", the first
                 ``u_frontend.u_pilot.advance_q[1][0]``; the point list names 126 pilot generator
                 registers (``x1_state``, ``x2_state``, ``advance_q``) as differing and 142 as
@@ -115,7 +117,8 @@ rtl             5 of 6 items: "307 of 18278 registers' next states differ from t
 antenna         not applicable (the kit has no antenna rules)
 ==============  ===================================================================================
 
-The rtl item is new here. Equivalence of the final with the synthesized netlist passes, so the
+The rtl item is new here. Equivalence of the final with the synthesized netlist passes, and so does
+the bench on both netlists (gatesim), so the
 difference lies between the RTL and synthesis, or in the tool's matching of registers. None of the
 four mends touches the pilot generator, and no run of this check is recorded since the pilot generator
 was retimed (f20034b; run l passed it before). Its cause was not found in this run.
@@ -130,6 +133,5 @@ Not run
 -------
 
 No whole sign-off run and no ``make signoff``: the stages took 237 minutes and a whole sign-off run
-about 2.5 hours, more than the session had left. Sign-off's bench on the netlists (gatesim) was
-started last and had not ended when this record was written, and the record check was not run. The test-enable slew
+about 2.5 hours, more than the session had left. The record check was not run. The test-enable slew
 needs the ECO stage to repair these nets on routed parasitics, which was not tried.

@@ -15,7 +15,8 @@ with the present flow. On its final database sign-off (`signoff run --only`, not
 setup -4.4 ps at SS (8 endpoints, TNS -21.4 ps), passes every hold item (worst +5.8 ps at FF), the
 clocks check (clock slew at TT 57.5 ps against 60 ps), the
 static IR drop (1.66% on VDD, 1.88% on VSS at 110.2 mW), power, parasitics, corners, placement,
-macros, grid, routing, DRC, LVS, equivalence, crossings and the SDC checks, finds 74 to 100 test-enable pins over the 320
+macros, grid, routing, DRC, LVS, the bench on both netlists, equivalence, crossings and the SDC
+checks, finds 74 to 100 test-enable pins over the 320
 ps slew (worst 454.4 ps at FF), and finds 307 registers whose next states differ from the RTL or are
 undecided in its comparison of the final netlist with the RTL, most in the pilot generator. Placement came out 82 ps short, against 47 ps allowed, on a path that the mends do not touch.
 The earlier back ends (run ah on run ac's route: -12.3 ps; run ag: -8.6 ps) are in `runs/`, and the
