@@ -26,6 +26,17 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# REGISTER ARRAYS
+# Arrays of registers become flops here, word by word, before the generic synthesis can merge their
+# ports, widen their words or take a register behind a lookup table into it. Each flop then keeps the
+# name of its array element or register, which sign-off's comparison with the RTL pairs by name. On
+# run aj's netlist OPT_MEM_WIDEN had joined the pilot generator's arrays four carriers to a word, so
+# that u_frontend.u_pilot.advance_q[1][0] held carrier 4's bit, and MEMORY_DFF had taken 15 lookup
+# output registers into their tables and left them with generated names.
+yosys proc
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # The design is flattened with no ABC pass and no adder cells here, so that one delay-driven ABC run maps
 # the whole netlist later. Carry chains use a Kogge-Stone look-ahead.
