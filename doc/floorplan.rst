@@ -354,8 +354,9 @@ after global route.
 
 The clock tree and global route stages repair timing on estimated parasitics. The ECO stage (``make
 eco``) repairs on the extraction of the detailed route. It reads ``8_route.odb`` and writes
-``8_eco.odb``, which the final stage reads, so ``make signoff`` always includes it. It runs three
-OpenROAD sessions:
+``8_eco.odb``. A second round (``make eco2``, below) repairs ``8_eco.odb`` again and writes
+``8_eco2.odb``, which the final stage reads, so ``make signoff`` always includes both. The first round
+runs three OpenROAD sessions:
 
 - ``flow/eco.tcl`` with ``ECO_STEP=extract`` extracts the routed database with the flow's extraction
   rules. This session is separate because ``extract_parasitics`` rewrites every wire and drops the
@@ -437,3 +438,17 @@ fails again on the test enable of the output FIFO's clock gate copies in the nor
 ps against 320 ps), and setup fell by 11.7 ps. The worst path after the ECO route runs from
 ``u_covariance.front_bank_q[5]`` to ``u_frontend.cov_write_data[15]`` through a 69-load inverter and a
 buffer that drives 29.8 fF. Which of its nets the ECO changed has not been traced.
+
+Second round
+~~~~~~~~~~~~
+
+Each round repairs the nets that it changes on placement estimates and routes them only afterwards.
+On run aj the first round's repair left no slew violation on its estimate, and after its route 100
+test-enable pins of clock gate copies were over the 320 ps limit, up to 454.4 ps at FF. The second
+round (``ECO_ROUND=2``, target ``make eco2``) runs ``flow/eco.tcl`` and ``flow/eco_route.tcl`` again on
+``8_eco.odb``, with the SPEF that the first round's route session extracted, so those nets are repaired
+on their routed parasitics. Every step of the first round repeats with the same settings; cells that
+it inserts by name carry ``2_`` after their prefix (``skew_delay_2_0``, ``clk_cfg_delay_eco2_0``), and
+its files are named ``8_eco2*`` where the first round's are ``8_eco*``. A round that changes no net
+skips the router. The stage runs ``make check-slices`` and ``make check-m7-routes`` on ``8_eco2.odb``,
+which is renamed ``8_eco2_failed.odb`` if either fails.

@@ -16,7 +16,10 @@ ROUTE_INPUTS := $(BACKEND)/7_grt.odb $(BACKEND)/route_iterations.txt $(BACKEND_T
 ECO_INPUTS := $(BACKEND)/8_route.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) $(FLOW_SDC) flow/settings_eco.tcl \
 	flow/eco.tcl flow/eco_route.tcl \
 	$(SLICE_SITES) scripts/check_slices.tcl scripts/check_m7_routes.tcl
-FINAL_INPUTS := $(BACKEND)/8_eco.odb $(BACKEND_TCL) $(FLOW_SDC) $(MODE_SDC) flow/final.tcl
+ECO2_INPUTS := $(BACKEND)/8_eco.odb $(BACKEND)/route_iterations.txt $(BACKEND_TCL) $(FLOW_SDC) flow/settings_eco.tcl \
+	flow/eco.tcl flow/eco_route.tcl \
+	$(SLICE_SITES) scripts/check_slices.tcl scripts/check_m7_routes.tcl
+FINAL_INPUTS := $(BACKEND)/8_eco2.odb $(BACKEND_TCL) $(FLOW_SDC) $(MODE_SDC) flow/final.tcl
 
 # GDS STREAM
 # The platform's layout technology names its LEF files relative to the DEF, so a run-time copy names
@@ -33,11 +36,12 @@ VIEWS_INPUTS := $(BACKEND)/9_final.odb $(BACKEND)/9_final.spef $(BACKEND)/9_fina
 	$(BACKEND)/route_iterations.txt \
 	$(FLOW_SDC) $(MODE_SDC) flow/views.tcl flow/slices.tcl flow/slice_rules.tcl $(SLICE_SITES)
 
-.PHONY: cts grt route eco final gds views signoff
+.PHONY: cts grt route eco eco2 final gds views signoff
 cts: $(BACKEND)/6_cts.odb
 grt: $(BACKEND)/7_grt.odb
 route: $(BACKEND)/8_route.odb
 eco: $(BACKEND)/8_eco.odb
+eco2: $(BACKEND)/8_eco2.odb
 final: $(BACKEND)/9_final.odb $(BACKEND)/9_final.gds
 gds: $(BACKEND)/9_final.gds
 views: $(VIEWS)/views.done
@@ -59,6 +63,7 @@ $(BACKEND)/route_iterations.txt: FORCE
 	@echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call backend_stamp,eco,$(ECO_INPUTS)))
+$(eval $(call backend_stamp,eco2,$(ECO2_INPUTS)))
 $(eval $(call backend_stamp,final,$(FINAL_INPUTS)))
 $(eval $(call backend_stamp,gds,$(GDS_INPUTS)))
 $(eval $(call backend_stamp,views,$(VIEWS_INPUTS)))
@@ -93,6 +98,14 @@ $(BACKEND)/8_eco.odb: $(BACKEND)/eco.hash
 	$(call backend_stage,8_eco,$(BACKEND_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco_route.tcl)
 	@$(MAKE) --no-print-directory -k check-slices check-m7-routes CHECK_DB=$@ CHECK_SITES=$(SLICE_SITES) \
 	  CHECKS=$(BACKEND)/checks/8_eco || { mv $@ $(BACKEND)/8_eco_failed.odb; exit 1; }
+
+# The second ECO round repairs the first round's routed database on the SPEF that its route session
+# extracted, and routes what it changes (flow/settings_eco.tcl, ROUNDS).
+$(BACKEND)/8_eco2.odb: $(BACKEND)/eco2.hash
+	$(call backend_stage,8_eco2_repair,$(BACKEND_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
+	$(call backend_stage,8_eco2,$(BACKEND_ENV) ECO_ROUND=2 ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco_route.tcl)
+	@$(MAKE) --no-print-directory -k check-slices check-m7-routes CHECK_DB=$@ CHECK_SITES=$(SLICE_SITES) \
+	  CHECKS=$(BACKEND)/checks/8_eco2 || { mv $@ $(BACKEND)/8_eco2_failed.odb; exit 1; }
 
 $(BACKEND)/9_final.odb $(BACKEND)/9_final.def $(BACKEND)/9_final.v $(BACKEND)/9_final.spef &: $(BACKEND)/final.hash
 	$(call backend_stage,9_final,$(BACKEND_ENV) $(OPENROAD) flow/final.tcl)

@@ -1,10 +1,11 @@
 source flow/backend.tcl
 source flow/settings_eco.tcl
 
-set routed_db $backend_dir/8_route.odb
-set routed_spef $backend_dir/8_route.spef
+set routed_db $backend_dir/$eco_source.odb
+set routed_spef $backend_dir/$eco_source.spef
 
 # EXTRACTION
+# Round 1 only: later rounds read the SPEF that the round before extracted after its route.
 # extract_parasitics rewrites every wire in the database and drops the router's patches, so the routed
 # database is extracted in a session of its own. The repair session reads the SPEF into a database with
 # its wires intact.
@@ -62,8 +63,8 @@ proc net_pins {net} {
 }
 
 # BEFORE REPAIR
-report_corners 8_eco_route
-report_limits 8_eco_route
+report_corners ${eco_name}_route
+report_limits ${eco_name}_route
 set before [eco_figures]
 
 set cells {}
@@ -160,7 +161,7 @@ if {![dict exists $step base [lindex [dict keys $timing_corners] 0]]} {
 set base_count [llength [dict get $members base]]
 set trim_count [llength [dict get $members trim]]
 foreach corner [dict keys $timing_corners] {
-  puts [format "8_eco clk_cfg chain at %s: %d buffers of %.1f ps and %d of %s ps, %+.1f ps from clk_core's mean" \
+  puts [format "$eco_name clk_cfg chain at %s: %d buffers of %.1f ps and %d of %s ps, %+.1f ps from clk_core's mean" \
     $corner $base_count [dict get $step base $corner] $trim_count \
     [expr {$trim_count ? [format %.1f [dict get $step trim $corner]] : "-"}] [expr {-[dict get $cfg_gaps_before $corner]}]]
 }
@@ -202,11 +203,11 @@ foreach {kind delta cell} [list base $base_delta $cfg_delay_buffer trim $trim_de
     if {$kind eq "base"} {
       set net [[$block findBTerm clk_cfg] getNet]
       set spot [lindex $chain 0]
-      set prefix clk_cfg_delay_eco
+      set prefix clk_cfg_delay_eco$eco_tag
     } else {
       set spot [lindex $chain end]
       set net [[$spot findITerm Y] getNet]
-      set prefix clk_cfg_trim_eco
+      set prefix clk_cfg_trim_eco$eco_tag
     }
     lassign [$spot getLocation] x y
     insert_buffer -net [$net getName] -buffer_cell $cell -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
@@ -214,7 +215,7 @@ foreach {kind delta cell} [list base $base_delta $cfg_delay_buffer trim $trim_de
     incr cfg_serial
   }
 }
-puts [format "8_eco clk_cfg chain: %+d %s, %+d %s, predicted within %.2f of half a %s at the worse corner" \
+puts [format "$eco_name clk_cfg chain: %+d %s, %+d %s, predicted within %.2f of half a %s at the worse corner" \
   $base_delta $cfg_delay_buffer $trim_delta $cfg_trim_buffer $best_score $cfg_delay_buffer]
 
 # CLOCK GATE SIZES
@@ -249,10 +250,10 @@ foreach gate [$block getInsts] {
   lappend gate_lines [format "%s %s to %s: clock slew %.1f to %.1f ps" [$gate getName] $from \
     [[$gate getMaster] getName] $slew_before [gate_slew $gate]]
 }
-set stream [open $report_dir/8_eco_gates.txt w]
+set stream [open $report_dir/${eco_name}_gates.txt w]
 puts $stream [join $gate_lines "\n"]
 close $stream
-puts "8_eco clock gate sizes: $gates_sized copies over $gate_slew_bound ps of clock slew at their registers sized up"
+puts "$eco_name clock gate sizes: $gates_sized copies over $gate_slew_bound ps of clock slew at their registers sized up"
 
 # CAPTURE CLOCK DELAY
 # On run ac's final extraction the ten worst setup paths ran from a register that its leaf's delay
@@ -390,7 +391,7 @@ dict for {name slack} $skew_leaves {
   }
   lassign [$driver getLocation] x y
   insert_buffer -buffer_cell $skew_buffer -load_pins [lmap iterm $load_iterms {pin_of $iterm}] \
-    -buffer_name skew_delay_$skew_serial \
+    -buffer_name skew_delay_$eco_tag$skew_serial \
     -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
   incr skew_serial
   # The new buffer is found as the driver of its loads, since remove_buffers without a name would take
@@ -405,17 +406,17 @@ dict for {name slack} $skew_leaves {
   set keep [expr {$launch >= $skew_launch_margin && $hold >= $skew_hold_floor && $late <= $skew_late_bound}]
   lappend skew_lines [format "%s %s: endpoint %.1f ps, launch %.1f to %.1f, hold %.1f to %.1f, clock %+.1f ps from the mean, %s" \
     $name $master $slack $launch_before $launch $hold_before $hold $late [expr {$keep ? "kept" : "taken out"}]]
-  puts "8_eco capture clock delay: [lindex $skew_lines end]"
+  puts "$eco_name capture clock delay: [lindex $skew_lines end]"
   if {$keep} {
     incr skew_kept
   } else {
     remove_buffers $buffer_name
   }
 }
-set stream [open $report_dir/8_eco_skew.txt w]
+set stream [open $report_dir/${eco_name}_skew.txt w]
 puts $stream [join $skew_lines "\n"]
 close $stream
-puts "8_eco capture clock delay: [dict size $skew_leaves] leaves of failing endpoints, $skew_tried tried, $skew_kept kept"
+puts "$eco_name capture clock delay: [dict size $skew_leaves] leaves of failing endpoints, $skew_tried tried, $skew_kept kept"
 
 # REPAIR
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -518,18 +519,19 @@ foreach net [$block getNets] {
 # The guides of the changed nets may leave some overflow, since the rest of the die keeps its routes.
 # The detailed router takes the guides as a preference and resolves it; on run w's route the
 # incremental route stopped on it with GRT-0116.
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/8_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 set changes [format "%d cells added, %d resized (%d to other pin shapes), %d removed, %d moved; %d nets routed again" \
   $added $resized $reshaped $removed $moved $rerouted]
-puts "8_eco: $changes"
+puts "$eco_name: $changes"
 
 # HAND-OFF TO THE ROUTE SESSION
 # The detailed route runs in a session of its own without the timing views and parasitics, which held
 # 6 GB beside the router here.
-set stream [open $report_dir/8_eco_repair.tcl w]
+set stream [open $report_dir/${eco_name}_repair.tcl w]
 puts $stream [list set before $before]
 puts $stream [list set repaired $repaired]
 puts $stream [list set changes $changes]
+puts $stream [list set rerouted $rerouted]
 close $stream
-write_db $backend_dir/8_eco_repaired.odb
+write_db $backend_dir/${eco_name}_repaired.odb
 

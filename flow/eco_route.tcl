@@ -1,8 +1,8 @@
 source flow/backend.tcl
 source flow/settings_eco.tcl
 
-set repaired_db $backend_dir/8_eco_repaired.odb
-source $report_dir/8_eco_repair.tcl
+set repaired_db $backend_dir/${eco_name}_repaired.odb
+source $report_dir/${eco_name}_repair.tcl
 
 # PASSES
 # ROUTE_ITERATIONS caps the router's passes here as in the route stage.
@@ -49,20 +49,20 @@ proc unreachable_nets {messages} {
 # Runs the router pass by pass: the incremental passes first, then passes that rip up only the nets
 # at a violation, until none is left or the limit is reached.
 proc route_changed_nets {end_iteration} {
-  detailed_route -single_step_dr -output_drc $::report_dir/8_eco_drc.rpt -verbose 1
+  detailed_route -single_step_dr -output_drc $::report_dir/${::eco_name}_drc.rpt -verbose 1
   set pass 0
   foreach step $::eco_incremental_steps {
     if {$pass >= $end_iteration} break
     drt::step_dr {*}$step
     incr pass
-    puts "8_eco: pass $pass (incremental), [drt::detailed_route_num_drvs] violations"
+    puts "$::eco_name: pass $pass (incremental), [drt::detailed_route_num_drvs] violations"
   }
   set index 0
   while {$pass < $end_iteration && [drt::detailed_route_num_drvs] > 0} {
     drt::step_dr {*}[lindex $::eco_repair_steps [expr {min($index, [llength $::eco_repair_steps] - 1)}]]
     incr pass
     incr index
-    puts "8_eco: pass $pass (violations only), [drt::detailed_route_num_drvs] violations"
+    puts "$::eco_name: pass $pass (violations only), [drt::detailed_route_num_drvs] violations"
   }
   drt::step_end
 }
@@ -73,14 +73,15 @@ proc route_changed_nets {end_iteration} {
 # a third of the die. The router therefore runs step by step, routing the changed nets first. It can
 # stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch. That net
 # then loses its wires too, and the router runs again.
+# A round that changed no net has nothing to route.
 set attempt 1
-while {[catch {tee -variable route_messages [list route_changed_nets $end_iteration]} message]} {
+while {$rerouted > 0 && [catch {tee -variable route_messages [list route_changed_nets $end_iteration]} message]} {
   set nets [unreachable_nets $route_messages]
   if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $attempt >= $eco_route_attempts} {
     fail "detailed route stopped with $message after $attempt attempts"
   }
   foreach net $nets {
-    puts "8_eco: [$net getName] loses its wires, its pin has no access point"
+    puts "$eco_name: [$net getName] loses its wires, its pin has no access point"
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -88,10 +89,10 @@ while {[catch {tee -variable route_messages [list route_changed_nets $end_iterat
   }
   incr attempt
 }
-set violations [drt::detailed_route_num_drvs]
-puts "8_eco: $violations routing violations"
+set violations [expr {$rerouted > 0 ? [drt::detailed_route_num_drvs] : 0}]
+puts "$eco_name: $violations routing violations"
 
-if {[check_antennas -report_file $report_dir/8_eco_antennas.txt] > 0} {
+if {[check_antennas -report_file $report_dir/${eco_name}_antennas.txt] > 0} {
   fail "antenna violations after the ECO route"
 }
 
@@ -106,25 +107,25 @@ if {![design_is_routed -verbose]} {
   if {$end_iteration == 64} {
     fail "nets left unrouted"
   }
-  puts "8_eco: nets left unrouted after $end_iteration passes; the database is written for sign-off"
+  puts "$eco_name: nets left unrouted after $end_iteration passes; the database is written for sign-off"
 }
-count_cells 8_eco
-write_db $backend_dir/8_eco.odb
+count_cells $eco_name
+write_db $backend_dir/$eco_name.odb
 
 # AFTER THE ROUTE
 # Extraction follows write_db, so the written database keeps the router's patches.
-extract_to $backend_dir/8_eco.spef
+extract_to $backend_dir/$eco_name.spef
 read_corner_views
 read_constraints_after_tree $flow_sdc
 foreach corner [dict keys $timing_corners] {
-  read_spef -corner $corner $backend_dir/8_eco.spef
+  read_spef -corner $corner $backend_dir/$eco_name.spef
 }
-report_corners 8_eco
-report_limits 8_eco
+report_corners $eco_name
+report_limits $eco_name
 set after [eco_figures]
 
 # SUMMARY
-set stream [open $report_dir/8_eco.txt w]
+set stream [open $report_dir/$eco_name.txt w]
 puts $stream [format "%-26s %14s %14s %14s" "" "routed" "repaired" "ECO routed"]
 foreach {name value} $before {
   puts $stream [format "%-26s %14s %14s %14s" $name $value [dict get $repaired $name] [dict get $after $name]]

@@ -2,7 +2,7 @@ source flow/backend.tcl
 
 read_physical_views
 read_corner_views
-read_db $backend_dir/8_eco.odb
+read_db $backend_dir/8_eco2.odb
 read_constraints_after_tree constraints/uleq_func.sdc
 set block [ord::get_db_block]
 global_connect

@@ -2,6 +2,23 @@
 # Read by flow/eco.tcl and flow/eco_route.tcl alone, so that a change here repeats the ECO stage and
 # not the stages before it.
 
+# ROUNDS
+# Round 1 repairs the routed database on its extraction, and round 2 repairs round 1's routed database
+# again on its own extraction (ECO_ROUND). A round repairs the nets that it changes on placement
+# estimates and only then routes them: on run aj's ECO route, 100 test-enable pins that the estimate
+# had under the slew limit came out over it, up to 454.4 ps at FF against 320 ps. In round 2 those
+# nets are routed and extracted. Cells that a round inserts by name carry its number after round 1.
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
+  set eco_round $::env(ECO_ROUND)
+}
+if {$eco_round ni {1 2}} {
+  fail "ECO_ROUND must be 1 or 2, not '$eco_round'"
+}
+set eco_name [expr {$eco_round == 1 ? "8_eco" : "8_eco$eco_round"}]
+set eco_source [expr {$eco_round == 1 ? "8_route" : "8_eco"}]
+set eco_tag [expr {$eco_round == 1 ? "" : "${eco_round}_"}]
+
 # Nets that the ECO buffers are repaired on placement estimates and only then routed, so the slew and
 # load limits keep a margin there. With 10%, the test-enable nets that run ac's ECO repaired came out
 # up to 19% over the slew limit after its route (380.8 ps against 320 ps at FF).
