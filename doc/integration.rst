@@ -139,7 +139,7 @@ bundle   x from      x to        M7 tracks
 
 Between the bundles, M7 carries the block's signals and one VDD and VSS strap pair on each period
 boundary. M8 and M9 carry the block's power grid and are closed to the chip's signals over the block.
-On run aj's final database no signal shape lies in a bundle (``make check-m7-routes``), and its
+On run ak's final database no signal shape lies in a bundle (``make check-m7-routes``), and its
 abstract, written by ``make views``, passes ``make check-views``. Run l's one-pass route had left 279.
 
 Power
@@ -177,16 +177,16 @@ from its pin, and the SRAMs' clock pins are on the ``clk_core`` tree. A chain of
 FF, so the chip must deliver both edges at the block's pins together.
 
 Insertion delays from each clock pin to the register and SRAM clock pins, from ``make check-clocks`` on
-run aj's final database and its extraction (``runs/2026-12-24-rtl-mends-aj.rst``; clean route, not
-signed off):
+run ak's final database and its extraction (``runs/2026-12-25-register-names-ak.rst``; clean route,
+not signed off):
 
 ============  ======  ========  =========  ========
 clock         corner  min (ps)  mean (ps)  max (ps)
 ============  ======  ========  =========  ========
-``clk_core``  SS      291.4     329.2      364.6
-``clk_core``  FF      189.1     212.8      236.9
-``clk_cfg``   SS      327.8     332.9      338.7
-``clk_cfg``   FF      204.7     209.5      214.1
+``clk_core``  SS      282.5     325.1      358.5
+``clk_core``  FF      185.9     209.4      231.4
+``clk_cfg``   SS      322.8     330.2      338.8
+``clk_cfg``   FF      202.4     209.0      214.7
 ============  ======  ========  =========  ========
 
 Run l's one-pass route read 430.9 ps (SS) and 267.7 ps (FF) for ``clk_core``'s mean. The top balances
@@ -262,17 +262,17 @@ stitched by location after placement and again in clock tree order by the tree s
 (``flow/scan_restitch.tcl``), which cuts each domain's list into chains that differ by one flop at most.
 Later stages keep them. ``SDFH`` has only an inverted output, so the data inverts at every stage, and a
 chain of odd length returns the pattern at ``scan_out[k]`` inverted. The lengths are those that ``make
-check-scan`` reads from the tree stage's database of run aj:
+check-scan`` and ``make scan-flush`` read from the final database and netlist of run ak:
 
 ============================  ============  ========  ===================
 chains                        clock domain  flops     at ``scan_out[k]``
 ============================  ============  ========  ===================
-0, 4, 7, 9, 10, 12, 14        ``clk_core``  1,164     as shifted in
-1, 2, 3, 5, 6, 8, 11, 13      ``clk_core``  1,165     inverted
+0, 4, 5, 7, 9, 13, 14         ``clk_core``  1,163     inverted
+1, 2, 3, 6, 8, 10, 11, 12     ``clk_core``  1,164     as shifted in
 15                            ``clk_cfg``   564       as shifted in
 ============================  ============  ========  ===================
 
-A full load takes 1,165 shift cycles, 5.8 us at 200 MHz.
+A full load takes 1,164 shift cycles, 5.8 us at 200 MHz.
 
 In shift (``constraints/uleq_shift.sdc``) both clocks run at 5,000 ps, ``scan_mode`` is held high and
 ``scan_en`` is free. ``scan_en`` also enables every clock gate, so a shift reaches every flop.

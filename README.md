@@ -63,7 +63,7 @@ run k's.
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% (one control survivor, shown by an RTL assertion only: `doc/verification.rst`) | `signoff --only mutants` (d793735) |
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; on run aj's final database no signal shape lies in a bundle (a one-pass route left 279 in run l) | `make check-floorplan`, `make check-m7-routes` on run aj |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run aj's final database |
-| scan | full scan, 16 chains, one domain each | 15 chains of 1,164 or 1,165 `clk_core` flops and one of 564 `clk_cfg` flops, stitched again after the tree in tree order; the eight chains of 1,165 return the pattern inverted; the flush passes on the final netlist | `make check-scan`, `make scan-flush` on run aj's final database and netlist |
+| scan | full scan, 16 chains, one domain each | 15 chains of 1,163 or 1,164 `clk_core` flops and one of 564 `clk_cfg` flops, stitched again after the tree in tree order; the seven chains of 1,163 return the pattern inverted; the flush passes on the final netlist | `make check-scan`, `make scan-flush` on run ak's final database and netlist |
 | clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | sign-off's clocks check passes every item on run aj's final database (clock slew at TT 57.5 ps, port registers within 29.5 ps at SS); `make check-clocks` passes (skew 73.1 ps at SS, 47.8 ps at FF, `clk_cfg` +3.8 ps from `clk_core`'s mean at SS) | run aj |
 | IR drop | 2% per rail | 1.66% on VDD, 1.88% on VSS (static, 110.2 mW at TT at the `workload` activity) | run aj, `signoff run --only power,ir` |
 | DRC, LVS, antennas | clean | on run aj's final database and GDS sign-off's drc (the kit's deck on 128 of the die's 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) checks pass; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | run aj, `signoff run --only` |
