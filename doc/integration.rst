@@ -7,9 +7,10 @@ leave on the east edge, the register interface and the clocks come from the nort
 south. These notes give what the chip's top level must provide and what it may rely on. Ports and
 registers are specified in ``interface.rst``.
 
-The block is not signed off. The figures below that need a final database come from run aj
-(``runs/2026-12-24-rtl-mends-aj.rst``), whose route is clean, and each names its run. The views in
-``build/views/`` of that run pass ``make check-views``.
+The block is not signed off. The figures below that need a final database come from run ak
+(``runs/2026-12-25-register-names-ak.rst``) or run aj (``runs/2026-12-24-rtl-mends-aj.rst``), whose
+routes are clean, and each names its run. The views in ``build/views/`` of run ak pass ``make
+check-views``.
 
 Views
 -----
@@ -291,25 +292,26 @@ in the block and in its timing models, is therefore an estimate.
 What is not signed off
 ----------------------
 
-``signoff/pending`` holds each open item with its figure. On run aj's final database
-(``runs/2026-12-24-rtl-mends-aj.rst``), which sign-off judged with ``--only`` for the checks named below
-and not in a whole run:
+``signoff/pending`` holds each open item with its figure. On run ak's final database
+(``runs/2026-12-25-register-names-ak.rst``), in a whole sign-off run of which the checks named below
+had ended when this was written:
 
 ==================  =================================================================================
 item                state
 ==================  =================================================================================
-setup and hold      setup -4.4 ps at SS in ``func`` (8 endpoints); every hold item passes, worst
-                    +5.8 ps at FF
-electrical          slew over 320 ps at 74 to 100 clock gate test-enable (SE) pins, worst 454.4 ps at FF
-IR drop and power   passes (above)
+setup and hold      setup -0.032 ps at SS in ``func`` (1 endpoint); every hold item passes, worst
+                    +10.4 ps at FF
+electrical          slew over 320 ps at 80 to 95 clock gate test-enable (SE) pins, worst 487.6 ps at FF
+RTL comparison      119 registers differ and 143 stay undecided, through 4 registers of a state
+                    machine that synthesis recoded and 45 RTL registers without a partner; equivalence
+                    with the synthesized netlist, crossings and the bench on both netlists pass
+power               passes; its figure and the IR drop of run ak had not been reported; the last
+                    measured drop is run aj's (above)
 LVS                 passes (the kit has no LVS deck: metal and vias traced to the cells' pins)
-RTL comparison      307 registers differ or stay undecided, most in the pilot generator (cause not
-                    found); equivalence with the synthesized netlist and crossings pass
-placement, grid     pass
-routing             passes (6 of 6 rule items), and the M7 bundles hold no signal shape
 DRC                 passes (the kit's deck on 128 of the die's 638 windows, sign-off's draw)
-clocks              passes (clock slew at TT 57.5 ps against 60 ps, port registers within 29.5 ps);
-                    ``make check-clocks`` passes (skew 73.1 ps at SS, 47.8 ps at FF)
+placement, grid     pass, and so do macros, parasitics and corners
+clocks              ``make check-clocks`` passes (skew 76.0 ps at SS, 45.5 ps at FF); sign-off's
+                    clocks check had not ended (run aj: passes)
 ==================  =================================================================================
 
 Until these close, every view here comes from a database that is not signed off.

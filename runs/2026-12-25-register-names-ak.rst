@@ -1,5 +1,5 @@
 Run ak: register names kept through synthesis, and a second ECO round, 2026-12-25
-================================================================================
+=================================================================================
 
 Run ak is ``make views THREADS=12`` on a new machine with an empty build folder, from synthesis of
 d793735's RTL (the RTL of run aj) with two flow changes:
@@ -84,8 +84,10 @@ slew violations             0               97              63              95
 The second round did not do what it was added for. The 95 slew violations after it are test-enable
 pins of clock gates and gate copies: 36 of the Doppler weight registers' gates
 (``u_lane.u_weights.symbol_g[*].u_gate``), 32 of the tracking entries', 27 of the whitening
-control's. On ``8_eco2.odb`` the first three of them share one net, ``net59982``, with 83 loads,
-driven by ``wire60000``, a ``BUFx24`` that a wire repair placed. Their slews are the same to the
+control's. On ``8_eco2.odb`` the three of them that were looked at
+(``u_lane.u_weights.symbol_g[1].u_gate.u_cell``, its ``u_cell_copy2`` and
+``u_lane.u_whiten.u_control.u_gate_sum.u_cell_copy1``) share one net, ``net59982``, with 83 loads,
+driven by ``wire60000``, a ``BUFx24`` that a wire repair placed; the others were not traced. Their slews are the same to the
 hundredth of a picosecond before and after round 2 (487.64 ps at the worst pin), so ``repair_design``
 on the routed parasitics left this net alone; why it does not count these loads' slew as violations
 was not found here. Splitting that net by its load groups, as the tree stage does with the gate
@@ -108,3 +110,44 @@ Own checks on the final database and netlist
   chain 15 holds the 564 ``clk_cfg`` flops.
 - ``make check-slices``, ``check-vt``, ``check-m7-routes`` and ``check-views`` pass.
 - ``make check-density`` fails: 7 squares of 40 um above 65%, the densest 70.6% at (224.6, 162.2) um.
+
+Sign-off
+--------
+
+``signoff run signoff/uleq.toml -j 10 --record`` on the final database and GDS, a whole run started
+at 05:49. What had ended when this record was written (06:45):
+
+==============  ===================================================================================
+check           result
+==============  ===================================================================================
+slack           38 of 39 items: setup -0.032 ps at SS in ``func``,
+                ``u_frontend.descramble_sample[51]`` to ``u_frontend.smooth_z[54]``, 1 of 38,220
+                endpoints; every hold item passes, worst +10.4 ps at FF (+32.8 at SS, +18.6 at TT)
+electrical      7 of 13 items: test-enable slew over 320 ps at 80 pins at SS, 81 at TT and 95 at FF,
+                in both modes, worst 487.6 ps at FF (``u_lane.u_weights.symbol_g[1].u_gate.u_cell/SE``)
+rtl             5 of 6 items: "119 of 18278 registers' next states differ from the RTL", the first
+                ``u_frontend.cov_write_data[33]``; 143 undecided (the lane's half-rate sums and
+                multiplier registers); the check notes that every difference comes through registers
+                without a partner: ``_260674_`` to ``_260677_`` in the netlist (the state machine
+                ``u_input.subband_q``, recoded by Yosys's FSM pass) and 45 in the RTL, for example
+                ``partial_sum_q[0]`` of two multipliers and ``u_frontend.addends[71]`` to ``[74]``
+power           passes (4 of 4), 554,152 pins in the activity; its figure had not been reported
+lvs, drc        pass (the kit's deck on 128 of the die's 638 windows)
+gatesim         passes (24 of 24)
+equiv           passes (6 of 6)
+crossings       passes (7 of 7)
+others          lock, design, bench (16 of 16), coverage, mutants, size, structure, placement, grid,
+                macros, parasitics and corners pass; antenna, rebuilt and frozen not applicable
+==============  ===================================================================================
+
+The pilot generator's registers no longer differ: 36eb490 took the rtl check from 307 registers to
+119. The rest follows the recoded state machine and registers without a partner. Keeping the state
+machine's register (Yosys ``synth -nofsm`` or ``fsm -norecode``) and finding why the 45 RTL registers
+have no partner is the next step; neither was run here.
+
+Not run
+-------
+
+The routing, ir, clocks, sdc, constrained, exceptions, goals and record checks of the whole run had
+not ended when this record was written. No ``make signoff`` on a clean checkout. Splitting the
+test-enable net that the ECO rounds leave (``net59982``) was not tried.

@@ -108,3 +108,9 @@ cts,2026-12-24-rtl-mends-aj-aj,d793735,-74.7,-5097.6,8.7,,,24320.8,165530,3526,1
 grt,2026-12-24-rtl-mends-aj-aj,d793735,-30.9,-3471.1,-12.0,0,,24340.3,165670,5726,1855
 route,2026-12-24-rtl-mends-aj-aj,d793735,-26.6,-987.5,-18.4,,0,,1074208,42142,3686
 eco,2026-12-24-rtl-mends-aj-aj,d793735,-4.4,-21.4,5.8,,0,,1073394,43597,2898
+place,2026-12-25-register-names-ak-ak,e868bf8,-29.5,-539.5,,,,23411.8,160615,2027,3222
+cts,2026-12-25-register-names-ak-ak,e868bf8,-45.9,-1333.6,7.9,,,24250.5,164861,3659,2351
+grt,2026-12-25-register-names-ak-ak,e868bf8,-25.9,-1684.7,-12.5,0,,24264.2,164938,5721,2276
+route,2026-12-25-register-names-ak-ak,e868bf8,-15.8,-446.8,-6.2,,0,,1076152,42043,5196
+eco,2026-12-25-register-names-ak-ak,e868bf8,-1.1,-3.0,5.5,,0,,1075682,43099,2896
+eco2,2026-12-25-register-names-ak-ak,e868bf8,-0.032,-0.032,10.4,,0,,1075656,42530,3121
