@@ -159,8 +159,9 @@ figure                                   value
 =======================================  ==============================================================
 power at the ``workload`` activity       110.2 mW at TT (run aj), of which sign-off reports 49.5 mW as
                                          the nine SRAMs' power
-static IR drop, each rail                1.66% on ``VDD`` (11.6 mV) and 1.88% on ``VSS`` (13.1 mV), the
-                                         worst at the SRAM clock buffers near (95.6, 211.4) um (run aj)
+static IR drop, each rail                1.66% on ``VDD`` (11.6 mV) and 1.87% on ``VSS`` (13.1 mV) (run
+                                         ak); run aj: 1.66% and 1.88%, the worst at the SRAM clock
+                                         buffers near (95.6, 211.4) um
 =======================================  ==============================================================
 
 The power check simulates the final netlist on the testbench's ``workload`` run, eight carriers at the
@@ -305,13 +306,12 @@ electrical          slew over 320 ps at 80 to 95 clock gate test-enable (SE) pin
 RTL comparison      119 registers differ and 143 stay undecided, through 4 registers of a state
                     machine that synthesis recoded and 45 RTL registers without a partner; equivalence
                     with the synthesized netlist, crossings and the bench on both netlists pass
-power               passes; its figure and the IR drop of run ak had not been reported; the last
-                    measured drop is run aj's (above)
+IR drop and power   pass: static drop 1.66% on ``VDD`` (11.6 mV) and 1.87% on ``VSS`` (13.1 mV)
 LVS                 passes (the kit has no LVS deck: metal and vias traced to the cells' pins)
 DRC                 passes (the kit's deck on 128 of the die's 638 windows, sign-off's draw)
 placement, grid     pass, and so do macros, parasitics and corners
-clocks              ``make check-clocks`` passes (skew 76.0 ps at SS, 45.5 ps at FF); sign-off's
-                    clocks check had not ended (run aj: passes)
+clocks              passes (16 of 16); ``make check-clocks`` passes (skew 76.0 ps at SS, 45.5 ps at FF)
+SDC checks          sdc, constrained and exceptions pass
 ==================  =================================================================================
 
 Until these close, every view here comes from a database that is not signed off.

@@ -115,7 +115,7 @@ Sign-off
 --------
 
 ``signoff run signoff/uleq.toml -j 10 --record`` on the final database and GDS, a whole run started
-at 05:49. What had ended when this record was written (06:45):
+at 05:49. What had ended when this record was written (06:56):
 
 ==============  ===================================================================================
 check           result
@@ -132,6 +132,9 @@ rtl             5 of 6 items: "119 of 18278 registers' next states differ from t
                 ``u_input.subband_q``, recoded by Yosys's FSM pass) and 45 in the RTL, for example
                 ``partial_sum_q[0]`` of two multipliers and ``u_frontend.addends[71]`` to ``[74]``
 power           passes (4 of 4), 554,152 pins in the activity; its figure had not been reported
+ir              passes (2 of 2): static drop 1.66% on ``VDD`` (11.6 mV) and 1.87% on ``VSS`` (13.1 mV)
+clocks          passes (16 of 16)
+sdc etc.        sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) pass
 lvs, drc        pass (the kit's deck on 128 of the die's 638 windows)
 gatesim         passes (24 of 24)
 equiv           passes (6 of 6)
@@ -148,6 +151,5 @@ have no partner is the next step; neither was run here.
 Not run
 -------
 
-The routing, ir, clocks, sdc, constrained, exceptions, goals and record checks of the whole run had
-not ended when this record was written. No ``make signoff`` on a clean checkout. Splitting the
+The routing, goals and record checks of the whole run had not ended when this record was written. No ``make signoff`` on a clean checkout. Splitting the
 test-enable net that the ECO rounds leave (``net59982``) was not tried.

@@ -11,8 +11,8 @@ The block is **not signed off**. The last back end is run ak (`runs/2026-12-25-r
 `make views` at 12 threads from synthesis of d793735's RTL, which mends four faults found after the
 RTL freeze (a Doppler fit landing after an apply's reset, a `clk_cfg` reset copying reset values into
 the shadows, a weight job not abandoned at a subband start, valids high for two edges into a reset),
-with the present flow. A whole sign-off run on its final database (started 2026-12-25 05:49; its routing, IR, clocks, SDC, goals and record checks had not ended when this was written) gives setup -0.032 ps at
-SS on one endpoint of 38,220, passes every hold item (worst +10.4 ps at FF), passes power, parasitics, corners, placement, macros, grid, DRC, LVS, the bench on both netlists, equivalence, crossings, size and structure, finds 80 to 95
+with the present flow. A whole sign-off run on its final database (started 2026-12-25 05:49; its routing, goals and record checks had not ended when this was written) gives setup -0.032 ps at
+SS on one endpoint of 38,220, passes every hold item (worst +10.4 ps at FF), passes the clocks check, the static IR drop (1.66% on VDD, 1.87% on VSS), power, parasitics, corners, placement, macros, grid, DRC, LVS, the bench on both netlists, equivalence, crossings, the SDC checks, size and structure, finds 80 to 95
 clock gates' test-enable pins over the 320 ps slew (worst 487.6 ps at FF), and finds 119 registers
 whose next states differ from the RTL in its comparison of the final netlist with the RTL, every one
 of them, by the check's own note, through registers without a partner: a state machine that synthesis
@@ -60,8 +60,8 @@ run k's.
 | M7 reservation | one third of the tracks, evenly spread | bundles of 64 tracks in 192, held by the floorplan check; on run ak's final database no signal shape lies in a bundle (a one-pass route left 279 in run l) | `make check-floorplan`, `make check-m7-routes` on run ak |
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run ak's final database |
 | scan | full scan, 16 chains, one domain each | 15 chains of 1,163 or 1,164 `clk_core` flops and one of 564 `clk_cfg` flops, stitched again after the tree in tree order; the seven chains of 1,163 return the pattern inverted; the flush passes on the final netlist | `make check-scan`, `make scan-flush` on run ak's final database and netlist |
-| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | `make check-clocks` passes on run ak's final database (skew 76.0 ps at SS, 45.5 ps at FF, `clk_cfg` +5.1 ps from `clk_core`'s mean at SS); sign-off's clocks check passed every item on run aj's (clock slew at TT 57.5 ps) and had not ended on run ak's when this was written | run ak, run aj |
-| IR drop | 2% per rail | 1.66% on VDD, 1.88% on VSS (static, 110.2 mW at TT at the `workload` activity) on run aj's final database; on run ak's, sign-off's power check passes and its IR figure had not been reported when this was written | run aj, `signoff run --only power,ir`; run ak, whole run |
+| clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | sign-off's clocks check passes every item (16 of 16) on run ak's final database; `make check-clocks` passes (skew 76.0 ps at SS, 45.5 ps at FF, `clk_cfg` +5.1 ps from `clk_core`'s mean at SS) | run ak |
+| IR drop | 2% per rail | 1.66% on VDD (11.6 mV), 1.87% on VSS (13.1 mV), static, at the `workload` activity, on run ak's final database; run aj: 1.66% and 1.88% at 110.2 mW at TT | run ak, whole sign-off run; run aj |
 | DRC, LVS, antennas | clean | on run ak's final database and GDS sign-off's drc (the kit's deck on 128 of the die's 638 windows) and lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) pass; antennas not applicable (the kit has no antenna rules); run aj's routing check passed 6 of 6 rule items; run l's one-pass route failed 24 of 27 DRC items | run ak, run aj |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
