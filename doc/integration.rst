@@ -157,8 +157,8 @@ the two add up, so the chip must budget its drop beside the block's 2%.
 =======================================  ==============================================================
 figure                                   value
 =======================================  ==============================================================
-power at the ``workload`` activity       110.2 mW at TT (run aj), of which sign-off reports 49.5 mW as
-                                         the nine SRAMs' power
+power at the ``workload`` activity       109.9 mW at TT (run ak); run aj: 110.2 mW, of which sign-off
+                                         reported 49.5 mW as the nine SRAMs' power
 static IR drop, each rail                1.66% on ``VDD`` (11.6 mV) and 1.87% on ``VSS`` (13.1 mV) (run
                                          ak); run aj: 1.66% and 1.88%, the worst at the SRAM clock
                                          buffers near (95.6, 211.4) um
@@ -294,22 +294,23 @@ What is not signed off
 ----------------------
 
 ``signoff/pending`` holds each open item with its figure. On run ak's final database
-(``runs/2026-12-25-register-names-ak.rst``), in a whole sign-off run of which the checks named below
-had ended when this was written:
+(``runs/2026-12-25-register-names-ak.rst``), in a whole sign-off run that ends ``SIGNOFF OPEN`` with
+these three items open:
 
 ==================  =================================================================================
 item                state
 ==================  =================================================================================
 setup and hold      setup -0.032 ps at SS in ``func`` (1 endpoint); every hold item passes, worst
-                    +10.4 ps at FF
+                    +8.1 ps at FF
 electrical          slew over 320 ps at 80 to 95 clock gate test-enable (SE) pins, worst 487.6 ps at FF
 RTL comparison      119 registers differ and 143 stay undecided, through 4 registers of a state
                     machine that synthesis recoded and 45 RTL registers without a partner; equivalence
                     with the synthesized netlist, crossings and the bench on both netlists pass
-IR drop and power   pass: static drop 1.66% on ``VDD`` (11.6 mV) and 1.87% on ``VSS`` (13.1 mV)
+IR drop and power   pass: static drop 1.66% on ``VDD`` (11.6 mV) and 1.87% on ``VSS`` (13.1 mV) at
+                    109.9 mW
 LVS                 passes (the kit has no LVS deck: metal and vias traced to the cells' pins)
 DRC                 passes (the kit's deck on 128 of the die's 638 windows, sign-off's draw)
-placement, grid     pass, and so do macros, parasitics and corners
+routing, placement  pass (routing 6 of 6 rule items), and so do grid, macros, parasitics and corners
 clocks              passes (16 of 16); ``make check-clocks`` passes (skew 76.0 ps at SS, 45.5 ps at FF)
 SDC checks          sdc, constrained and exceptions pass
 ==================  =================================================================================

@@ -115,14 +115,17 @@ Sign-off
 --------
 
 ``signoff run signoff/uleq.toml -j 10 --record`` on the final database and GDS, a whole run started
-at 05:49. What had ended when this record was written (06:56):
+at 05:49 and ended after 69 minutes: ``SIGNOFF OPEN uleq (not signed off): 25 passed; open: rtl,
+slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The record check
+wrote its 15 figures to ``runs/signoff.csv`` (power 109.9 mW, setup -3.2e-05 ns, hold +0.0081 ns, 96,221
+timed endpoints).
 
 ==============  ===================================================================================
 check           result
 ==============  ===================================================================================
 slack           38 of 39 items: setup -0.032 ps at SS in ``func``,
                 ``u_frontend.descramble_sample[51]`` to ``u_frontend.smooth_z[54]``, 1 of 38,220
-                endpoints; every hold item passes, worst +10.4 ps at FF (+32.8 at SS, +18.6 at TT)
+                endpoints; every hold item passes, worst +8.1 ps at FF (+10.9 at SS, +13.2 at TT)
 electrical      7 of 13 items: test-enable slew over 320 ps at 80 pins at SS, 81 at TT and 95 at FF,
                 in both modes, worst 487.6 ps at FF (``u_lane.u_weights.symbol_g[1].u_gate.u_cell/SE``)
 rtl             5 of 6 items: "119 of 18278 registers' next states differ from the RTL", the first
@@ -131,7 +134,7 @@ rtl             5 of 6 items: "119 of 18278 registers' next states differ from t
                 without a partner: ``_260674_`` to ``_260677_`` in the netlist (the state machine
                 ``u_input.subband_q``, recoded by Yosys's FSM pass) and 45 in the RTL, for example
                 ``partial_sum_q[0]`` of two multipliers and ``u_frontend.addends[71]`` to ``[74]``
-power           passes (4 of 4), 554,152 pins in the activity; its figure had not been reported
+power           passes (4 of 4): 109.9 mW at TT, 554,152 pins in the activity
 ir              passes (2 of 2): static drop 1.66% on ``VDD`` (11.6 mV) and 1.87% on ``VSS`` (13.1 mV)
 clocks          passes (16 of 16)
 sdc etc.        sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) pass
@@ -140,7 +143,8 @@ gatesim         passes (24 of 24)
 equiv           passes (6 of 6)
 crossings       passes (7 of 7)
 others          lock, design, bench (16 of 16), coverage, mutants, size, structure, placement, grid,
-                macros, parasitics and corners pass; antenna, rebuilt and frozen not applicable
+                macros, parasitics, corners, routing (6 of 6) and goals pass; antenna, rebuilt,
+                frozen, levels and faults not applicable
 ==============  ===================================================================================
 
 The pilot generator's registers no longer differ: 36eb490 took the rtl check from 307 registers to
@@ -151,5 +155,5 @@ have no partner is the next step; neither was run here.
 Not run
 -------
 
-The routing, goals and record checks of the whole run had not ended when this record was written. No ``make signoff`` on a clean checkout. Splitting the
+No ``make signoff`` on a clean checkout. Splitting the
 test-enable net that the ECO rounds leave (``net59982``) was not tried.

@@ -113,4 +113,4 @@ cts,2026-12-25-register-names-ak-ak,e868bf8,-45.9,-1333.6,7.9,,,24250.5,164861,3
 grt,2026-12-25-register-names-ak-ak,e868bf8,-25.9,-1684.7,-12.5,0,,24264.2,164938,5721,2276
 route,2026-12-25-register-names-ak-ak,e868bf8,-15.8,-446.8,-6.2,,0,,1076152,42043,5196
 eco,2026-12-25-register-names-ak-ak,e868bf8,-1.1,-3.0,5.5,,0,,1075682,43099,2896
-eco2,2026-12-25-register-names-ak-ak,e868bf8,-0.032,-0.032,10.4,,0,,1075656,42530,3121
+eco2,2026-12-25-register-names-ak-ak,e868bf8,-0.032,-0.032,8.1,,0,,1075656,42530,3121

@@ -11,8 +11,8 @@ The block is **not signed off**. The last back end is run ak (`runs/2026-12-25-r
 `make views` at 12 threads from synthesis of d793735's RTL, which mends four faults found after the
 RTL freeze (a Doppler fit landing after an apply's reset, a `clk_cfg` reset copying reset values into
 the shadows, a weight job not abandoned at a subband start, valids high for two edges into a reset),
-with the present flow. A whole sign-off run on its final database (started 2026-12-25 05:49; its routing, goals and record checks had not ended when this was written) gives setup -0.032 ps at
-SS on one endpoint of 38,220, passes every hold item (worst +10.4 ps at FF), passes the clocks check, the static IR drop (1.66% on VDD, 1.87% on VSS), power, parasitics, corners, placement, macros, grid, DRC, LVS, the bench on both netlists, equivalence, crossings, the SDC checks, size and structure, finds 80 to 95
+with the present flow. A whole sign-off run on its final database (`signoff run -j 10 --record`, 69 minutes) ends `SIGNOFF OPEN`, with rtl, slack and electrical open and on the pending list and 25 checks passed. It gives setup -0.032 ps at
+SS on one endpoint of 38,220, passes every hold item (worst +8.1 ps at FF), passes the clocks check, the static IR drop (1.66% on VDD, 1.87% on VSS at 109.9 mW), power, routing, parasitics, corners, placement, macros, grid, DRC, LVS, the bench on both netlists, equivalence, crossings, the SDC checks, size and structure, finds 80 to 95
 clock gates' test-enable pins over the 320 ps slew (worst 487.6 ps at FF), and finds 119 registers
 whose next states differ from the RTL in its comparison of the final netlist with the RTL, every one
 of them, by the check's own note, through registers without a partner: a state machine that synthesis
@@ -45,7 +45,7 @@ run k's.
 |---|---|---|---|
 | clock `clk_core` at SS, after placement and repair | 941 ps, WNS no worse than -47 ps | WNS -29.5 ps (TNS -539.5 ps); run aj: -81.8 ps, run n4: +0.4 ps | run ak (same figure from CI's clean clone of e868bf8) |
 | clock `clk_core` at SS, after the clock tree, global route and detailed route | 941 ps, met at sign-off | -45.9 ps after the tree, -25.9 ps after global route, -15.8 ps on the route's extraction, -1.1 ps after the first ECO round, -0.0 ps in the final stage's report after the second; sign-off's slack check -0.032 ps (1 of 38,220 endpoints); run aj: -4.4 ps; run l: -102.3 ps | run ak, run aj, run l |
-| hold at SS and FF | not negative | every hold item of sign-off's slack check passes, worst +10.4 ps at FF (864 hold buffers from the tree stage, 210 and 8 from the two ECO rounds); run l: 9,083 buffers, -25.5 ps at FF | run ak, run l |
+| hold at SS and FF | not negative | every hold item of sign-off's slack check passes, worst +8.1 ps at FF (864 hold buffers from the tree stage, 210 and 8 from the two ECO rounds); run l: 9,083 buffers, -25.5 ps at FF | run ak, run l |
 | global route | no overflow | none, 1,712,127 um, 5.7 GB peak | run ak |
 | detailed route | no violation | 0 violations after 12 passes, 5,196 s at 12 threads, 42.0 GB at its peak; the ECO rounds' routes of 510 and 22 changed nets: 0 after 8 passes each, 43.1 and 42.5 GB | run ak |
 | element rate | 500 to 1,000 per 1,000 cycles | 500 (`LANE_CYCLES = 2`) | bench `workload` |
@@ -61,8 +61,8 @@ run k's.
 | slice placement | within 1 um of the scripted site | 9,863 registers, none beyond 1 um | `make check-slices` on run ak's final database |
 | scan | full scan, 16 chains, one domain each | 15 chains of 1,163 or 1,164 `clk_core` flops and one of 564 `clk_cfg` flops, stitched again after the tree in tree order; the seven chains of 1,163 return the pattern inverted; the flush passes on the final netlist | `make check-scan`, `make scan-flush` on run ak's final database and netlist |
 | clock trees at SS and FF | skew within 94 ps, `clk_cfg`'s mean insertion within half a root buffer of `clk_core`'s; sign-off: clock slew 60 ps at TT, port registers within 47.05 ps of the mean | sign-off's clocks check passes every item (16 of 16) on run ak's final database; `make check-clocks` passes (skew 76.0 ps at SS, 45.5 ps at FF, `clk_cfg` +5.1 ps from `clk_core`'s mean at SS) | run ak |
-| IR drop | 2% per rail | 1.66% on VDD (11.6 mV), 1.87% on VSS (13.1 mV), static, at the `workload` activity, on run ak's final database; run aj: 1.66% and 1.88% at 110.2 mW at TT | run ak, whole sign-off run; run aj |
-| DRC, LVS, antennas | clean | on run ak's final database and GDS sign-off's drc (the kit's deck on 128 of the die's 638 windows) and lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) pass; antennas not applicable (the kit has no antenna rules); run aj's routing check passed 6 of 6 rule items; run l's one-pass route failed 24 of 27 DRC items | run ak, run aj |
+| IR drop | 2% per rail | 1.66% on VDD (11.6 mV), 1.87% on VSS (13.1 mV), static, at 109.9 mW (TT, `workload` activity), on run ak's final database; run aj: 1.66% and 1.88% at 110.2 mW at TT | run ak, whole sign-off run; run aj |
+| DRC, LVS, antennas | clean | on run ak's final database and GDS sign-off's drc (the kit's deck on 128 of the die's 638 windows), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) and routing (6 of 6 rule items) pass; antennas not applicable (the kit has no antenna rules); run l's one-pass route failed 24 of 27 DRC items | run ak, run aj |
 
 All figures come from runs on this machine with the ASAP7 kit's abstract SRAM views, so the timing
 figures are estimates. The early sign-off run (`signoff run --early`) passes on the placed database.
@@ -118,7 +118,7 @@ final stage, GDS and views 12), and run l's whole sign-off run 2.5 hours, so `ma
 than one working session on this machine. A limit of 64 loads a net (run ab) and setup repair on
 lengthened wires (trial ad) were tried and not taken.
 `signoff/pending` lists each open item with its figure;
-`runs/signoff.csv` holds run l's recorded figures.
+`runs/signoff.csv` holds run ak's recorded figures.
 
 ## Layout of the repository
 
